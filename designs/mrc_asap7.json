@@ -1,0 +1,37 @@
+{
+  "top": "chiavari_mrc",
+  "files": [
+    "rtl/mrc_pkg.sv",
+    "rtl/asap7/mrc_clock_gate.sv",
+    "rtl/mrc_axis_in.sv",
+    "rtl/mrc_config.sv",
+    "rtl/mrc_correlator.sv",
+    "rtl/mrc_history.sv",
+    "rtl/mrc_derotator.sv",
+    "rtl/mrc_combiner.sv",
+    "rtl/mrc_demapper.sv",
+    "rtl/mrc_lms.sv",
+    "rtl/mrc_axis_out.sv",
+    "rtl/chiavari_mrc.sv"
+  ],
+  "inc": [],
+  "defines": {"MRC_SYM_CYCLES": 8},
+  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "chiavari_mrc_tb",
+    "files": ["tb/chiavari_mrc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "defines": {"MRC_SYM_CYCLES": 8},
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mrc_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/mrc_asap7.mk", "sdc": ["sdc/mrc_asap7.sdc"]},
+  "goal": {"figure": "bench_cycles_per_ksym", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

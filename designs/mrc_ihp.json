@@ -1,0 +1,37 @@
+{
+  "top": "chiavari_mrc",
+  "files": [
+    "rtl/mrc_pkg.sv",
+    "rtl/ihp/mrc_clock_gate.sv",
+    "rtl/mrc_axis_in.sv",
+    "rtl/mrc_config.sv",
+    "rtl/mrc_correlator.sv",
+    "rtl/mrc_history.sv",
+    "rtl/mrc_derotator.sv",
+    "rtl/mrc_combiner.sv",
+    "rtl/mrc_demapper.sv",
+    "rtl/mrc_lms.sv",
+    "rtl/mrc_axis_out.sv",
+    "rtl/chiavari_mrc.sv"
+  ],
+  "inc": [],
+  "defines": {"MRC_SYM_CYCLES": 6},
+  "clocks": [{"port": "clk", "period_ns": 5.464, "target_ns": 5.464}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "chiavari_mrc_tb",
+    "files": ["tb/chiavari_mrc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "defines": {"MRC_SYM_CYCLES": 6},
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mrc_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/mrc_ihp.mk", "sdc": ["sdc/mrc_ihp.sdc"]},
+  "goal": {"figure": "bench_cycles_per_ksym", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,329 @@
+Chiavari-MRC specification
+==========================
+
+Chiavari-MRC is a two-antenna maximum-ratio-combining receiver for Bluetooth
+high-data-throughput packets. For each packet it reads the samples of both
+antenna branches from an upstream buffer, finds the preamble timing and the
+complex channel of each branch, tracks phase and channel through the payload,
+and writes six 6-bit LLRs per symbol followed by a status record. One
+SystemVerilog RTL is hardened flat on two processes.
+
+========== ========== ========== ============ ============ ==============
+Level      PDK        SYM_CYCLES func period  shift period Symbol rate
+========== ========== ========== ============ ============ ==============
+mrc_asap7  ASAP7      8          1.111 ns     10 ns        112 Msym/s
+mrc_ihp    IHP SG13G2 6          5.464 ns     40 ns        30.5 Msym/s
+========== ========== ========== ============ ============ ==============
+
+The ports, the packet format, the configuration map and the status record are
+in the interface page. This page defines the processing bit-exactly, then the
+clocking, the floorplan and the verification plan. The Python model in
+``model/`` implements this page and is the reference for every LLR and status
+bit.
+
+Parameters
+----------
+
+``SYM_CYCLES`` is the number of clock cycles per symbol and selects the
+product. It changes only the schedule, so both levels give the same output
+from the same input. Each level's design file sets it through the define
+``MRC_SYM_CYCLES``.
+
+``N_HYP`` is the number of timing hypotheses. It is one value for both levels,
+set in ``rtl/mrc_pkg.sv``. The model takes it as an argument and its tests
+check that its default equals the package's value.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. Two operations are used on every
+requantization.
+
+* ``rnd(x, s)`` divides by 2^s and rounds half up: ``(x + 2^(s-1)) >> s`` with
+  an arithmetic shift, and ``x`` itself for ``s = 0``.
+* ``satW(x)`` clamps ``x`` to the range of a W-bit signed number,
+  -2^(W-1) to 2^(W-1) - 1.
+
+Products and sums that the text gives without either are exact, and the RTL
+must make them wide enough.
+
+Phases of a packet
+------------------
+
+A packet goes through the phases idle, configuration, search, decision,
+payload and status. In idle the block waits for a header. In configuration it
+writes registers. In search the correlator takes the samples of the timing
+window. In the decision it picks the best hypothesis and forms the initial
+channel estimates, and the input stalls. In payload the loop processes one
+symbol per ``SYM_CYCLES`` cycles. In status it sends the status record and
+drains any late samples.
+
+Samples of the packet are numbered from 0. Sample j of branch b is the complex
+value r_b(j) = I + jQ taken from the sample beat. Samples that an early
+``s_axis_tlast`` leaves out are zero.
+
+Correlator
+----------
+
+The preamble has L symbols p_k = pI_k + j pQ_k with pI_k, pQ_k in {+1, -1}
+(from the pattern bits, 0 for +1). Hypothesis h, for h = 0 to N_HYP - 1,
+assumes that the preamble's first on-time sample is sample h, and accumulates
+only its own on-time samples, for each branch b:
+
+    A_b(h) = sum over k = 0 .. L-1 of r_b(h + 2k) * conj(p_k)
+
+with r * conj(p) = (rI pI + rQ pQ) + j (rQ pI - rI pQ). The sum is exact in
+17 bits for each of I and Q. Summing both samples of a symbol would make the
+hypotheses h and h - 1 tie, so the off-time sample is never used.
+
+The timing metric is exact and unsigned:
+
+    M(h) = A_0I(h)^2 + A_0Q(h)^2 + A_1I(h)^2 + A_1Q(h)^2
+
+The chosen hypothesis H is the one with the largest M. On equal metrics the
+lower h wins. LOCK in the status is set when ``M(H) >> 16`` is at least the
+THRESHOLD register.
+
+The search uses samples 0 to N_HYP + 2L - 3.
+
+Initial channel estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The payload constellations have the same average power as the QPSK preamble,
+so their grid is smaller by 1, the square root of 5 and the square root of 21
+for QPSK, 16-QAM and 64-QAM. The estimate of each branch is scaled once into
+the units of the decision loop, with a constant per modulation that also
+contains the gain of the derotator (511/256) and the factor 2L of the
+correlation sum:
+
+    h_b(0) = sat14(rnd(A_b(H) * K_MOD, 12 + log2(L)))     for I and Q alike
+
+======== ======= ================================
+MOD      K_MOD   Value
+======== ======= ================================
+QPSK     4088    4096 * (511/256) / 2
+16-QAM   1828    4088 / sqrt(5), rounded
+64-QAM   892     4088 / sqrt(21), rounded
+======== ======= ================================
+
+A reserved MOD uses the QPSK constant.
+
+Payload samples
+~~~~~~~~~~~~~~~
+
+Payload symbol n, for n = 0 to N - 1, uses the on-time sample
+j = H + 2L + 2n of each branch. The samples of the payload that came during
+the search are replayed from the sample history, which holds the last N_HYP
+sample pairs.
+
+Derotator
+---------
+
+Each branch has its own numerically controlled oscillator with a 16-bit phase
+theta_b (units of 2^-16 of a turn) and a 16-bit signed frequency f_b. Both are
+zero at the start of the payload.
+
+The sine table is
+
+    T(i) = floor(511 * sin(2 pi i / 256) + 0.5)        for i = 0 .. 255
+
+and the table entries used for symbol n are, with the rounded phase index
+i = ((theta_b(n) + 128) >> 8) mod 256:
+
+    s = T(i)       c = T((i + 64) mod 256)
+
+The derotated sample of symbol n is
+
+    d_bI = sat12(rnd(rI c + rQ s, 8))
+    d_bQ = sat12(rnd(rQ c - rI s, 8))
+
+which is r_b multiplied by exp(-j theta) and by 511/256.
+
+Phase tracking
+~~~~~~~~~~~~~~
+
+After the decision on symbol n the phase detector of each branch uses the
+product t_b(n) = h_b(n) s(n) from the LMS:
+
+    pd_b(n) = sat18(rnd(d_bQ tI - d_bI tQ, 4))           (0 when PLL_EN is 0)
+
+It updates the oscillator state used from symbol n + 2, so that the loop
+filter is outside the weight loop:
+
+    f_b(n+2)     = sat16(f_b(n+1) + rnd(pd_b(n), KI))
+    theta_b(n+2) = (theta_b(n+1) + f_b(n+2) + rnd(pd_b(n), KP)) mod 2^16
+
+with theta_b(0) = theta_b(1) = 0 and f_b(0) = f_b(1) = 0. The sum for theta
+is taken modulo 2^16 from the exact values.
+
+Decision loop
+-------------
+
+The loop for symbol n uses the channel estimates h_b(n), 14-bit signed, and
+the derotated samples d_b(n). Its four steps run in exactly ``SYM_CYCLES``
+cycles, so that h_b(n+1) is ready in the first cycle of symbol n+1.
+
+Combine
+~~~~~~~
+
+    Y = sum over b of conj(h_b) d_b = sum of (hI dI + hQ dQ) + j (hI dQ - hQ dI)
+    G = sum over b of (hI^2 + hQ^2)
+    y = sat18(rnd(Y, 5))     for I and Q alike
+    g = sat18(rnd(G, 5))     never negative
+
+Slice
+~~~~~
+
+Each axis x (yI, then yQ) is sliced on its own against g. The levels of an
+axis are {1, -1} for QPSK, {3, 1, -1, -3} for 16-QAM and
+{7, 5, 3, 1, -1, -3, -5, -7} for 64-QAM, and K is the number of positive
+levels (1, 2 or 4).
+
+The hard decision of an axis is a = sigma (1 + 2c), where sigma is +1 for
+x >= 0 and -1 otherwise, and c counts the k in 1 .. K-1 with |x| >= 2kg. A
+value exactly on a threshold therefore goes to the outer level. The decision
+symbol is s(n) = aI + j aQ.
+
+The LLR of each bit is the max-log difference of the metric
+D(a) = g a^2 - 2 x a over the levels of the axis:
+
+    lambda = (min of D over levels whose bit is 1 - min of D over levels whose bit is 0) / 4
+
+The division is exact, because the differences of odd squares are multiples of
+8 and the differences of odd levels are even. The bit labels of an axis are
+Gray coded, most significant (bit 0, the sign) first:
+
+========  =======  ========  =======  ========  =======
+QPSK               16-QAM             64-QAM
+------------------ ------------------ ------------------
+Level     Bits     Level     Bits     Level     Bits
+========  =======  ========  =======  ========  =======
++1        0        +3        00       +7        000
+-1        1        +1        01       +5        001
+                   -1        11       +3        011
+                   -3        10       +1        010
+                                      -1        110
+                                      -3        111
+                                      -5        101
+                                      -7        100
+========  =======  ========  =======  ========  =======
+
+The output LLR of a bit is ``sat6(rnd(lambda, LLR_SHIFT))``. The RTL may form
+lambda by any means that gives the same value, such as the piecewise-linear
+form that the thresholds 2g, 4g and 6g give.
+
+Error and update
+~~~~~~~~~~~~~~~~
+
+    t_b = h_b s = (hI aI - hQ aQ) + j (hI aQ + hQ aI)
+    e_b = d_b - t_b
+    u_b = e_b conj(s) = (eI aI + eQ aQ) + j (eQ aI - eI aQ)
+    h_b(n+1) = sat14(h_b(n) + rnd(u_b, MU))     for I and Q alike
+
+All but the last line are exact. Because |aI| and |aQ| are 1, 3, 5 or 7, the
+products with s are shifts and adds.
+
+Energy sums
+~~~~~~~~~~~
+
+Over the payload the block adds, per symbol,
+
+    signal energy += g
+    error energy  += rnd(sum over b of (sat12(e_bI)^2 + sat12(e_bQ)^2), 8)
+
+Both sums start at zero for each packet and are 32 bits wide, which they
+cannot overflow at 4095 symbols. Their ratio is the SNR estimate: the signal
+power of a symbol is about 32 g times the mean |s|^2 of the constellation, and
+its error power about 256 times the error term.
+
+Status
+~~~~~~
+
+The status record holds h_0(N) and h_1(N), the chosen hypothesis H, LOCK, the
+flags and the two sums. With N = 0 the channel estimates are h_b(0) and both
+sums are zero.
+
+Preamble pattern rule
+---------------------
+
+A hypothesis later than the true timing by m symbols (2m samples) sees L - m
+preamble symbols and m payload symbols. With large payload symbols its metric
+can beat the true one and the payload then starts m symbols late. The pattern
+must therefore keep its autocorrelation small at every symbol lag that the
+timing window spans. With
+
+    R(m) = sum over k = 0 .. L-1-m of p_(k+m) conj(p_k)
+
+a pattern is valid for L when
+
+* |R(1)| <= L/2, so that the half-symbol hypotheses stay low under a
+  band-limited pulse, and
+* |R(m)| + 3.06 m <= 1.6 L for every m = 1 .. floor((N_HYP - 1) / 2).
+
+The term 3.06 m bounds m payload symbols at the 64-QAM corner, whose magnitude
+is 7 sqrt(2) / sqrt(21) of the unit grid, times |p| = sqrt(2). The bound 1.6 L
+keeps every late hypothesis at most 0.8 of the on-time correlation in a
+noiseless channel. The model's ``check_pattern`` applies the rule, and its
+tests put corner payload symbols at the worst place. The rule can only be met
+where L is long enough for the window, which the table in the model's tests
+states for the chosen N_HYP.
+
+Throughput
+----------
+
+With the input always valid and the output always ready, the block finishes
+one payload symbol every ``SYM_CYCLES`` cycles in steady state. The figure
+``cycles_per_ksym`` is the number of cycles from the first to the last payload
+LLR beat of a packet, times 1000, divided by N - 1. It is at most 8000 on
+ASAP7 and 6000 on IHP.
+
+The input accepts up to one beat per cycle. The search takes
+N_HYP + 2L - 2 samples, the decision stalls the input for a few cycles, and
+the payload then needs two samples per symbol, which the input provides with
+room to spare.
+
+Clocking, reset and test
+------------------------
+
+There is one clock, ``clk``, with no generated clocks. The SDC names the
+clock ``clk`` in both modes.
+
+Every gated branch goes through ``mrc_clock_gate``, which has one file per PDK
+and instantiates that PDK's integrated clock gate with its test enable on
+``scan_en``. The gated groups are the correlator, the sample history, each
+derotator, the decision loop and the status logic. In idle only the input
+stage, the configuration and the output stage are clocked. Each group's enable
+is high while the logic is in reset, so that the synchronous reset reaches
+every flop.
+
+``rst_n`` is registered once at the south edge, and that copy resets the logic
+and opens the clock gates. The two handshake registers at the ports are cleared
+from ``rst_n`` itself, as the interface page describes.
+
+The modes are ``func`` and ``shift``. In ``func`` the SDC holds ``scan_en`` at
+0 by case analysis and times capture at the functional period. In ``shift``
+``scan_en`` is free and timed with 40% of the shift period, and the whole block
+runs at the shift period. The flow's own SDC leaves ``scan_en`` free, so that
+hold repair sees the paths from Q to scan input.
+
+Full scan uses 8 chains balanced to within one flop, stitched in placement
+order. The chains of ASAP7's scan flops invert, and the scan shift simulation
+accounts for it.
+
+Verification
+------------
+
+Test vectors
+~~~~~~~~~~~~
+
+The vector generator writes each case under ``tests/cases/`` as two files,
+read by ``$readmemh`` into arrays of 64-bit words.
+
+* ``NAME.in.hex``: the first word is the number of input beats, then one word
+  per beat, ``{tlast, tuser, tdata[39:0]}`` in bits 41:0.
+* ``NAME.out.hex``: the first word is the number of output beats, then one word
+  per beat, ``{tlast, tuser, tdata[35:0]}`` in bits 37:0.
+
+A case is a stream of whole packets sent back to back, and its expected output
+is the concatenation of their outputs. The first packet of a case follows a
+reset.
