@@ -156,7 +156,7 @@ Flag   Name            Set when
 2      TLAST_LATE      sample S - 1 came without ``s_axis_tlast``
 3      MOD_RESERVED    the header held MOD = 3
 4      PLEN_RESERVED   the header held PLEN = 3
-5      DROPPED         beats were dropped in idle since the previous status
+5      DROPPED         beats were dropped in idle before this packet's header
 6, 7   (none)          always zero
 =====  ==============  =========================================================
 
@@ -175,16 +175,17 @@ Configuration beat among the samples  It counts as a sample beat and its ``s_axi
                                       CFG_IN_SAMPLES is set.
 ``s_axis_tlast`` early                Samples from the missing index on are taken as zero.
                                       TLAST_EARLY is set.
-``s_axis_tlast`` on a configuration   The packet has no samples, all are taken as zero,
-beat                                  and TLAST_EARLY is set.
+``s_axis_tlast`` on a configuration   The beat is written like any other. The packet has
+beat                                  no samples, all are taken as zero, and TLAST_EARLY
+                                      is set.
 ``s_axis_tlast`` late                 Beats after sample S - 1 are accepted and dropped
                                       up to ``s_axis_tlast``, whatever they hold.
                                       TLAST_LATE is set.
 Reserved MOD or PLEN                  Processed as QPSK or L = 8, with the flag set.
 Header sent twice in one packet       The later value holds.
 Beat in idle that is not a header     Dropped, with every beat up to and including the
-                                      next ``s_axis_tlast``. DROPPED is set in the next
-                                      status record.
+                                      next ``s_axis_tlast``. DROPPED is set in the status
+                                      record of the next packet.
 Output backpressure                   Any phase may stall on ``m_axis_tready`` low. The
                                       block then stops accepting input once its buffers
                                       are full, and LLRs and status are unchanged.

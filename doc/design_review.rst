@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, and a second reading later added two cases (C1 and C2). Each row
+gives the failing case, its severity, the fix that was taken and the test or
+run that covers it. Runs are named by the testbench run (``+test=NAME``), the
+model test (``model/tests``) or the run record under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 28 31
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Hypothesis h summed both samples of each symbol, so hypotheses h and
+       h - 1 shared every on-time sample and tied. About half of all packets
+       would have picked the mid-symbol sample.
+     - high
+     - Hypothesis h accumulates only its on-time samples h, h + 2, and so on.
+       The pattern must have a small lag-one sum.
+     - Model test of the raised-cosine pulse with the true timing at every
+       hypothesis. Testbench run ``timing`` (every hypothesis, the first and
+       the last).
+   * - R2
+     - The preamble estimate is on the QPSK grid, while 16-QAM and 64-QAM data
+       of equal average power are smaller by the square root of 5 and of 21.
+       Every QAM symbol sliced to the inner ring.
+     - high
+     - One constant per modulation scales the estimates at the decision,
+       folded with the derotator gain, rounded and saturated to 14 bits.
+     - Model test of 16-QAM and 64-QAM against the floating-point reference
+       at high SNR. Testbench runs ``qam16`` and ``qam64``.
+   * - R3
+     - A registered tready accepted a beat at the edge where the reset cleared
+       the logic, and the rest of a packet cut by a reset arrived at an idle
+       block.
+     - high
+     - The handshake registers are cleared from ``rst_n`` itself and reopen
+       after the logic leaves reset. Idle drops beats up to tlast and flags
+       them. The decoder is reset with the block.
+     - Testbench run ``reset`` (reset in each phase, the first transfer after
+       reset, a packet tail after reset) and its assertion that no port
+       completes a transfer while the logic is in reset.
+   * - R4
+     - ``scan_en`` was held constant in both modes, so the scan-enable network
+       was never timed and Q-to-scan-input hold was never repaired.
+     - high
+     - ``func`` holds ``scan_en`` at 0, ``shift`` leaves it free with 40% of
+       the shift period, and the flow's own SDC leaves it free.
+     - The full signoff run in both modes on both levels and the scan shift
+       simulation, both after routing (not run yet).
+   * - R5
+     - The IHP decision loop at six cycles of 5.464 ns needs about 20 to 24 ns
+       of logic against about 25 ns usable.
+     - high
+     - The six-cycle stage table comes first, carry-propagate adders leave the
+       loop, and the loop is synthesized alone at IHP slow.
+     - Loop-alone synthesis and placed timing at IHP slow, in the run records.
+   * - R6
+     - Neither starting outline held its cells at 62% utilization, and IHP maps
+       the same RTL to more cells since it has no adder cells.
+     - medium
+     - The core is sized from the synthesized area times the measured growth
+       over 0.62, and the planned size is restated after trial synthesis.
+     - Cells by unit and placed utilization on both levels, by the targets
+       script, in the run records.
+   * - R7
+     - With 2(L + N) samples a packet timed at the last hypothesis lost its
+       last symbols, and padding for it flagged every other packet as late.
+     - medium
+     - A packet has N_HYP - 1 + 2L + 2N samples. Samples after the last one
+       needed are drained to tlast, and early or late is judged against S.
+     - Testbench runs ``timing`` and ``framing`` (tlast one sample early and
+       one late), and the model tests.
+   * - R8
+     - The stitched ``scan_out`` carries chain data while the RTL ties it low,
+       so the RTL-to-netlist comparison would differ.
+     - low
+     - No change to the logic. The scan ports are listed as inserted.
+     - The equiv and rtl checks of the full signoff run (not run yet).
+   * - C1
+     - A pattern with a small lag-one sum can still lose to a late
+       hypothesis. With N_HYP = 8, L = 8 and the signs ++--++-- times
+       (1 + j), hypothesis 4 sees six preamble symbols and two payload
+       symbols, and with two 16-QAM corners its metric beats the true one.
+       The payload then starts two symbols late.
+     - high
+     - The specification bounds the pattern's autocorrelation at every
+       symbol lag that the timing window spans, with room for the largest
+       payload symbols, and the model checks it.
+     - Model tests of the pattern rule and the counter-example. Testbench run
+       ``pattern_worst``.
+   * - C2
+     - A reset during the configuration beats left a packet that ran with
+       missing settings. The tail still began with a configuration beat, so
+       idle took it as a new packet with reset values.
+     - high
+     - Every packet starts with the header at address 0. Idle drops any
+       packet that does not, up to tlast, and flags it in the next status.
+     - Testbench runs ``reset`` (reset after the header beat) and
+       ``idle_drop``, and the model tests.
