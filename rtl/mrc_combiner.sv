@@ -1,0 +1,281 @@
+// Maximum-ratio combining of the two derotated branches with the channel estimates.
+module mrc_combiner #(
+  parameter int SYM_CYCLES = 6
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        in_valid,              // cycle 0 of a symbol, h and d stable
+  input  logic [13:0] h0_i,
+  input  logic [13:0] h0_q,
+  input  logic [13:0] h1_i,
+  input  logic [13:0] h1_q,
+  input  logic [11:0] d0_i,
+  input  logic [11:0] d0_q,
+  input  logic [11:0] d1_i,
+  input  logic [11:0] d1_q,
+  output logic        out_valid,
+  output logic [17:0] y_i,
+  output logic [17:0] y_q,
+  output logic [17:0] g
+);
+
+  // STAGE TABLE
+  // Three cuts in both tables: inside the product trees, after the adders and
+  // after saturation. The 8-cycle table stops the trees one level earlier.
+  localparam int TREE_LEVELS = (SYM_CYCLES == 8) ? 5 : 6;
+
+  localparam int W = 32;
+  localparam int MAXR = 40;
+
+  // ARITHMETIC HELPERS
+  function automatic logic [MAXR-1:0][W-1:0] add_product(
+    input logic [MAXR-1:0][W-1:0] rows,
+    input int                     first,
+    input logic [W-1:0]           a,         // multiplicand, sign-extended
+    input int                     a_bits,
+    input logic [W-1:0]           b,         // multiplier, sign-extended
+    input int                     b_bits,    // even
+    input logic                   negate,
+    input logic [W-1:0]           extra      // constant added to the sum
+  );
+    logic [W-1:0] mag;
+    logic [W-1:0] r;
+    logic [W-1:0] correction;
+    logic         one;
+    logic         two;
+    logic         neg;
+    logic         neg_prev;
+    logic         low;
+    correction = extra;
+    neg_prev = 1'b0;
+    for (int k = 0; k < b_bits / 2; k++) begin
+      low = (k == 0) ? 1'b0 : b[2*k-1];
+      one = b[2*k] ^ low;
+      two = (b[2*k+1] & ~b[2*k] & ~low) | (~b[2*k+1] & b[2*k] & low);
+      neg = b[2*k+1] ^ negate;
+      mag = one ? a : (two ? (a << 1) : '0);
+      r = mag ^ {W{neg}};
+
+      // Flip the row sign bit and move its weight into the correction row
+      rows[first+k] = ((r & ((W'(1) << (a_bits + 2)) - 1)) ^ (W'(1) << (a_bits + 1))) << (2 * k);
+      if (k > 0)
+        rows[first+k] = rows[first+k] | (W'(neg_prev) << (2 * k - 2));
+      correction = correction - (W'(1) << (a_bits + 1 + 2 * k));
+      neg_prev = neg;
+    end
+    rows[first+b_bits/2] = correction | (W'(neg_prev) << (b_bits - 2));
+    return rows;
+  endfunction
+
+  // Square of a 14-bit signed x in nine rows of plain AND terms. With u = x[12:0]
+  // and s = x[13], x^2 = u^2 + s (~u) 2^14 + s 2^14 - s 2^26. The cross terms
+  // u_i u_j (i < j) of u^2 are paired by the parity of j - i so that each row
+  // holds two interleaved diagonals.
+  function automatic logic [MAXR-1:0][W-1:0] add_square(
+    input logic [MAXR-1:0][W-1:0] rows,
+    input int                     first,
+    input logic [13:0]            x,
+    input logic [W-1:0]           extra      // constant below bit 14
+  );
+    logic [12:0]         u;
+    logic                s;
+    logic [8:0][W-1:0]   square;
+    u = x[12:0];
+    s = x[13];
+    square = '0;
+    for (int i = 0; i < 13; i++)
+      square[0] = square[0] | (W'(u[i]) << (2 * i));
+    for (int r = 1; r < 13; r++)
+      for (int i = 0; i + r < 13; i++)
+        square[(r % 2 == 1) ? (r + 1) / 2 : r / 2 - 1] = square[(r % 2 == 1) ? (r + 1) / 2 : r / 2 - 1]
+                                                          | (W'(u[i] & u[i+r]) << (2 * i + r + 1));
+    for (int i = 0; i < 13; i++)
+      square[7] = square[7] | ({{(W-1){1'b0}}, s & ~u[i]} << (i + 14));
+    square[8] = extra | (W'(s) << 14) | ({W{s}} << 26);
+    for (int r = 0; r < 9; r++)
+      rows[first+r] = square[r];
+    return rows;
+  endfunction
+
+  function automatic int rows_left(input int count, input int levels);
+    int n;
+    n = count;
+    for (int level = 0; level < levels; level++)
+      n = 2 * (n / 3) + n % 3;
+    return n;
+  endfunction
+
+  function automatic logic [MAXR-1:0][W-1:0] reduce(
+    input logic [MAXR-1:0][W-1:0] rows,
+    input int                     count,
+    input int                     levels
+  );
+    logic [MAXR-1:0][W-1:0] work;
+    logic [MAXR-1:0][W-1:0] next;
+    int n;
+    int groups;
+    int rest;
+    work = rows;
+    n = count;
+    for (int level = 0; level < levels; level++) begin
+      groups = n / 3;
+      rest = n % 3;
+      next = '0;
+      for (int i = 0; i < MAXR / 3; i++) begin
+        if (i < groups) begin
+          next[2*i] = work[3*i] ^ work[3*i+1] ^ work[3*i+2];
+          next[2*i+1] = ((work[3*i] & work[3*i+1]) | (work[3*i] & work[3*i+2]) | (work[3*i+1] & work[3*i+2])) << 1;
+        end
+      end
+      for (int i = 0; i < 2; i++)
+        if (i < rest)
+          next[2*groups+i] = work[3*groups+i];
+      work = next;
+      n = 2 * groups + rest;
+    end
+    return work;
+  endfunction
+
+  // Kogge-Stone adder, written out so that synthesis cannot fall back to a ripple carry
+  function automatic logic [W-1:0] add_fast(input logic [W-1:0] a, input logic [W-1:0] b, input logic cin);
+    logic [W-1:0] gen;
+    logic [W-1:0] prop;
+    gen = (a & b) | {{(W-1){1'b0}}, (a[0] ^ b[0]) & cin};
+    prop = a ^ b;
+    for (int span = 1; span < W; span = span * 2) begin
+      gen = gen | (prop & (gen << span));
+      prop = prop & (prop << span);
+    end
+    return a ^ b ^ {gen[W-2:0], cin};
+  endfunction
+
+  function automatic logic [W-1:0] sext14(input logic [13:0] x);
+    return {{(W-14){x[13]}}, x};
+  endfunction
+
+  function automatic logic [W-1:0] sext12(input logic [11:0] x);
+    return {{(W-12){x[11]}}, x};
+  endfunction
+
+  // PARTIAL PRODUCTS
+  localparam int Y_ROWS = 28;
+  localparam int G_ROWS = 36;
+  localparam int Y_CUT = rows_left(Y_ROWS, TREE_LEVELS);
+  localparam int G_CUT = rows_left(G_ROWS, TREE_LEVELS);
+  localparam logic [W-1:0] ROUND = W'(16);
+
+  logic [MAXR-1:0][W-1:0] yi_rows;
+  logic [MAXR-1:0][W-1:0] yq_rows;
+  logic [MAXR-1:0][W-1:0] g_rows;
+
+  always_comb begin
+    yi_rows = '0;
+    yi_rows = add_product(yi_rows, 0, sext14(h0_i), 14, sext12(d0_i), 12, 1'b0, ROUND);
+    yi_rows = add_product(yi_rows, 7, sext14(h0_q), 14, sext12(d0_q), 12, 1'b0, '0);
+    yi_rows = add_product(yi_rows, 14, sext14(h1_i), 14, sext12(d1_i), 12, 1'b0, '0);
+    yi_rows = add_product(yi_rows, 21, sext14(h1_q), 14, sext12(d1_q), 12, 1'b0, '0);
+    yi_rows = reduce(yi_rows, Y_ROWS, TREE_LEVELS);
+  end
+
+  always_comb begin
+    yq_rows = '0;
+    yq_rows = add_product(yq_rows, 0, sext14(h0_i), 14, sext12(d0_q), 12, 1'b0, ROUND);
+    yq_rows = add_product(yq_rows, 7, sext14(h0_q), 14, sext12(d0_i), 12, 1'b1, '0);
+    yq_rows = add_product(yq_rows, 14, sext14(h1_i), 14, sext12(d1_q), 12, 1'b0, '0);
+    yq_rows = add_product(yq_rows, 21, sext14(h1_q), 14, sext12(d1_i), 12, 1'b1, '0);
+    yq_rows = reduce(yq_rows, Y_ROWS, TREE_LEVELS);
+  end
+
+  always_comb begin
+    g_rows = '0;
+    g_rows = add_square(g_rows, 0, h0_i, ROUND);
+    g_rows = add_square(g_rows, 9, h0_q, '0);
+    g_rows = add_square(g_rows, 18, h1_i, '0);
+    g_rows = add_square(g_rows, 27, h1_q, '0);
+    g_rows = reduce(g_rows, G_ROWS, TREE_LEVELS);
+  end
+
+  // TREE CUT
+  logic [Y_CUT-1:0][W-1:0] yi_cut;
+  logic [Y_CUT-1:0][W-1:0] yq_cut;
+  logic [G_CUT-1:0][W-1:0] g_cut;
+  logic                    tree_valid;
+
+  always_ff @(posedge clk) begin
+    yi_cut <= yi_rows[Y_CUT-1:0];
+    yq_cut <= yq_rows[Y_CUT-1:0];
+    g_cut <= g_rows[G_CUT-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      tree_valid <= 1'b0;
+    else
+      tree_valid <= in_valid;
+  end
+
+  // FINAL SUMS
+  logic [MAXR-1:0][W-1:0] yi_last;
+  logic [MAXR-1:0][W-1:0] yq_last;
+  logic [MAXR-1:0][W-1:0] g_last;
+  logic [W-1:0]           yi_sum;
+  logic [W-1:0]           yq_sum;
+  logic [W-1:0]           g_sum;
+
+  always_comb begin
+    yi_last = '0;
+    yq_last = '0;
+    g_last = '0;
+    yi_last[Y_CUT-1:0] = yi_cut;
+    yq_last[Y_CUT-1:0] = yq_cut;
+    g_last[G_CUT-1:0] = g_cut;
+    yi_last = reduce(yi_last, Y_CUT, 4);
+    yq_last = reduce(yq_last, Y_CUT, 4);
+    g_last = reduce(g_last, G_CUT, 4);
+    yi_sum = add_fast(yi_last[0], yi_last[1], 1'b0);
+    yq_sum = add_fast(yq_last[0], yq_last[1], 1'b0);
+    g_sum = add_fast(g_last[0], g_last[1], 1'b0);
+  end
+
+  // Y plus rounding fits 28 bits and G plus rounding 29 bits. The bits below
+  // the shift by 5 are dropped here, the rounding constant being in the sum.
+  logic [22:0] yi_q;
+  logic [22:0] yq_q;
+  logic [23:0] g_q;
+  logic        sum_valid;
+
+  always_ff @(posedge clk) begin
+    yi_q <= yi_sum[27:5];
+    yq_q <= yq_sum[27:5];
+    g_q <= g_sum[28:5];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      sum_valid <= 1'b0;
+    else
+      sum_valid <= tree_valid;
+  end
+
+  // ROUND AND SATURATE
+  function automatic logic [17:0] sat_signed(input logic [22:0] x);
+    if (x[22:17] == {6{x[17]}})
+      return x[17:0];
+    else
+      return x[22] ? 18'h20000 : 18'h1ffff;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    y_i <= sat_signed(yi_q);
+    y_q <= sat_signed(yq_q);
+    g <= (g_q[23:17] != '0) ? 18'h1ffff : {1'b0, g_q[16:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      out_valid <= 1'b0;
+    else
+      out_valid <= sum_valid;
+  end
+
+endmodule

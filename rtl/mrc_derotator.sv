@@ -1,0 +1,284 @@
+// Per-branch oscillator and derotation of the on-time sample.
+module mrc_derotator (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        clear,                 // payload start, oscillator to zero
+  input  logic [3:0]  kp,
+  input  logic [3:0]  ki,
+
+  // Phase detector of the last decided symbol
+  input  logic        pd_valid,
+  input  logic [17:0] pd,
+  output logic        theta_valid,
+
+  // Sample of the next symbol
+  input  logic        start,
+  input  logic        use_previous,          // phase of the symbol before the last update
+  input  logic [9:0]  r_i,
+  input  logic [9:0]  r_q,
+  output logic        d_valid,
+  output logic [11:0] d_i,
+  output logic [11:0] d_q
+);
+
+  localparam int W = 24;
+  localparam int MAXR = 16;
+
+  // ARITHMETIC HELPERS
+  function automatic logic [MAXR-1:0][W-1:0] add_product(
+    input logic [MAXR-1:0][W-1:0] rows,
+    input int                     first,
+    input logic [W-1:0]           a,         // multiplicand, sign-extended
+    input int                     a_bits,
+    input logic [W-1:0]           b,         // multiplier, sign-extended
+    input int                     b_bits,    // even
+    input logic                   negate,
+    input logic [W-1:0]           extra
+  );
+    logic [W-1:0] mag;
+    logic [W-1:0] r;
+    logic [W-1:0] correction;
+    logic         one;
+    logic         two;
+    logic         neg;
+    logic         neg_prev;
+    logic         low;
+    correction = extra;
+    neg_prev = 1'b0;
+    for (int k = 0; k < b_bits / 2; k++) begin
+      low = (k == 0) ? 1'b0 : b[2*k-1];
+      one = b[2*k] ^ low;
+      two = (b[2*k+1] & ~b[2*k] & ~low) | (~b[2*k+1] & b[2*k] & low);
+      neg = b[2*k+1] ^ negate;
+      mag = one ? a : (two ? (a << 1) : '0);
+      r = mag ^ {W{neg}};
+      rows[first+k] = ((r & ((W'(1) << (a_bits + 2)) - 1)) ^ (W'(1) << (a_bits + 1))) << (2 * k);
+      if (k > 0)
+        rows[first+k] = rows[first+k] | (W'(neg_prev) << (2 * k - 2));
+      correction = correction - (W'(1) << (a_bits + 1 + 2 * k));
+      neg_prev = neg;
+    end
+    rows[first+b_bits/2] = correction | (W'(neg_prev) << (b_bits - 2));
+    return rows;
+  endfunction
+
+  function automatic logic [MAXR-1:0][W-1:0] reduce(
+    input logic [MAXR-1:0][W-1:0] rows,
+    input int                     count,
+    input int                     levels
+  );
+    logic [MAXR-1:0][W-1:0] work;
+    logic [MAXR-1:0][W-1:0] next;
+    int n;
+    int groups;
+    int rest;
+    work = rows;
+    n = count;
+    for (int level = 0; level < levels; level++) begin
+      groups = n / 3;
+      rest = n % 3;
+      next = '0;
+      for (int i = 0; i < MAXR / 3; i++) begin
+        if (i < groups) begin
+          next[2*i] = work[3*i] ^ work[3*i+1] ^ work[3*i+2];
+          next[2*i+1] = ((work[3*i] & work[3*i+1]) | (work[3*i] & work[3*i+2]) | (work[3*i+1] & work[3*i+2])) << 1;
+        end
+      end
+      for (int i = 0; i < 2; i++)
+        if (i < rest)
+          next[2*groups+i] = work[3*groups+i];
+      work = next;
+      n = 2 * groups + rest;
+    end
+    return work;
+  endfunction
+
+  // floor(511 sin(2 pi k / 256) + 0.5) for the first quarter turn
+  function automatic logic [8:0] quarter_sine(input logic [6:0] k);
+    case (k)
+      7'd0: return 9'd0;
+      7'd1: return 9'd13;
+      7'd2: return 9'd25;
+      7'd3: return 9'd38;
+      7'd4: return 9'd50;
+      7'd5: return 9'd63;
+      7'd6: return 9'd75;
+      7'd7: return 9'd87;
+      7'd8: return 9'd100;
+      7'd9: return 9'd112;
+      7'd10: return 9'd124;
+      7'd11: return 9'd136;
+      7'd12: return 9'd148;
+      7'd13: return 9'd160;
+      7'd14: return 9'd172;
+      7'd15: return 9'd184;
+      7'd16: return 9'd196;
+      7'd17: return 9'd207;
+      7'd18: return 9'd218;
+      7'd19: return 9'd230;
+      7'd20: return 9'd241;
+      7'd21: return 9'd252;
+      7'd22: return 9'd263;
+      7'd23: return 9'd273;
+      7'd24: return 9'd284;
+      7'd25: return 9'd294;
+      7'd26: return 9'd304;
+      7'd27: return 9'd314;
+      7'd28: return 9'd324;
+      7'd29: return 9'd334;
+      7'd30: return 9'd343;
+      7'd31: return 9'd352;
+      7'd32: return 9'd361;
+      7'd33: return 9'd370;
+      7'd34: return 9'd379;
+      7'd35: return 9'd387;
+      7'd36: return 9'd395;
+      7'd37: return 9'd403;
+      7'd38: return 9'd410;
+      7'd39: return 9'd418;
+      7'd40: return 9'd425;
+      7'd41: return 9'd432;
+      7'd42: return 9'd438;
+      7'd43: return 9'd445;
+      7'd44: return 9'd451;
+      7'd45: return 9'd456;
+      7'd46: return 9'd462;
+      7'd47: return 9'd467;
+      7'd48: return 9'd472;
+      7'd49: return 9'd477;
+      7'd50: return 9'd481;
+      7'd51: return 9'd485;
+      7'd52: return 9'd489;
+      7'd53: return 9'd492;
+      7'd54: return 9'd496;
+      7'd55: return 9'd499;
+      7'd56: return 9'd501;
+      7'd57: return 9'd503;
+      7'd58: return 9'd505;
+      7'd59: return 9'd507;
+      7'd60: return 9'd509;
+      7'd61: return 9'd510;
+      7'd62: return 9'd510;
+      7'd63: return 9'd511;
+      7'd64: return 9'd511;
+      default: return 9'd0;
+    endcase
+  endfunction
+
+  // OSCILLATOR
+  logic [15:0] theta;
+  logic [15:0] theta_prev;
+  logic [15:0] frequency;
+
+  function automatic logic [17:0] round_shift(input logic [17:0] x, input logic [3:0] shift);
+    logic [18:0] sum;
+    sum = 19'(signed'(x)) + ((shift == 4'd0) ? 19'd0 : (19'd1 << (shift - 4'd1)));
+    return 18'(signed'(sum) >>> shift);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic [18:0] f_sum;
+    logic [15:0] f_next;
+    logic [17:0] step;
+    if (rst || clear) begin
+      theta <= '0;
+      theta_prev <= '0;
+      frequency <= '0;
+    end else if (pd_valid) begin
+      f_sum = 19'(signed'(frequency)) + 19'(signed'(round_shift(pd, ki)));
+      if (f_sum[18:15] == {4{f_sum[15]}})
+        f_next = f_sum[15:0];
+      else
+        f_next = f_sum[18] ? 16'h8000 : 16'h7fff;
+      frequency <= f_next;
+      theta_prev <= theta;
+      step = round_shift(pd, kp);
+      theta <= theta + f_next + step[15:0];
+    end
+  end
+
+  // Counted in the cycle of the write, so that the next derotation can start on the following edge
+  assign theta_valid = pd_valid & ~clear;
+
+  // TABLE LOOKUP
+  // Only the first quarter of the sine is stored. The quadrant sets the
+  // signs and whether the entry at k or at 64 - k is used.
+  logic [15:0] phase;
+  logic [7:0]  index;
+  logic [8:0]  near;
+  logic [8:0]  far;
+
+  assign phase = use_previous ? theta_prev : theta;
+  assign index = phase[15:8] + {7'd0, phase[7]};
+  assign near = quarter_sine({1'b0, index[5:0]});
+  assign far = quarter_sine(7'd64 - {1'b0, index[5:0]});
+
+  logic [8:0] sin_mag;
+  logic [8:0] cos_mag;
+  logic       sin_neg;
+  logic       cos_neg;
+  logic [9:0] sample_i;
+  logic [9:0] sample_q;
+  logic       table_valid;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      sin_mag <= index[6] ? far : near;
+      cos_mag <= index[6] ? near : far;
+      sin_neg <= index[7];
+      cos_neg <= index[7] ^ index[6];
+      sample_i <= r_i;
+      sample_q <= r_q;
+    end
+  end
+
+  // PRODUCTS
+  // dI = rI c + rQ s and dQ = rQ c - rI s, each with the rounding constant of the shift by 8
+  logic [1:0][W-1:0] i_rows;
+  logic [1:0][W-1:0] q_rows;
+  logic              rows_valid;
+
+  always_ff @(posedge clk) begin
+    logic [MAXR-1:0][W-1:0] rows;
+    logic [W-1:0]           cos_w;
+    logic [W-1:0]           sin_w;
+    cos_w = {{(W-9){1'b0}}, cos_mag};
+    sin_w = {{(W-9){1'b0}}, sin_mag};
+    rows = '0;
+    rows = add_product(rows, 0, cos_w, 10, W'(signed'(sample_i)), 10, cos_neg, W'(128));
+    rows = add_product(rows, 6, sin_w, 10, W'(signed'(sample_q)), 10, sin_neg, '0);
+    rows = reduce(rows, 12, 5);
+    i_rows <= {rows[1], rows[0]};
+    rows = '0;
+    rows = add_product(rows, 0, cos_w, 10, W'(signed'(sample_q)), 10, cos_neg, W'(128));
+    rows = add_product(rows, 6, sin_w, 10, W'(signed'(sample_i)), 10, ~sin_neg, '0);
+    rows = reduce(rows, 12, 5);
+    q_rows <= {rows[1], rows[0]};
+  end
+
+  // ROUND AND SATURATE
+  function automatic logic [11:0] sat_sample(input logic [W-1:0] sum);
+    if (sum[W-1:19] == {(W-19){sum[19]}})
+      return sum[19:8];
+    else
+      return sum[W-1] ? 12'h800 : 12'h7ff;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    d_i <= sat_sample(i_rows[0] + i_rows[1]);
+    d_q <= sat_sample(q_rows[0] + q_rows[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_valid <= 1'b0;
+      rows_valid <= 1'b0;
+      d_valid <= 1'b0;
+    end else begin
+      table_valid <= start;
+      rows_valid <= table_valid;
+      d_valid <= rows_valid;
+    end
+  end
+
+endmodule
