@@ -1,7 +1,7 @@
 import math
 from dataclasses import dataclass, field
 
-N_HYP = 8
+N_HYP = 4
 
 QPSK, QAM16, QAM64 = 0, 1, 2
 K_MOD = {QPSK: 4088, QAM16: 1828, QAM64: 892}

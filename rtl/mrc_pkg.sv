@@ -2,6 +2,6 @@
 package mrc_pkg;
 
   // Correlator timing hypotheses, one value for both products
-  localparam int N_HYP = 8;
+  localparam int N_HYP = 4;
 
 endpackage

@@ -78,13 +78,13 @@ def test_r2_matches_float_reference(modulation):
     for k, (cfo, gains) in enumerate([(0.0, (polar(1.0, 0.1), polar(0.8, 0.6))),
                                       (0.001, (polar(0.7, -0.3), polar(0.9, 0.2))),
                                       (-0.002, (polar(1.0, 0.45), polar(0.4, -0.1)))]):
-        built = build(modulation=modulation, length=32, nsym=300, timing=k + 2, gains=gains,
+        built = build(modulation=modulation, length=32, nsym=300, timing=(k + 2) % mrc.N_HYP, gains=gains,
                       cfo=cfo / (4 if modulation == mrc.QAM64 else 1), snr_db=38,
                       amplitude=140, seed=2000 + 10 * modulation + k)
         _, packets = mrc.receive(built.beats)
         packet = packets[0]
         best, reference = receive_float(packet.samples, packet.registers)
-        assert best == packet.hypothesis == k + 2
+        assert best == packet.hypothesis == (k + 2) % mrc.N_HYP
         for exact, floating in zip(packet.llrs, reference):
             mismatches += sum(a != b for a, b in zip(hard_bits(exact), hard_bits(floating)))
         errors += bit_errors(packet, built.bits)
