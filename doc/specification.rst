@@ -29,9 +29,11 @@ product. It changes only the schedule, so both levels give the same output
 from the same input. Each level's design file sets it through the define
 ``MRC_SYM_CYCLES``.
 
-``N_HYP`` is the number of timing hypotheses. It is one value for both levels,
-set in ``rtl/mrc_pkg.sv``. The model takes it as an argument and its tests
-check that its default equals the package's value.
+``N_HYP`` is the number of timing hypotheses, 4 on both levels, set in
+``rtl/mrc_pkg.sv``. The RTL works for any value from 4 to 12. The model takes
+it as an argument, and its tests check that its default equals the package's
+value. The value was chosen from the trial synthesis of both levels (see
+"Size" below).
 
 Number formats
 --------------
@@ -264,9 +266,9 @@ The term 3.06 m bounds m payload symbols at the 64-QAM corner, whose magnitude
 is 7 sqrt(2) / sqrt(21) of the unit grid, times |p| = sqrt(2). The bound 1.6 L
 keeps every late hypothesis at most 0.8 of the on-time correlation in a
 noiseless channel. The model's ``check_pattern`` applies the rule, and its
-tests put corner payload symbols at the worst place. The rule can only be met
-where L is long enough for the window, which the table in the model's tests
-states for the chosen N_HYP.
+tests put corner payload symbols at the worst place. At N_HYP = 4 only lag 1
+is bound, and every preamble length can meet the rule. An exhaustive search
+shows that L = 8 meets it up to N_HYP = 10, and L = 16 and 32 up to 12.
 
 Throughput
 ----------
@@ -281,6 +283,30 @@ The input accepts up to one beat per cycle. The search takes
 N_HYP + 2L - 2 samples, the decision stalls the input for a few cycles, and
 the payload then needs two samples per symbol, which the input provides with
 room to spare.
+
+Size
+----
+
+The plan gave about 46,000 cells on ASAP7 and 30,000 on IHP, with N_HYP free
+between 4 and 12 to reach them. The trial synthesis counted, with buffers and
+ties left out:
+
+=====  ============  ============
+N_HYP  ASAP7 cells   IHP cells
+=====  ============  ============
+4      40,713        42,577
+8      44,030        46,467
+12     47,642        49,691
+=====  ============  ============
+
+N_HYP = 4 gives the smallest of the larger relative errors, so it was chosen.
+The planned size of IHP is restated as about 42,500 cells. It cannot be
+reached at any N_HYP, because IHP has no full-adder, half-adder or majority
+cell, and the multipliers and carry-save trees of the decision loop, which
+hold most of the logic, are built from AND, OR and XOR cells instead. The
+planned size of ASAP7 is restated as about 41,000 cells, the smallest N_HYP
+being forced by IHP. The counts move as the loop is closed, and the run table
+gives the current ones.
 
 Clocking, reset and test
 ------------------------
