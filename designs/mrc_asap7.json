@@ -3,6 +3,10 @@
   "files": [
     "rtl/mrc_pkg.sv",
     "rtl/asap7/mrc_clock_gate.sv",
+    "rtl/mrc_carry_level.sv",
+    "rtl/mrc_carry_pairs.sv",
+    "rtl/mrc_carry_out.sv",
+    "rtl/mrc_adder.sv",
     "rtl/mrc_axis_in.sv",
     "rtl/mrc_config.sv",
     "rtl/mrc_correlator.sv",

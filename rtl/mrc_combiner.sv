@@ -20,9 +20,12 @@ module mrc_combiner #(
 );
 
   // STAGE TABLE
-  // Three cuts in both tables: inside the product trees, after the adders and
-  // after saturation. The 8-cycle table stops the trees one level earlier.
-  localparam int TREE_LEVELS = (SYM_CYCLES == 8) ? 5 : 6;
+  // Both tables cut the product trees after four levels. The 6-cycle table
+  // registers the sums and leaves the saturation to the slicer's compare stage.
+  // The 8-cycle table registers the last two rows, and adds and saturates in a
+  // third stage.
+  localparam int TREE_LEVELS = 4;
+  localparam bit REG_OUTPUT = (SYM_CYCLES == 8);
 
   localparam int W = 32;
   localparam int MAXR = 40;
@@ -136,19 +139,6 @@ module mrc_combiner #(
     return work;
   endfunction
 
-  // Kogge-Stone adder, written out so that synthesis cannot fall back to a ripple carry
-  function automatic logic [W-1:0] add_fast(input logic [W-1:0] a, input logic [W-1:0] b, input logic cin);
-    logic [W-1:0] gen;
-    logic [W-1:0] prop;
-    gen = (a & b) | {{(W-1){1'b0}}, (a[0] ^ b[0]) & cin};
-    prop = a ^ b;
-    for (int span = 1; span < W; span = span * 2) begin
-      gen = gen | (prop & (gen << span));
-      prop = prop & (prop << span);
-    end
-    return a ^ b ^ {gen[W-2:0], cin};
-  endfunction
-
   function automatic logic [W-1:0] sext14(input logic [13:0] x);
     return {{(W-14){x[13]}}, x};
   endfunction
@@ -218,9 +208,9 @@ module mrc_combiner #(
   logic [MAXR-1:0][W-1:0] yi_last;
   logic [MAXR-1:0][W-1:0] yq_last;
   logic [MAXR-1:0][W-1:0] g_last;
-  logic [W-1:0]           yi_sum;
-  logic [W-1:0]           yq_sum;
-  logic [W-1:0]           g_sum;
+  logic [27:0]            yi_sum;
+  logic [27:0]            yq_sum;
+  logic [28:0]            g_sum;
 
   always_comb begin
     yi_last = '0;
@@ -232,22 +222,45 @@ module mrc_combiner #(
     yi_last = reduce(yi_last, Y_CUT, 4);
     yq_last = reduce(yq_last, Y_CUT, 4);
     g_last = reduce(g_last, G_CUT, 4);
-    yi_sum = add_fast(yi_last[0], yi_last[1], 1'b0);
-    yq_sum = add_fast(yq_last[0], yq_last[1], 1'b0);
-    g_sum = add_fast(g_last[0], g_last[1], 1'b0);
   end
 
   // Y plus rounding fits 28 bits and G plus rounding 29 bits. The bits below
-  // the shift by 5 are dropped here, the rounding constant being in the sum.
+  // the shift by 5 are dropped after the adders, the rounding constant being in
+  // the sum. The 8-cycle table registers the two rows and adds them in the
+  // saturation stage.
   logic [22:0] yi_q;
   logic [22:0] yq_q;
   logic [23:0] g_q;
   logic        sum_valid;
 
-  always_ff @(posedge clk) begin
-    yi_q <= yi_sum[27:5];
-    yq_q <= yq_sum[27:5];
-    g_q <= g_sum[28:5];
+  if (REG_OUTPUT) begin : g_rows_reg
+    logic [1:0][27:0] yi_pair;
+    logic [1:0][27:0] yq_pair;
+    logic [1:0][28:0] g_pair;
+
+    always_ff @(posedge clk) begin
+      yi_pair <= {yi_last[1][27:0], yi_last[0][27:0]};
+      yq_pair <= {yq_last[1][27:0], yq_last[0][27:0]};
+      g_pair <= {g_last[1][28:0], g_last[0][28:0]};
+    end
+
+    mrc_adder #(.W(28)) u_yi_sum (.a(yi_pair[0]), .b(yi_pair[1]), .cin(1'b0), .sum(yi_sum));
+    mrc_adder #(.W(28)) u_yq_sum (.a(yq_pair[0]), .b(yq_pair[1]), .cin(1'b0), .sum(yq_sum));
+    mrc_adder #(.W(29)) u_g_sum (.a(g_pair[0]), .b(g_pair[1]), .cin(1'b0), .sum(g_sum));
+
+    assign yi_q = yi_sum[27:5];
+    assign yq_q = yq_sum[27:5];
+    assign g_q = g_sum[28:5];
+  end else begin : g_sum_reg
+    mrc_adder #(.W(28)) u_yi_sum (.a(yi_last[0][27:0]), .b(yi_last[1][27:0]), .cin(1'b0), .sum(yi_sum));
+    mrc_adder #(.W(28)) u_yq_sum (.a(yq_last[0][27:0]), .b(yq_last[1][27:0]), .cin(1'b0), .sum(yq_sum));
+    mrc_adder #(.W(29)) u_g_sum (.a(g_last[0][28:0]), .b(g_last[1][28:0]), .cin(1'b0), .sum(g_sum));
+
+    always_ff @(posedge clk) begin
+      yi_q <= yi_sum[27:5];
+      yq_q <= yq_sum[27:5];
+      g_q <= g_sum[28:5];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -265,17 +278,24 @@ module mrc_combiner #(
       return x[22] ? 18'h20000 : 18'h1ffff;
   endfunction
 
-  always_ff @(posedge clk) begin
-    y_i <= sat_signed(yi_q);
-    y_q <= sat_signed(yq_q);
-    g <= (g_q[23:17] != '0) ? 18'h1ffff : {1'b0, g_q[16:0]};
-  end
+  if (REG_OUTPUT) begin : g_output_reg
+    always_ff @(posedge clk) begin
+      y_i <= sat_signed(yi_q);
+      y_q <= sat_signed(yq_q);
+      g <= (g_q[23:17] != '0) ? 18'h1ffff : {1'b0, g_q[16:0]};
+    end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      out_valid <= 1'b0;
-    else
-      out_valid <= sum_valid;
+    always_ff @(posedge clk) begin
+      if (rst)
+        out_valid <= 1'b0;
+      else
+        out_valid <= sum_valid;
+    end
+  end else begin : g_output_wire
+    assign y_i = sat_signed(yi_q);
+    assign y_q = sat_signed(yq_q);
+    assign g = (g_q[23:17] != '0) ? 18'h1ffff : {1'b0, g_q[16:0]};
+    assign out_valid = sum_valid;
   end
 
 endmodule

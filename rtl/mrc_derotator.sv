@@ -166,39 +166,104 @@ module mrc_derotator (
   endfunction
 
   // OSCILLATOR
+  // The phase detector is shifted by KI and KP in its own cycle. rnd(x, k) is
+  // (x >>> k) plus bit k - 1 of x, so the rounding enters the adders as a carry.
   logic [15:0] theta;
   logic [15:0] theta_prev;
   logic [15:0] frequency;
-
-  function automatic logic [17:0] round_shift(input logic [17:0] x, input logic [3:0] shift);
-    logic [18:0] sum;
-    sum = 19'(signed'(x)) + ((shift == 4'd0) ? 19'd0 : (19'd1 << (shift - 4'd1)));
-    return 18'(signed'(sum) >>> shift);
-  endfunction
+  logic [17:0] step_f;
+  logic [15:0] step_p;
+  logic        round_f;
+  logic        round_p;
+  logic        step_valid;
 
   always_ff @(posedge clk) begin
-    logic [18:0] f_sum;
-    logic [15:0] f_next;
-    logic [17:0] step;
+    logic [17:0] shifted;
+    shifted = 18'(signed'(pd) >>> ki);
+    step_f <= shifted;
+    round_f <= (ki != 4'd0) && pd[ki - 4'd1];
+    shifted = 18'(signed'(pd) >>> kp);
+    step_p <= shifted[15:0];
+    round_p <= (kp != 4'd0) && pd[kp - 4'd1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear)
+      step_valid <= 1'b0;
+    else
+      step_valid <= pd_valid;
+  end
+
+  // The phase sum is formed for the plain frequency sum and for both saturated
+  // values at once, and the overflow of the frequency sum picks one of them.
+  logic [18:0] f_sum;
+  logic [15:0] f_next;
+  logic [1:0]  overflow;                     // {negative, positive}
+  logic [2:0][1:0][15:0] phase_rows;         // plain, 7fff, 8000
+  logic [2:0][15:0] phase_sum;
+  logic [15:0] theta_next;
+
+  mrc_adder #(
+    .W (19)
+  ) u_frequency (
+    .a   (19'(signed'(frequency))),
+    .b   (19'(signed'(step_f))),
+    .cin (round_f),
+    .sum (f_sum)
+  );
+
+  always_comb begin
+    logic [15:0] sum;
+    logic [15:0] carry;
+    overflow = (f_sum[18:15] == {4{f_sum[15]}}) ? 2'b00 : (f_sum[18] ? 2'b10 : 2'b01);
+    case (overflow)
+      2'b01:   f_next = 16'h7fff;
+      2'b10:   f_next = 16'h8000;
+      default: f_next = f_sum[15:0];
+    endcase
+
+    // theta + frequency + step_f + step_p, with round_f as the low bit of the carry row
+    sum = theta ^ frequency ^ step_f[15:0];
+    carry = ((theta & frequency) | (theta & step_f[15:0]) | (frequency & step_f[15:0])) << 1 | {15'd0, round_f};
+    phase_rows[0] = {((sum & carry) | (sum & step_p) | (carry & step_p)) << 1, sum ^ carry ^ step_p};
+
+    phase_rows[1] = {((theta & step_p) | ((theta | step_p) & 16'h7fff)) << 1, theta ^ step_p ^ 16'h7fff};
+    phase_rows[2] = {theta, step_p ^ 16'h8000};
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_phase
+    mrc_adder #(
+      .W (16)
+    ) u_phase (
+      .a   (phase_rows[k][0]),
+      .b   (phase_rows[k][1]),
+      .cin (round_p),
+      .sum (phase_sum[k])
+    );
+  end
+
+  always_comb begin
+    case (overflow)
+      2'b01:   theta_next = phase_sum[1];
+      2'b10:   theta_next = phase_sum[2];
+      default: theta_next = phase_sum[0];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
     if (rst || clear) begin
       theta <= '0;
       theta_prev <= '0;
       frequency <= '0;
-    end else if (pd_valid) begin
-      f_sum = 19'(signed'(frequency)) + 19'(signed'(round_shift(pd, ki)));
-      if (f_sum[18:15] == {4{f_sum[15]}})
-        f_next = f_sum[15:0];
-      else
-        f_next = f_sum[18] ? 16'h8000 : 16'h7fff;
+    end else if (step_valid) begin
       frequency <= f_next;
       theta_prev <= theta;
-      step = round_shift(pd, kp);
-      theta <= theta + f_next + step[15:0];
+      theta <= theta_next;
     end
   end
 
   // Counted in the cycle of the write, so that the next derotation can start on the following edge
-  assign theta_valid = pd_valid & ~clear;
+  assign theta_valid = step_valid & ~clear;
 
   // TABLE LOOKUP
   // Only the first quarter of the sine is stored. The quadrant sets the
@@ -257,6 +322,8 @@ module mrc_derotator (
   end
 
   // ROUND AND SATURATE
+  // The sum is left to the loop's sample register, which is loaded in the cycle
+  // that d_valid is high.
   function automatic logic [11:0] sat_sample(input logic [W-1:0] sum);
     if (sum[W-1:19] == {(W-19){sum[19]}})
       return sum[19:8];
@@ -264,20 +331,23 @@ module mrc_derotator (
       return sum[W-1] ? 12'h800 : 12'h7ff;
   endfunction
 
-  always_ff @(posedge clk) begin
-    d_i <= sat_sample(i_rows[0] + i_rows[1]);
-    d_q <= sat_sample(q_rows[0] + q_rows[1]);
-  end
+  logic [W-1:0] i_sum;
+  logic [W-1:0] q_sum;
+
+  mrc_adder #(.W(W)) u_i_sum (.a(i_rows[0]), .b(i_rows[1]), .cin(1'b0), .sum(i_sum));
+  mrc_adder #(.W(W)) u_q_sum (.a(q_rows[0]), .b(q_rows[1]), .cin(1'b0), .sum(q_sum));
+
+  assign d_i = sat_sample(i_sum);
+  assign d_q = sat_sample(q_sum);
+  assign d_valid = rows_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       table_valid <= 1'b0;
       rows_valid <= 1'b0;
-      d_valid <= 1'b0;
     end else begin
       table_valid <= start;
       rows_valid <= table_valid;
-      d_valid <= rows_valid;
     end
   end
 

@@ -46,11 +46,6 @@ module mrc_lms #(
   output logic [16:0] err_term
 );
 
-  // STAGE TABLE
-  // Both tables register the update tree. The 8-cycle table also registers the
-  // sum ahead of the shift and saturation.
-  localparam bit REG_SUM = (SYM_CYCLES == 8);
-
   localparam int W = 30;
   localparam int MAXR = 16;
 
@@ -141,58 +136,41 @@ module mrc_lms #(
     return narrow;
   endfunction
 
-  // Kogge-Stone adders, written out so that synthesis cannot fall back to a ripple carry
-  function automatic logic [W-1:0] add_fast(input logic [W-1:0] a, input logic [W-1:0] b, input logic cin);
-    logic [W-1:0] gen;
-    logic [W-1:0] prop;
-    gen = (a & b) | {{(W-1){1'b0}}, (a[0] ^ b[0]) & cin};
-    prop = a ^ b;
-    for (int span = 1; span < W; span = span * 2) begin
-      gen = gen | (prop & (gen << span));
-      prop = prop & (prop << span);
-    end
-    return a ^ b ^ {gen[W-2:0], cin};
-  endfunction
-
-  function automatic logic [31:0] add_wide(input logic [31:0] a, input logic [31:0] b);
-    logic [31:0] gen;
-    logic [31:0] prop;
-    gen = a & b;
-    prop = a ^ b;
-    for (int span = 1; span < 32; span = span * 2) begin
-      gen = gen | (prop & (gen << span));
-      prop = prop & (prop << span);
-    end
-    return a ^ b ^ {gen[30:0], 1'b0};
-  endfunction
-
   // A signed row of the given width with its sign bit flipped, so that it needs
   // no sign extension. The weight of the flip goes into the constant row.
   function automatic logic [W-1:0] flip_sign(input logic [W-1:0] x, input int bits);
     return (x & ((W'(1) << bits) - 1)) ^ (W'(1) << (bits - 1));
   endfunction
 
-  // Magnitude 1, 3, 5 or 7 from the thermometer code
-  function automatic logic [16:0] pick_odd(input logic [2:0] therm, input logic [16:0] v1, input logic [16:0] v3,
-                                           input logic [16:0] v5, input logic [16:0] v7);
+  // |a| x as two rows: x or 3x, plus 4x for the outer half of the levels
+  function automatic logic [1:0][16:0] odd_rows(input logic [2:0] therm, input logic [16:0] x1, input logic [16:0] x3);
+    logic [1:0][16:0] rows;
+    rows[0] = (therm[2] || (therm[0] && !therm[1])) ? x3 : x1;
+    rows[1] = therm[1] ? (x1 << 2) : '0;
+    return rows;
+  endfunction
+
+  // |a| x from the registered multiples
+  function automatic logic [16:0] pick_odd(input logic [2:0] therm, input logic [16:0] x1, input logic [16:0] x3,
+                                           input logic [16:0] x5, input logic [16:0] x7);
     if (therm[2])
-      return v7;
+      return x7;
     else if (therm[1])
-      return v5;
+      return x5;
     else if (therm[0])
-      return v3;
+      return x3;
     else
-      return v1;
+      return x1;
   endfunction
 
   // (a^2 - 1) / 8 is 0, 1, 3 or 6
-  function automatic logic [16:0] pick_square(input logic [2:0] therm, input logic [16:0] v1, input logic [16:0] v3);
+  function automatic logic [16:0] pick_square(input logic [2:0] therm, input logic [16:0] x1, input logic [16:0] x3);
     if (therm[2])
-      return {v3[15:0], 1'b0};
+      return x3 << 1;
     else if (therm[1])
-      return v3;
+      return x3;
     else if (therm[0])
-      return v1;
+      return x1;
     else
       return '0;
   endfunction
@@ -200,12 +178,34 @@ module mrc_lms #(
   // SYMBOL REGISTERS
   logic [3:0][13:0] h;                       // {1Q, 1I, 0Q, 0I}
   logic [3:0][11:0] d;
+  logic [3:0][13:0] d3;                      // 3d, taken with d
+  logic [3:0][15:0] h3;                      // 3h, 5h and 7h of the symbol in the loop
+  logic [3:0][16:0] h5;
+  logic [3:0][16:0] h7;
   logic [3:0][13:0] h_next;
   logic             h_update;
 
+  logic [3:0][11:0] rot;
+  logic [3:0][13:0] rot3;
+
+  assign rot = {rot1_q, rot1_i, rot0_q, rot0_i};
+
+  for (genvar c = 0; c < 4; c++) begin : g_rot3
+    mrc_adder #(
+      .W (14)
+    ) u_rot3 (
+      .a   (14'(signed'(rot[c]))),
+      .b   ({rot[c][11], rot[c], 1'b0}),
+      .cin (1'b0),
+      .sum (rot3[c])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    if (start)
-      d <= {rot1_q, rot1_i, rot0_q, rot0_i};
+    if (start) begin
+      d <= rot;
+      d3 <= rot3;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -213,6 +213,15 @@ module mrc_lms #(
       h <= {init1_q, init1_i, init0_q, init0_i};
     else if (h_update)
       h <= h_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (loop_valid)
+      for (int c = 0; c < 4; c++) begin
+        h3[c] <= 16'(signed'(h[c])) * 16'sd3;
+        h5[c] <= 17'(signed'(h[c])) * 17'sd5;
+        h7[c] <= 17'(signed'(h[c])) * 17'sd7;
+      end
   end
 
   always_ff @(posedge clk) begin
@@ -226,45 +235,39 @@ module mrc_lms #(
   assign {d1_q, d1_i, d0_q, d0_i} = d;
 
   // LEVEL MULTIPLES
-  logic [3:0][16:0] h1;
-  logic [3:0][16:0] h3;
-  logic [3:0][16:0] h5;
-  logic [3:0][16:0] h7;
-  logic [3:0][16:0] d1;
-  logic [3:0][16:0] d3;
-  logic [3:0][16:0] d5;
-  logic [3:0][16:0] d7;
+  logic [3:0][16:0] hx1;
+  logic [3:0][16:0] hx3;
+  logic [3:0][16:0] dx1;
+  logic [3:0][16:0] dx3;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      h1[c] = 17'(signed'(h[c]));
-      h3[c] = (h1[c] << 1) + h1[c];
-      h5[c] = (h1[c] << 2) + h1[c];
-      h7[c] = (h1[c] << 3) - h1[c];
-      d1[c] = 17'(signed'(d[c]));
-      d3[c] = (d1[c] << 1) + d1[c];
-      d5[c] = (d1[c] << 2) + d1[c];
-      d7[c] = (d1[c] << 3) - d1[c];
+      hx1[c] = 17'(signed'(h[c]));
+      hx3[c] = 17'(signed'(h3[c]));
+      dx1[c] = 17'(signed'(d[c]));
+      dx3[c] = 17'(signed'(d3[c]));
     end
   end
 
   // UPDATE TREE
   // u = d conj(s) - h |s|^2 equals e conj(s), so every row is a multiple of d or h
-  // that is ready before the decision. h |s|^2 is split as 2h + 8h (aI^2 - 1) / 8
-  // + 8h (aQ^2 - 1) / 8. h << MU carries the rounding bit, and the carries of the
-  // five negations go into the constant row.
-  localparam logic [W-1:0] UPDATE_CONST = -(W'(1) << 14) - (W'(1) << 14) - (W'(1) << 19) - (W'(1) << 19)
+  // held in a register before the decision. h |s|^2 is split as 2h + 8h (aI^2 - 1) / 8
+  // + 8h (aQ^2 - 1) / 8. h << MU carries the rounding bit. The carries of the negated
+  // d rows sit in the three free low bits of the first square row, and the other
+  // negation carries and sign-bit flips are in the constant row.
+  localparam logic [W-1:0] UPDATE_CONST = W'(17) - (W'(1) << 15) - (W'(1) << 15) - (W'(1) << 15) - (W'(1) << 15)
+                                          - (W'(1) << 19) - (W'(1) << 19)
                                           - (W'(1) << 14);
 
   logic [3:0][1:0][W-1:0] update_rows;
 
   always_comb begin
     logic [MAXR-1:0][W-1:0] rows;
+    logic [1:0][16:0]       part;
     logic [W-1:0]           round_bit;
-    logic [W-1:0]           level;
+    logic [2:0]             carries;
     logic                   sign_a;
     logic                   sign_b;
-    logic                   any;
     int                     other;
     round_bit = (mu == 4'd0) ? '0 : (W'(1) << (mu - 4'd1));
     for (int c = 0; c < 4; c++) begin
@@ -272,20 +275,20 @@ module mrc_lms #(
       other = (c % 2 == 0) ? c + 1 : c - 1;
       sign_a = sign_i;
       sign_b = (c % 2 == 0) ? sign_q : ~sign_q;
-      any = sign_a | sign_b;
+      carries = {sign_a & sign_b, sign_a ^ sign_b, 1'b0};
       rows = '0;
-      level = W'(signed'(pick_odd(therm_i, d1[c], d3[c], d5[c], d7[c]) ^ {17{sign_a}}));
-      rows[0] = flip_sign(level, 15);
-      level = W'(signed'(pick_odd(therm_q, d1[other], d3[other], d5[other], d7[other]) ^ {17{sign_b}}));
-      rows[1] = flip_sign(level, 15);
-      level = ~(W'(signed'(pick_square(therm_i, h1[c], h3[c]))) << 3);
-      rows[2] = flip_sign(level, 20);
-      level = ~(W'(signed'(pick_square(therm_q, h1[c], h3[c]))) << 3);
-      rows[3] = flip_sign(level, 20);
-      rows[4] = (W'(signed'(h[c])) << mu) | round_bit;
-      rows[5] = flip_sign(~(W'(signed'(h[c])) << 1), 15);
-      rows[6] = UPDATE_CONST | {{(W-3){1'b0}}, any, ~any, ~(sign_a ^ sign_b)};
-      rows = reduce(rows, 7, 4);
+      part = odd_rows(therm_i, dx1[c], dx3[c]);
+      rows[0] = flip_sign(W'(signed'(part[0] ^ {17{sign_a}})), 16);
+      rows[1] = flip_sign(W'(signed'(part[1] ^ {17{sign_a}})), 16);
+      part = odd_rows(therm_q, dx1[other], dx3[other]);
+      rows[2] = flip_sign(W'(signed'(part[0] ^ {17{sign_b}})), 16);
+      rows[3] = flip_sign(W'(signed'(part[1] ^ {17{sign_b}})), 16);
+      rows[4] = flip_sign((W'(signed'(~pick_square(therm_i, hx1[c], hx3[c]))) << 3) | W'(carries), 20);
+      rows[5] = flip_sign(W'(signed'(~pick_square(therm_q, hx1[c], hx3[c]))) << 3, 20);
+      rows[6] = (W'(signed'(h[c])) << mu) | round_bit;
+      rows[7] = flip_sign(~(W'(signed'(h[c])) << 1), 15);
+      rows[8] = UPDATE_CONST;
+      rows = reduce(rows, 9, 4);
       update_rows[c] = {rows[1], rows[0]};
     end
   end
@@ -310,33 +313,31 @@ module mrc_lms #(
   logic [3:0][W-1:0] sum_stage;
   logic              sum_valid;
 
-  always_comb begin
-    logic [1:0][W-1:0] pair;
-    for (int c = 0; c < 4; c++) begin
-      pair = update_cut[c];
-      update_sum[c] = add_fast(pair[0], pair[1], 1'b0);
-    end
+  for (genvar c = 0; c < 4; c++) begin : g_update_sum
+    mrc_adder #(
+      .W (W)
+    ) u_sum (
+      .a   (update_cut[c][0]),
+      .b   (update_cut[c][1]),
+      .cin (1'b0),
+      .sum (update_sum[c])
+    );
   end
 
-  if (REG_SUM) begin : g_sum_reg
-    always_ff @(posedge clk) begin
-      sum_stage <= update_sum;
-    end
+  always_ff @(posedge clk) begin
+    sum_stage <= update_sum;
+  end
 
-    always_ff @(posedge clk) begin
-      if (rst)
-        sum_valid <= 1'b0;
-      else
-        sum_valid <= cut_valid;
-    end
-  end else begin : g_sum_wire
-    assign sum_stage = update_sum;
-    assign sum_valid = cut_valid;
+  always_ff @(posedge clk) begin
+    if (rst)
+      sum_valid <= 1'b0;
+    else
+      sum_valid <= cut_valid;
   end
 
   // SHIFT AND SATURATE
   // MU is decoded once into a one-hot select and an overflow mask, so that the
-  // shift is a single AND-OR level behind the adder.
+  // shift is a single AND-OR level behind the sum register.
   logic [15:0]  shift_select;
   logic [W-2:0] overflow_mask;               // bits that must repeat the sign
 
@@ -372,17 +373,38 @@ module mrc_lms #(
   logic [3:0][17:0] t;
   logic             t_valid;
 
-  always_ff @(posedge clk) begin
+  logic [3:0][1:0][17:0] t_rows;
+  logic [3:0][17:0]      t_next;
+
+  always_comb begin
     logic [17:0] first;
     logic [17:0] second;
-    for (int b = 0; b < 2; b++) begin
-      first = 18'(signed'(pick_odd(therm_i, h1[2*b], h3[2*b], h5[2*b], h7[2*b]) ^ {17{sign_i}}));
-      second = 18'(signed'(pick_odd(therm_q, h1[2*b+1], h3[2*b+1], h5[2*b+1], h7[2*b+1]) ^ {17{~sign_q}}));
-      t[2*b] <= first + second + {17'd0, sign_i} + {17'd0, ~sign_q};
-      first = 18'(signed'(pick_odd(therm_q, h1[2*b], h3[2*b], h5[2*b], h7[2*b]) ^ {17{sign_q}}));
-      second = 18'(signed'(pick_odd(therm_i, h1[2*b+1], h3[2*b+1], h5[2*b+1], h7[2*b+1]) ^ {17{sign_i}}));
-      t[2*b+1] <= first + second + {17'd0, sign_q} + {17'd0, sign_i};
+    logic [17:0] carries;
+    logic        sign_b;
+    for (int c = 0; c < 4; c++) begin
+      // Own component times aI, the other one times -aQ (I) or aQ (Q)
+      sign_b = (c % 2 == 0) ? ~sign_q : sign_q;
+      first = 18'(signed'(pick_odd(therm_i, hx1[c], hx3[c], h5[c], h7[c]) ^ {17{sign_i}}));
+      second = 18'(signed'(pick_odd(therm_q, hx1[c ^ 1], hx3[c ^ 1], h5[c ^ 1], h7[c ^ 1]) ^ {17{sign_b}}));
+      carries = {16'd0, sign_i & sign_b, sign_i ^ sign_b};
+      t_rows[c][0] = first ^ second ^ carries;
+      t_rows[c][1] = ((first & second) | (first & carries) | (second & carries)) << 1;
     end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_t_sum
+    mrc_adder #(
+      .W (18)
+    ) u_sum (
+      .a   (t_rows[c][0]),
+      .b   (t_rows[c][1]),
+      .cin (1'b0),
+      .sum (t_next[c])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    t <= t_next;
   end
 
   always_ff @(posedge clk) begin
@@ -397,10 +419,23 @@ module mrc_lms #(
   logic [1:0][1:0][31:0]  pd_cut;
   logic                   e_valid;
 
+  logic [3:0][18:0] e_full;
+
+  for (genvar c = 0; c < 4; c++) begin : g_error
+    mrc_adder #(
+      .W (19)
+    ) u_difference (
+      .a   (19'(signed'(d[c]))),
+      .b   (~19'(signed'(t[c]))),
+      .cin (1'b1),
+      .sum (e_full[c])
+    );
+  end
+
   always_ff @(posedge clk) begin
     logic [18:0] e;
     for (int c = 0; c < 4; c++) begin
-      e = 19'(signed'(d[c])) - 19'(signed'(t[c]));
+      e = e_full[c];
       if (e[18:11] == {8{e[11]}})
         e_clipped[c] <= e[11:0];
       else
@@ -428,40 +463,67 @@ module mrc_lms #(
   end
 
   // PHASE DETECTOR
+  logic [1:0][31:0] pd_sum;
+  logic             pd_sum_valid;
+
+  logic [1:0][31:0] pd_total;
+
+  for (genvar b = 0; b < 2; b++) begin : g_pd_sum
+    mrc_adder #(
+      .W (32)
+    ) u_sum (
+      .a   (pd_cut[b][0]),
+      .b   (pd_cut[b][1]),
+      .cin (1'b0),
+      .sum (pd_total[b])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    logic [31:0]       sum;
-    logic [31:0]       shifted;
-    logic [17:0]       value [2];
-    logic [1:0][31:0]  pair;
+    pd_sum <= pd_total;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [17:0] value [2];
+    logic [31:0] sum;
     for (int b = 0; b < 2; b++) begin
-      pair = pd_cut[b];
-      sum = add_wide(pair[0], pair[1]);
-      shifted = 32'(signed'(sum) >>> 4);
-      if (shifted[31:17] == {15{shifted[31]}})
-        value[b] = shifted[17:0];
+      sum = pd_sum[b];
+      if (sum[31:21] == {11{sum[21]}})
+        value[b] = sum[21:4];
       else
-        value[b] = shifted[31] ? 18'h20000 : 18'h1ffff;
+        value[b] = sum[31] ? 18'h20000 : 18'h1ffff;
     end
     pd0 <= pll_en ? value[0] : '0;
     pd1 <= pll_en ? value[1] : '0;
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      pd_sum_valid <= 1'b0;
       pd_valid <= 1'b0;
-    else
-      pd_valid <= e_valid;
+    end else begin
+      pd_sum_valid <= e_valid;
+      pd_valid <= pd_sum_valid;
+    end
   end
 
   // ERROR ENERGY
   // One squarer serves the four error components in turn. The next symbol's
-  // errors come at least SYM_CYCLES cycles later.
+  // errors come at least SYM_CYCLES cycles later. The square is split at bit 6
+  // into three small products, which are added in the following cycle.
   logic [3:0][11:0] queue;
   logic [2:0]       pending;
+  logic [10:0]      high_square;
+  logic signed [11:0] mixed_product;
+  logic [11:0]      low_square;
+  logic             parts_valid;
   logic [22:0]      square;
   logic             square_valid;
   logic [24:0]      energy;
-  logic             energy_last;
+  logic             parts_first;
+  logic             parts_last;
+  logic             square_first;
+  logic             square_last;
 
   always_ff @(posedge clk) begin
     if (e_valid)
@@ -471,31 +533,84 @@ module mrc_lms #(
   end
 
   always_ff @(posedge clk) begin
-    square <= 23'(signed'(queue[0]) * signed'(queue[0]));
+    logic signed [11:0] high;
+    logic signed [11:0] low;
+    high = signed'(queue[0][11:6]);
+    low = signed'({6'd0, queue[0][5:0]});
+    high_square <= 11'(high * high);
+    mixed_product <= high * low;
+    low_square <= 12'(low * low);
+  end
+
+  logic [22:0] square_sum;
+  logic [22:0] square_carry;
+  logic [22:0] square_next;
+
+  always_comb begin
+    logic [22:0] high;
+    logic [22:0] mixed;
+    logic [22:0] low;
+    high = {high_square, 12'd0};
+    mixed = 23'({{11{mixed_product[11]}}, mixed_product} << 7);
+    low = {11'd0, low_square};
+    square_sum = high ^ mixed ^ low;
+    square_carry = ((high & mixed) | (high & low) | (mixed & low)) << 1;
+  end
+
+  mrc_adder #(
+    .W (23)
+  ) u_square (
+    .a   (square_sum),
+    .b   (square_carry),
+    .cin (1'b0),
+    .sum (square_next)
+  );
+
+  always_ff @(posedge clk) begin
+    square <= square_next;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
+      parts_valid <= 1'b0;
+      parts_first <= 1'b0;
+      parts_last <= 1'b0;
       square_valid <= 1'b0;
-      energy_last <= 1'b0;
+      square_first <= 1'b0;
+      square_last <= 1'b0;
       err_valid <= 1'b0;
     end else begin
       if (e_valid)
         pending <= 3'd4;
       else if (pending != '0)
         pending <= pending - 3'd1;
-      square_valid <= pending != '0;
-      energy_last <= pending == 3'd1;
-      err_valid <= energy_last;
+      parts_valid <= pending != '0;
+      parts_first <= pending == 3'd4;
+      parts_last <= pending == 3'd1;
+      square_valid <= parts_valid;
+      square_first <= parts_first;
+      square_last <= parts_last;
+      err_valid <= square_last;
     end
   end
 
+  // The first square of a symbol starts the sum from the rounding constant, so
+  // that the last add of one symbol can meet the first square of the next.
+  logic [24:0] energy_next;
+
+  mrc_adder #(
+    .W (25)
+  ) u_energy (
+    .a   (square_first ? 25'd128 : energy),
+    .b   ({2'd0, square}),
+    .cin (1'b0),
+    .sum (energy_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (e_valid)
-      energy <= 25'd128;
-    else if (square_valid)
-      energy <= energy + 25'(square);
+    if (square_valid)
+      energy <= energy_next;
   end
 
   assign err_term = energy[24:8];
