@@ -192,20 +192,42 @@ def case_signals():
         modulation=mrc.QAM64, length=16, nsym=40, timing=2,
         gains=(polar(1.0, 0.125), polar(0.85, -0.3)), cfo=0.002,
         snr_db=35, amplitude=300, loop=(0, 0, 0, 1, 0), seed=720)))
+
+    # Channel estimates of 512 and more at MU = 10 must not saturate
+    gains = (polar(1.0, 0.0), polar(0.9, 0.5))
+    loop = (10,) + ch.default_loop(mrc.QPSK, 280, gains)[1:]
+    built.append(ch.build_packet(spec(
+        modulation=mrc.QPSK, length=16, nsym=40, timing=1, gains=gains,
+        snr_db=35, amplitude=280, loop=loop, seed=730)))
     return built
 
 
 def case_persist():
+    # Header only after reset, so every other register runs at its reset value
+    built = [ch.build_packet(spec(
+        modulation=mrc.QPSK, length=8, nsym=12, timing=1, pattern=0,
+        gains=(polar(0.8, 0.3), polar(0.7, -0.1)), snr_db=30, amplitude=100,
+        registers=("HEADER",), seed=800))]
+
     first = spec(modulation=mrc.QAM16, length=16, nsym=30, timing=2,
                  gains=(polar(0.8, 0.3), polar(0.7, -0.1)), snr_db=30, amplitude=100,
                  loop=(7, 1, 5, 1, 5), threshold=80, seed=801)
-    built = [ch.build_packet(first)]
+    built.append(ch.build_packet(first))
     for k, (modulation, nsym) in enumerate(((mrc.QAM16, 20), (mrc.QAM64, 25), (mrc.QPSK, 0))):
         built.append(ch.build_packet(spec(
             modulation=modulation, length=16, nsym=nsym, timing=4 - k,
             gains=(polar(0.8, 0.3), polar(0.7, -0.1)), snr_db=30, amplitude=100,
             loop=first.loop, threshold=first.threshold, registers=("HEADER",),
             seed=802 + k)))
+
+    # PLL_EN = 0 under a frequency offset, then kept by a header-only packet
+    mu, kp, ki, _, llr_shift = ch.default_loop(mrc.QPSK, 100)
+    untracked = (mu, kp, ki, 0, llr_shift)
+    for k, registers in enumerate((("HEADER", "LOOP"), ("HEADER",))):
+        built.append(ch.build_packet(spec(
+            modulation=mrc.QPSK, length=16, nsym=30, timing=1 + k,
+            gains=(polar(0.8, 0.3), polar(0.7, -0.1)), cfo=0.002, snr_db=30, amplitude=100,
+            loop=untracked, threshold=first.threshold, registers=registers, seed=810 + k)))
     return built
 
 

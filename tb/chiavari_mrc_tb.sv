@@ -5,13 +5,14 @@ module chiavari_mrc_tb;
   localparam int MaxBeats   = 1 << 18;
   localparam int MaxPackets = 1 << 13;
   localparam int Watchdog   = 20000;   // cycles without any transfer
-  localparam int MaxPasses  = 10;
 
 `ifdef MRC_SYM_CYCLES
   localparam int SymCycles = `MRC_SYM_CYCLES;
 `else
   localparam int SymCycles = 0;
 `endif
+
+  localparam int MaxPasses  = 10 + SymCycles;   // the payload sweep takes a pass per offset
 
   // PORTS AND DUT
   logic        clk           = 1'b0;
@@ -87,6 +88,8 @@ module chiavari_mrc_tb;
   bit          draining        = 1'b0;
   int          drain_left      = 0;
   int          reset_pattern [$];       // rst_n for the coming cycles
+  bit          steady          = 1'b0;  // no input gaps or output stalls
+  int          sweep_wait      = 0;
 
   // INPUT SIDE
   int          vector_next     = 1;
@@ -122,7 +125,9 @@ module chiavari_mrc_tb;
   localparam int EventBackToBack = 4;
   localparam int EventOneCycle   = 5;
   localparam int EventIdle       = 6;
-  localparam int EventCount      = 7;
+  localparam int EventSweep      = 7;
+  localparam int EventCount      = EventSweep + SymCycles;
+  localparam int SweepAnchor     = 2;    // LLR beat that starts the sweep count
 
   int event_index  = 0;
   int event_packet = -1;
@@ -137,7 +142,8 @@ module chiavari_mrc_tb;
       EventBackToBack: return "back-to-back";
       EventOneCycle:   return "one cycle";
       EventIdle:       return "idle";
-      default:         return "restart";
+      EventCount:      return "restart";
+      default:         return $sformatf("payload sweep %0d", index - EventSweep);
     endcase
   endfunction
 
@@ -472,6 +478,7 @@ module chiavari_mrc_tb;
     hold_packet = -1;
     force_stall = 1'b0;
     stall_edges = 0;
+    steady = 1'b0;
   endtask
 
   task automatic start_reset(input int low_first, input int high_gap, input int low_second, input bit is_event);
@@ -611,7 +618,23 @@ module chiavari_mrc_tb;
         if (!in_tail && accepted > 0 && current >= min_packet && current + 1 < in_packets && in_samples == 3)
           start_reset(1, 0, 0, 1'b1);
 
-      default: ;
+      // One-cycle reset at each phase of the symbol schedule. The packet starts from an idle
+      // block and runs without gaps or stalls, so that offset k always lands on the same cycle
+      // of the loop.
+      default: begin
+        if (event_packet < 0) begin
+          event_packet = (accepted > 0 || in_tail) ? current + 1 : current;
+          if (event_packet < min_packet) event_packet = min_packet;
+          hold_packet = event_packet;
+          sweep_wait = event_index - EventSweep;
+          steady = 1'b1;
+        end
+        if (event_packet + 1 < in_packets && out_symbols[event_packet] > SweepAnchor + 1
+            && out_packet == event_packet && out_position > SweepAnchor) begin
+          if (sweep_wait == 0) start_reset(1, 0, 0, 1'b1);
+          else sweep_wait--;
+        end
+      end
     endcase
   endtask
 
@@ -710,6 +733,7 @@ module chiavari_mrc_tb;
       want_offer = 1'b0;
       if (armed && rst_next) begin
         if (!rst_now) want_offer = 1'b1;
+        else if (steady) want_offer = 1'b1;
         else if (gap_left > 0) gap_left--;
         else if (in_gap > 0 && $urandom_range(99) < in_gap) gap_left = $urandom_range(23);
         else want_offer = 1'b1;
@@ -736,11 +760,14 @@ module chiavari_mrc_tb;
     out_position = out_next - out_first[out_packet];
     if (out_transfer || !rst_now) gate_edges = 0;
     else if (m_axis_tvalid) gate_edges++;
-    phase_gate = out_stall > 0 && out_next <= out_count && gate_edges < 2
+    phase_gate = out_stall > 0 && out_next <= out_count && gate_edges < 2 && !steady
                  && (out_position == 0 || out_position == out_symbols[out_packet]);
 
     if (!armed || force_stall || phase_gate) begin
       m_axis_tready <= 1'b0;
+    end else if (steady) begin
+      stall_left = 0;
+      m_axis_tready <= 1'b1;
     end else if (stall_left > 0) begin
       stall_left--;
       m_axis_tready <= 1'b0;
