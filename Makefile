@@ -1,0 +1,201 @@
+LEVEL ?= mrc_asap7
+LEVELS = mrc_asap7 mrc_ihp
+THREADS ?= 4
+DESIGN ?= designs/$(LEVEL).json
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+OUT ?= build/$(LEVEL)
+EARLY_OUT ?= build/signoff-early/$(LEVEL)
+export FLOW_HOME ?= /opt/orfs/flow
+
+include flow/$(LEVEL).mk
+
+export THREADS
+export PYTHONDONTWRITEBYTECODE = 1
+export REPORTS = $(OUT)/reports
+LOGS = $(OUT)/logs
+STAMPS = $(OUT)/stamps
+export SDC = sdc/$(LEVEL).sdc
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth floorplan scan gpl resize dpl place early check image unit ci ci-model ci-flow ci-mrc_asap7 ci-mrc_ihp ci-level clean-level \
+  $(LEVELS:%=ci-function-%) $(LEVELS:%=ci-xcheck-%)
+
+# DESIGN FILE
+design_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print($(1))' $(DESIGN))
+export TOP := $(call design_field,d["top"])
+export RTL_FILES := $(call design_field," ".join(d["files"]))
+export RTL_INCLUDES := $(call design_field," ".join(d.get("inc", [])))
+export RTL_DEFINES := $(call design_field," ".join(f"{k}={v}" for k, v in d.get("defines", {}).items()))
+export CLOCK_PERIOD_NS := $(call design_field,d["clocks"][0]["period_ns"])
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+ODB_PYTHON = openroad -no_init -no_splash -exit -python
+
+# The stamp is rewritten only when the hash of its prerequisites and the listed settings changes,
+# so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(foreach v,$(1),$(v)=$($(v)))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage into its own log and records its wall time.
+define run_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(LEVEL): $(notdir $(basename $@))"
+	@start=$$(date +%s); \
+	if ! INPUT=$(2) OUTPUT=$@ $(1) > $(LOGS)/$(notdir $(basename $@)).log 2>&1; then \
+	  tail -n 30 $(LOGS)/$(notdir $(basename $@)).log; exit 1; fi; \
+	echo "$(notdir $(basename $@)) $$(( $$(date +%s) - start ))" >> $(REPORTS)/run_times.txt
+endef
+
+define vt_mix
+	$(if $(VT_SUFFIXES),$(ODB_PYTHON) scripts/vt_mix.py $(1) $(REPORTS)/vt_mix.txt > /dev/null)
+endef
+
+# SYNTHESIS
+SYNTH_VARS = TOP RTL_FILES RTL_INCLUDES RTL_DEFINES CLOCK_PERIOD_NS SYNTH_LIBS SYNTH_DONT_USE ABC_SCRIPT SYNTH_DRIVER_CELL SYNTH_LOAD \
+  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUFFER_CELL_AND_PORTS BUFFER_CELLS TIE_CELLS
+
+$(STAMPS)/1_synth: FORCE $(DESIGN) $(RTL_FILES) flow/synth.tcl scripts/cell_counts.py scripts/liberty.py
+	$(call stamp,$(SYNTH_VARS))
+
+$(OUT)/1_synth.v: $(STAMPS)/1_synth
+	@rm -f $(REPORTS)/run_times.txt $(REPORTS)/vt_mix.txt
+	$(call run_stage,yosys -c flow/synth.tcl)
+	python3 scripts/cell_counts.py $(REPORTS)/synth_hierarchy.json > $(REPORTS)/cells_by_unit.txt
+	$(call vt_mix,$@)
+
+synth: $(OUT)/1_synth.v
+
+# FLOORPLAN
+FLOORPLAN_VARS = TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS PLACE_SITE CORE_UTILIZATION DIE_ASPECT_RATIO DIE_SIZE AREA_GROWTH CORE_MARGIN \
+  MAKE_TRACKS TAP_CELL TAP_DISTANCE SCAN_PAIRS DONT_USE_CELLS
+PINS_VARS = PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+PDN_VARS = PDN_TCL PDN_STRAP_LAYERS PDN_PIN_LAYER
+
+$(STAMPS)/2_1_floorplan: FORCE $(OUT)/1_synth.v $(SDC) flow/floorplan.tcl flow/load.tcl $(MAKE_TRACKS)
+	$(call stamp,$(FLOORPLAN_VARS))
+
+$(OUT)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
+	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,$(OUT)/1_synth.v)
+
+$(STAMPS)/2_2_pins: FORCE $(OUT)/2_1_floorplan.odb scripts/place_pins.py scripts/interface.py doc/interface.rst
+	$(call stamp,$(PINS_VARS))
+
+$(OUT)/2_2_pins.odb: $(STAMPS)/2_2_pins
+	$(call run_stage,$(ODB_PYTHON) scripts/place_pins.py,$(OUT)/2_1_floorplan.odb)
+
+$(STAMPS)/2_floorplan: FORCE $(OUT)/2_2_pins.odb flow/pdn.tcl flow/check_supply.tcl $(PDN_TCL)
+	$(call stamp,$(PDN_VARS))
+
+$(OUT)/2_floorplan.odb: $(STAMPS)/2_floorplan
+	$(call run_stage,$(OPENROAD) flow/pdn.tcl,$(OUT)/2_2_pins.odb)
+	$(call vt_mix,$@)
+
+floorplan: $(OUT)/2_floorplan.odb
+
+# SCAN
+SCAN_VARS = SCAN_PAIRS SCAN_ENABLE_PIN SCAN_DATA_PIN TIELO_CELL_AND_PORT
+
+$(STAMPS)/3_1_scan: FORCE $(OUT)/2_floorplan.odb scripts/scan_swap.py scripts/liberty.py
+	$(call stamp,$(SCAN_VARS))
+
+$(OUT)/3_1_scan.odb: $(STAMPS)/3_1_scan
+	$(call run_stage,$(ODB_PYTHON) scripts/scan_swap.py,$(OUT)/2_floorplan.odb)
+	$(call vt_mix,$@)
+
+scan: $(OUT)/3_1_scan.odb
+
+# PLACEMENT
+PLACE_VARS = SLOW_LIBS FAST_LIBS SET_RC_TCL DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+GPL_VARS = $(PLACE_VARS) PLACE_DENSITY
+
+$(STAMPS)/3_2_gpl: FORCE $(OUT)/3_1_scan.odb $(SDC) flow/global_place.tcl flow/load.tcl flow/check_supply.tcl
+	$(call stamp,$(GPL_VARS))
+
+$(OUT)/3_2_gpl.odb: $(STAMPS)/3_2_gpl
+	$(call run_stage,$(OPENROAD) flow/global_place.tcl,$(OUT)/3_1_scan.odb)
+	$(call vt_mix,$@)
+
+$(STAMPS)/3_3_resize: FORCE $(OUT)/3_2_gpl.odb $(SDC) flow/resize.tcl flow/load.tcl
+	$(call stamp,$(PLACE_VARS))
+
+$(OUT)/3_3_resize.odb: $(STAMPS)/3_3_resize
+	$(call run_stage,$(OPENROAD) flow/resize.tcl,$(OUT)/3_2_gpl.odb)
+	$(call vt_mix,$@)
+
+$(STAMPS)/3_4_dpl: FORCE $(OUT)/3_3_resize.odb $(SDC) flow/detail_place.tcl flow/load.tcl flow/check_supply.tcl
+	$(call stamp,$(PLACE_VARS))
+
+$(OUT)/3_4_dpl.odb: $(STAMPS)/3_4_dpl
+	$(call run_stage,$(OPENROAD) flow/detail_place.tcl,$(OUT)/3_3_resize.odb)
+	$(call vt_mix,$@)
+
+gpl: $(OUT)/3_2_gpl.odb
+resize: $(OUT)/3_3_resize.odb
+dpl: $(OUT)/3_4_dpl.odb
+place: $(OUT)/3_4_dpl.odb $(REPORTS)/3_4_dpl.png
+
+# CHECKS AND PICTURE
+CHECK_DB ?= $(OUT)/3_4_dpl.odb
+
+check: $(CHECK_DB)
+	$(ODB_PYTHON) scripts/check_targets.py $(LEVEL) $<
+
+early: $(OUT)/3_4_dpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_OUT) -j $(THREADS)
+
+image: $(REPORTS)/3_4_dpl.png
+
+$(OUT)/3_4_dpl.def: $(OUT)/3_4_dpl.odb flow/write_def.tcl
+	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/write_def.tcl > $(LOGS)/write_def.log 2>&1
+
+$(REPORTS)/3_4_dpl.png: $(OUT)/3_4_dpl.def scripts/layout_image.py
+	DEF=$< OUTPUT=$@ LEFS="$(TECH_LEF) $(CELL_LEFS)" klayout -zz -r scripts/layout_image.py > $(LOGS)/layout_image.log 2>&1
+
+# SINGLE UNIT
+UNIT_OUT = $(OUT)/unit/$(UNIT)
+
+unit:
+	@test -n "$(UNIT)" || { echo "name the module: make unit UNIT=mrc_lms LEVEL=$(LEVEL)"; exit 1; }
+	@mkdir -p $(UNIT_OUT)
+	TOP=$(UNIT) REPORTS=$(UNIT_OUT) OUTPUT=$(UNIT_OUT)/1_synth.v yosys -c flow/synth.tcl > $(UNIT_OUT)/synth.log 2>&1 \
+	  || { tail -n 30 $(UNIT_OUT)/synth.log; exit 1; }
+	TOP=$(UNIT) INPUT=$(UNIT_OUT)/1_synth.v sta -no_init -no_splash -exit -threads $(THREADS) flow/unit_timing.tcl 2>&1 | tee $(UNIT_OUT)/timing.rpt
+
+# CONTINUOUS INTEGRATION
+CI_CHECKS = ci-model $(LEVELS:%=ci-function-%) $(LEVELS:%=ci-xcheck-%) ci-mrc_asap7 ci-mrc_ihp
+
+ci: $(CI_CHECKS)
+	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
+
+ci-model:
+	python3 -m pytest -q model/tests
+	python3 model/gen_vectors.py --check
+
+$(LEVELS:%=ci-function-%):
+	signoff run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-ci/$(@:ci-function-%=%) -j $(THREADS)
+
+$(LEVELS:%=ci-xcheck-%):
+	scripts/xcheck.sh $(@:ci-xcheck-%=%)
+
+ci-flow: ci-mrc_asap7 ci-mrc_ihp
+
+ci-mrc_asap7 ci-mrc_ihp:
+	$(MAKE) --no-print-directory LEVEL=$(@:ci-%=%) ci-level
+
+ci-level: $(OUT)/3_2_gpl.odb
+	@start=$$(date +%s); \
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_OUT) -j $(THREADS) > $(LOGS)/early.log 2>&1 \
+	  || { tail -n 40 $(LOGS)/early.log; exit 1; }; \
+	echo "early $$(( $$(date +%s) - start ))" >> $(REPORTS)/run_times.txt
+	@tail -n 5 $(LOGS)/early.log
+	$(ODB_PYTHON) scripts/check_targets.py $(LEVEL) $<
+	@cat $(REPORTS)/run_times.txt
+
+clean-level:
+	rm -rf $(OUT)

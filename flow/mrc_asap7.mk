@@ -1,0 +1,64 @@
+# PLATFORM
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export LIBERTY_SUPPRESSIONS = $(PLATFORM_DIR)/liberty_suppressions.tcl
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+asap7_libs = $(foreach vt,$(2),\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# Every stage loads all three Vt so that later repair can swap; RVT comes first.
+export SLOW_LIBS = $(call asap7_libs,SS,RVT LVT SLVT)
+export FAST_LIBS = $(call asap7_libs,FF,RVT LVT SLVT)
+export VT_SUFFIXES = RVT:_ASAP7_75t_R LVT:_ASAP7_75t_L SLVT:_ASAP7_75t_SL
+
+# SYNTHESIS
+export SYNTH_LIBS = $(call asap7_libs,SS,RVT)
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
+export SYNTH_DRIVER_CELL = BUFx2_ASAP7_75t_R
+export ABC_SCRIPT ?=
+export SYNTH_LOAD = 3.898
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
+export BUFFER_CELLS = BUF* HB*
+export TIE_CELLS = TIEHI* TIELO*
+export MIN_BUFFER_CELL_AND_PORTS = BUFx2_ASAP7_75t_R A Y
+
+export SETUP_UNCERTAINTY_NS = 0.033
+
+# FLOORPLAN
+export PLACE_SITE = asap7sc7p5t
+export CORE_UTILIZATION = 62
+export DIE_ASPECT_RATIO = 1.2
+# Width and height in um once the outline is frozen; until then it follows the synthesized area.
+export DIE_SIZE ?=
+# Scan is added exactly; this covers the clock tree, repair and taps on top of it.
+export AREA_GROWTH = 1.15
+export CORE_MARGIN = 1.08
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export PDN_TCL = flow/pdn_asap7.tcl
+export PDN_STRAP_LAYERS = M8 M9
+export PDN_PIN_LAYER = M9
+
+# SCAN
+export SCAN_PAIRS = DFFHQNx1_ASAP7_75t_R:SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R:SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R:SDFHx3_ASAP7_75t_R
+export SCAN_ENABLE_PIN = SE
+export SCAN_DATA_PIN = SI
+
+# PLACEMENT
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.64
+# Placement and its repair stay on RVT. LVT and SLVT are freed for timing repair after the tree.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_L *_ASAP7_75t_SL
+export CHECK_UTILIZATION = 50 60

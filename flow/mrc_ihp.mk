@@ -1,0 +1,54 @@
+# PLATFORM
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export LIBERTY_SUPPRESSIONS = 
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export VT_SUFFIXES =
+
+# SYNTHESIS
+export SYNTH_LIBS = $(SLOW_LIBS)
+export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*
+export SYNTH_DRIVER_CELL = sg13g2_buf_4
+export ABC_SCRIPT ?=
+export SYNTH_LOAD = 0.006
+export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
+export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
+export BUFFER_CELLS = sg13g2_buf_*
+export TIE_CELLS = sg13g2_tiehi sg13g2_tielo
+export MIN_BUFFER_CELL_AND_PORTS = sg13g2_buf_1 A X
+
+export SETUP_UNCERTAINTY_NS = 0.165
+
+# FLOORPLAN
+export PLACE_SITE = CoreSite
+export CORE_UTILIZATION = 62
+export DIE_ASPECT_RATIO = 1.2
+# Width and height in um once the outline is frozen; until then it follows the synthesized area.
+export DIE_SIZE ?=
+# Scan is added exactly; this covers the clock tree and repair on top of it.
+export AREA_GROWTH = 1.18
+export CORE_MARGIN = 7.56
+# The platform's tracks miss the cells' grid, so ours follow the technology pitches.
+export MAKE_TRACKS = flow/tracks_ihp.tcl
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal2
+export TAP_CELL =
+export PDN_TCL = flow/pdn_ihp.tcl
+export PDN_STRAP_LAYERS = Metal5 TopMetal1
+export PDN_PIN_LAYER = TopMetal1
+
+# SCAN
+export SCAN_PAIRS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_ENABLE_PIN = SCE
+export SCAN_DATA_PIN = SCD
+
+# PLACEMENT
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PLACE_DENSITY = 0.64
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export CHECK_UTILIZATION = 50 60

@@ -1,0 +1,66 @@
+yosys -import
+
+set top $::env(TOP)
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# LIBRARY CELLS
+set liberty_args {}
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+  lappend liberty_args -liberty $lib
+}
+set dont_use_args {}
+foreach cell $::env(SYNTH_DONT_USE) {
+  lappend dont_use_args -dont_use $cell
+}
+
+# ELABORATION
+set slang_args [list --keep-hierarchy --top $top -D SYNTHESIS]
+foreach define $::env(RTL_DEFINES) {
+  lappend slang_args -D $define
+}
+foreach dir $::env(RTL_INCLUDES) {
+  lappend slang_args -I $dir
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# GENERIC SYNTHESIS
+synth -top $top -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+
+# FLOPS
+dfflibmap {*}$liberty_args {*}$dont_use_args
+opt
+
+# LOGIC
+set period_ps [expr {round($::env(CLOCK_PERIOD_NS) * 1000)}]
+set constraints [file join $reports abc.constr]
+set handle [open $constraints w]
+puts $handle "set_driving_cell $::env(SYNTH_DRIVER_CELL)"
+puts $handle "set_load $::env(SYNTH_LOAD)"
+close $handle
+set script_args {}
+if {$::env(ABC_SCRIPT) ne ""} {
+  set script_args [list -script $::env(ABC_SCRIPT)]
+}
+abc -D $period_ps {*}$script_args -constr $constraints {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+
+# COUNT BY UNIT
+tee -q -o [file join $reports synth_hierarchy.json] stat -json {*}$liberty_args
+
+# FLAT NETLIST
+# Cells get public names before flattening so that each keeps its unit in its name (u_lms.g123).
+yosys rename -enumerate -pattern g% t:*
+flatten
+opt_clean -purge
+setundef -zero
+splitnets
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUFFER_CELL_AND_PORTS)
+opt_clean -purge
+tee -o [file join $reports synth_check.txt] check -mapped -assert
+tee -o [file join $reports synth_stat.txt] stat {*}$liberty_args
+write_verilog -noattr -noexpr -nohex -nodec $::env(OUTPUT)

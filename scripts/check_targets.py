@@ -1,0 +1,169 @@
+import os
+import pathlib
+import sys
+import tomllib
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import interface
+import liberty
+
+OUTLINE_RATIO = 1.2          # die width to height
+OUTLINE_TOLERANCE = 0.01
+UTILIZATION_WINDOW = (50.0, 60.0)   # percent, placed before the clock tree and repair
+CHAINS = 8
+RAILS = {"mrc_asap7": {"M1", "M2"}, "mrc_ihp": {"Metal1"}}
+STRAPS = {"mrc_asap7": {"M8", "M9"}, "mrc_ihp": {"Metal5", "TopMetal1"}}
+
+level, database = sys.argv[1], sys.argv[2]
+root = pathlib.Path(__file__).resolve().parent.parent
+limits = tomllib.loads((root / "signoff" / f"{level}.limits.toml").read_text())
+misses = []
+
+
+def verdict(ok, text):
+    print(("PASS " if ok else "FAIL ") + text)
+    if not ok:
+        misses.append(text)
+
+
+def setting(name):
+    if name not in os.environ:
+        sys.exit(f"setting {name} is not in the environment: run the check through make")
+    return os.environ[name]
+
+
+tech = Tech()
+design = Design(tech)
+design.readDb(database)
+block = design.getBlock()
+layers = block.getDb().getTech()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+
+# OUTLINE
+ratio = die.dx() / die.dy()
+verdict(abs(ratio / OUTLINE_RATIO - 1) <= OUTLINE_TOLERANCE,
+        f"outline {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, ratio {ratio:.4f} (target {OUTLINE_RATIO} within {OUTLINE_TOLERANCE:.0%})")
+
+# UTILIZATION
+insts = list(block.getInsts())
+unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
+verdict(not unplaced, f"{len(insts)} cells, {len(unplaced)} unplaced" + (f" (first {unplaced[0]})" if unplaced else ""))
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
+utilization = 100.0 * cell_area / core.area()
+low, high = UTILIZATION_WINDOW
+verdict(low <= utilization <= high, f"placed utilization {utilization:.1f}% (window {low:.0f} to {high:.0f}%)")
+
+# PINS
+wrong = []
+pins = 0
+for port in interface.ports():
+    for name in interface.bits(port):
+        pins += 1
+        bterm = block.findBTerm(name)
+        boxes = [box for pin in (bterm.getBPins() if bterm else []) for box in pin.getBoxes()]
+        if not boxes:
+            wrong.append(f"{name} is missing or unplaced")
+            continue
+        box = boxes[0]
+        edges = {"west": box.xMin() == die.xMin(), "east": box.xMax() == die.xMax(),
+                 "south": box.yMin() == die.yMin(), "north": box.yMax() == die.yMax()}
+        touching = [edge for edge, hit in edges.items() if hit]
+        if touching != [port["edge"]]:
+            wrong.append(f"{name} is on {touching or 'no edge'} instead of {port['edge']}")
+verdict(not wrong, f"{pins - len(wrong)} of {pins} pins on the edges of the interface page" + "".join(f"; {text}" for text in wrong[:5]))
+
+# ROUTING LAYERS
+top_layer = layers.findLayer(limits["routing"]["top_layer"])
+top_supply = layers.findLayer(limits["routing"]["top_supply_layer"])
+highest_signal = layers.findLayer(setting("MAX_ROUTING_LAYER"))
+verdict(highest_signal is not None and highest_signal.getRoutingLevel() <= top_layer.getRoutingLevel(),
+        f"signal layers up to {setting('MAX_ROUTING_LAYER')} (limit {top_layer.getName()})")
+pin_layers = {box.getTechLayer().getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")
+              for pin in bterm.getBPins() for box in pin.getBoxes()}
+verdict(all(layers.findLayer(name).getRoutingLevel() <= top_layer.getRoutingLevel() for name in pin_layers),
+        f"signal pins on {sorted(pin_layers)}")
+verdict(set(setting("PDN_STRAP_LAYERS").split()) == STRAPS[level],
+        f"straps in the settings on {setting('PDN_STRAP_LAYERS')} (expected {sorted(STRAPS[level])})")
+
+rails, straps, supply_pins = set(), set(), set()
+for name in ("VDD", "VSS"):
+    net = block.findNet(name)
+    if net is None:
+        verdict(False, f"supply net {name} is missing")
+        continue
+    for wire in net.getSWires():
+        for box in wire.getWires():
+            kind = str(box.getWireShapeType())
+            if box.isVia() or kind == "DRCFILL":
+                continue
+            (rails if kind == "FOLLOWPIN" else straps).add(box.getTechLayer().getName())
+    for bterm in net.getBTerms():
+        for pin in bterm.getBPins():
+            supply_pins.update(box.getTechLayer().getName() for box in pin.getBoxes())
+verdict(rails == RAILS[level] and straps == STRAPS[level], f"grid rails on {sorted(rails)}, straps on {sorted(straps)}")
+verdict(supply_pins == {setting("PDN_PIN_LAYER")} and all(layers.findLayer(name).getRoutingLevel() <= top_supply.getRoutingLevel() for name in straps),
+        f"grid pins on {sorted(supply_pins)}, nothing above {top_supply.getName()}")
+
+# SCAN
+twins = {pair.split(":")[1] for pair in setting("SCAN_PAIRS").split()}
+flop_cells = liberty.flop_cells(setting("SLOW_LIBS").split())
+flops = [inst for inst in insts if inst.getMaster().getName() in flop_cells]
+plain = [inst.getName() for inst in flops if inst.getMaster().getName() not in twins]
+verdict(flops and not plain, f"{len(flops)} flops, {len(plain)} without scan" + (f" (first {plain[0]})" if plain else ""))
+
+data_pin = setting("SCAN_DATA_PIN")
+tie_cells = setting("TIE_CELLS").split()
+
+
+def driver(net):
+    for iterm in net.getITerms() if net else []:
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    return None
+
+
+def is_tie(inst):
+    return inst is not None and any(pathlib.PurePath(inst.getMaster().getName()).match(pattern) for pattern in tie_cells)
+
+
+scan_flops = [inst for inst in flops if inst.getMaster().getName() in twins]
+tied = [inst for inst in scan_flops if is_tie(driver(inst.findITerm(data_pin).getNet()))]
+if len(tied) == len(scan_flops):
+    print(f"NOTE scan chains are not stitched yet: {len(tied)} scan data inputs are tied")
+elif tied:
+    verdict(False, f"scan chains partly stitched: {len(tied)} scan data inputs still tied")
+else:
+    lengths = []
+    for chain in range(CHAINS):
+        length = 0
+        net = block.findBTerm(f"scan_in[{chain}]").getNet()
+        seen = set()
+        while net is not None and net.getName() not in seen:
+            seen.add(net.getName())
+            following = None
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if iterm.getMTerm().getName() == data_pin and inst in scan_flops:
+                    length += 1
+                    following = next(out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet())
+                    break
+                if iterm.isInputSignal() and (design.isBuffer(inst.getMaster()) or design.isInverter(inst.getMaster())):
+                    following = next(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
+            if following is None:
+                break
+            net = following
+        ends = {bterm.getName() for bterm in net.getBTerms()} if net else set()
+        verdict(f"scan_out[{chain}]" in ends, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {length} flops")
+        lengths.append(length)
+    verdict(sum(lengths) == len(scan_flops) and max(lengths) - min(lengths) <= 1,
+            f"chains hold {sum(lengths)} of {len(scan_flops)} flops, lengths {min(lengths)} to {max(lengths)}")
+
+if misses:
+    print(f"{len(misses)} target(s) missed in {database}")
+    sys.exit(1)
+print(f"every target met in {database}")
