@@ -70,7 +70,7 @@ Correlator
 The preamble has L symbols p_k = pI_k + j pQ_k with pI_k, pQ_k in {+1, -1}
 (from the pattern bits, 0 for +1). Hypothesis h, for h = 0 to N_HYP - 1,
 assumes that the preamble's first on-time sample is sample h, and accumulates
-only its own on-time samples, for each branch b:
+only its own on-time samples, for each branch b::
 
     A_b(h) = sum over k = 0 .. L-1 of r_b(h + 2k) * conj(p_k)
 
@@ -78,7 +78,7 @@ with r * conj(p) = (rI pI + rQ pQ) + j (rQ pI - rI pQ). The sum is exact in
 17 bits for each of I and Q. Summing both samples of a symbol would make the
 hypotheses h and h - 1 tie, so the off-time sample is never used.
 
-The timing metric is exact and unsigned:
+The timing metric is exact and unsigned::
 
     M(h) = A_0I(h)^2 + A_0Q(h)^2 + A_1I(h)^2 + A_1Q(h)^2
 
@@ -96,7 +96,7 @@ so their grid is smaller by 1, the square root of 5 and the square root of 21
 for QPSK, 16-QAM and 64-QAM. The estimate of each branch is scaled once into
 the units of the decision loop, with a constant per modulation that also
 contains the gain of the derotator (511/256) and the factor 2L of the
-correlation sum:
+correlation sum::
 
     h_b(0) = sat14(rnd(A_b(H) * K_MOD, 12 + log2(L)))     for I and Q alike
 
@@ -125,16 +125,16 @@ Each branch has its own numerically controlled oscillator with a 16-bit phase
 theta_b (units of 2^-16 of a turn) and a 16-bit signed frequency f_b. Both are
 zero at the start of the payload.
 
-The sine table is
+The sine table is::
 
     T(i) = floor(511 * sin(2 pi i / 256) + 0.5)        for i = 0 .. 255
 
 and the table entries used for symbol n are, with the rounded phase index
-i = ((theta_b(n) + 128) >> 8) mod 256:
+i = ((theta_b(n) + 128) >> 8) mod 256::
 
     s = T(i)       c = T((i + 64) mod 256)
 
-The derotated sample of symbol n is
+The derotated sample of symbol n is::
 
     d_bI = sat12(rnd(rI c + rQ s, 8))
     d_bQ = sat12(rnd(rQ c - rI s, 8))
@@ -145,12 +145,12 @@ Phase tracking
 ~~~~~~~~~~~~~~
 
 After the decision on symbol n the phase detector of each branch uses the
-product t_b(n) = h_b(n) s(n) from the LMS:
+product t_b(n) = h_b(n) s(n) from the LMS::
 
     pd_b(n) = sat18(rnd(d_bQ tI - d_bI tQ, 4))           (0 when PLL_EN is 0)
 
 It updates the oscillator state used from symbol n + 2, so that the loop
-filter is outside the weight loop:
+filter is outside the weight loop::
 
     f_b(n+2)     = sat16(f_b(n+1) + rnd(pd_b(n), KI))
     theta_b(n+2) = (theta_b(n+1) + f_b(n+2) + rnd(pd_b(n), KP)) mod 2^16
@@ -166,7 +166,7 @@ the derotated samples d_b(n). Its four steps run in exactly ``SYM_CYCLES``
 cycles, so that h_b(n+1) is ready in the first cycle of symbol n+1.
 
 Combine
-~~~~~~~
+~~~~~~~::
 
     Y = sum over b of conj(h_b) d_b = sum of (hI dI + hQ dQ) + j (hI dQ - hQ dI)
     G = sum over b of (hI^2 + hQ^2)
@@ -182,12 +182,12 @@ axis are {1, -1} for QPSK, {3, 1, -1, -3} for 16-QAM and
 levels (1, 2 or 4).
 
 The hard decision of an axis is a = sigma (1 + 2c), where sigma is +1 for
-x >= 0 and -1 otherwise, and c counts the k in 1 .. K-1 with |x| >= 2kg. A
+x >= 0 and -1 otherwise, and c counts the k in 1 .. K-1 with ``|x| >= 2kg``. A
 value exactly on a threshold therefore goes to the outer level. The decision
 symbol is s(n) = aI + j aQ.
 
 The LLR of each bit is the max-log difference of the metric
-D(a) = g a^2 - 2 x a over the levels of the axis:
+D(a) = g a^2 - 2 x a over the levels of the axis::
 
     lambda = (min of D over levels whose bit is 1 - min of D over levels whose bit is 0) / 4
 
@@ -195,47 +195,45 @@ The division is exact, because the differences of odd squares are multiples of
 8 and the differences of odd levels are even. The bit labels of an axis are
 Gray coded, most significant (bit 0, the sign) first:
 
-========  =======  ========  =======  ========  =======
-QPSK               16-QAM             64-QAM
------------------- ------------------ ------------------
-Level     Bits     Level     Bits     Level     Bits
-========  =======  ========  =======  ========  =======
-+1        0        +3        00       +7        000
--1        1        +1        01       +5        001
-                   -1        11       +3        011
-                   -3        10       +1        010
-                                      -1        110
-                                      -3        111
-                                      -5        101
-                                      -7        100
-========  =======  ========  =======  ========  =======
+=====  ====  ======  ======
+Level  QPSK  16-QAM  64-QAM
+=====  ====  ======  ======
++7                   000
++5                   001
++3           00      011
++1     0     01      010
+-1     1     11      110
+-3           10      111
+-5                   101
+-7                   100
+=====  ====  ======  ======
 
 The output LLR of a bit is ``sat6(rnd(lambda, LLR_SHIFT))``. The RTL may form
 lambda by any means that gives the same value, such as the piecewise-linear
 form that the thresholds 2g, 4g and 6g give.
 
 Error and update
-~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~::
 
     t_b = h_b s = (hI aI - hQ aQ) + j (hI aQ + hQ aI)
     e_b = d_b - t_b
     u_b = e_b conj(s) = (eI aI + eQ aQ) + j (eQ aI - eI aQ)
     h_b(n+1) = sat14(h_b(n) + rnd(u_b, MU))     for I and Q alike
 
-All but the last line are exact. Because |aI| and |aQ| are 1, 3, 5 or 7, the
+All but the last line are exact. Because ``|aI|`` and ``|aQ|`` are 1, 3, 5 or 7, the
 products with s are shifts and adds.
 
 Energy sums
 ~~~~~~~~~~~
 
-Over the payload the block adds, per symbol,
+Over the payload the block adds, per symbol,::
 
     signal energy += g
     error energy  += rnd(sum over b of (sat12(e_bI)^2 + sat12(e_bQ)^2), 8)
 
 Both sums start at zero for each packet and are 32 bits wide, which they
 cannot overflow at 4095 symbols. Their ratio is the SNR estimate: the signal
-power of a symbol is about 32 g times the mean |s|^2 of the constellation, and
+power of a symbol is about 32 g times the mean of ``|s|^2`` over the constellation, and
 its error power about 256 times the error term.
 
 Status
@@ -252,18 +250,18 @@ A hypothesis later than the true timing by m symbols (2m samples) sees L - m
 preamble symbols and m payload symbols. With large payload symbols its metric
 can beat the true one and the payload then starts m symbols late. The pattern
 must therefore keep its autocorrelation small at every symbol lag that the
-timing window spans. With
+timing window spans. With::
 
     R(m) = sum over k = 0 .. L-1-m of p_(k+m) conj(p_k)
 
 a pattern is valid for L when
 
-* |R(1)| <= L/2, so that the half-symbol hypotheses stay low under a
+* ``|R(1)| <= L/2``, so that the half-symbol hypotheses stay low under a
   band-limited pulse, and
-* |R(m)| + 3.06 m <= 1.6 L for every m = 1 .. floor((N_HYP - 1) / 2).
+* ``|R(m)| + 3.06 m <= 1.6 L`` for every m = 1 .. floor((N_HYP - 1) / 2).
 
 The term 3.06 m bounds m payload symbols at the 64-QAM corner, whose magnitude
-is 7 sqrt(2) / sqrt(21) of the unit grid, times |p| = sqrt(2). The bound 1.6 L
+is 7 sqrt(2) / sqrt(21) of the unit grid, times ``|p| = sqrt(2)``. The bound 1.6 L
 keeps every late hypothesis at most 0.8 of the on-time correlation in a
 noiseless channel. The model's ``check_pattern`` applies the rule, and its
 tests put corner payload symbols at the worst place. At N_HYP = 4 only lag 1
@@ -335,6 +333,63 @@ hold repair sees the paths from Q to scan input.
 Full scan uses 8 chains balanced to within one flop, stitched in placement
 order. The chains of ASAP7's scan flops invert, and the scan shift simulation
 accounts for it.
+
+Floorplan
+---------
+
+The data flow runs west to east. The sample pins are on the west edge, in bus
+order from north to south (branch 0 I, branch 0 Q, branch 1 I, branch 1 Q),
+with the handshake at mid-height. The LLR pins are on the east edge with lane
+0 at the north. The clock enters at the middle of the south edge, with
+``rst_n``, ``scan_en`` and the scan ports beside it. A Python script on OpenDB
+places the pins from the port table of the interface page, so the two stay in
+step.
+
+The core is sized from the synthesized cell area A, the exact area that the
+scan swap adds (S) and a growth factor g for the clock tree, the repair
+buffers and the taps, at the final utilization of 62%::
+
+    core area = (A + S) g / 0.62,    width / height = 1.2
+
+======================  ==================  =====================
+Quantity                mrc_asap7           mrc_ihp
+======================  ==================  =====================
+A (synthesis)           6,018 um2           678,798 um2
+S (scan swap)           307 um2             58,685 um2
+g (tree, repair, taps)  1.15                1.18
+Core                    119.0 x 98.8 um     1,300.3 x 1,081.1 um
+Core margin             1.08 um             7.56 um
+Die                     121.2 x 101.0 um    1,315.4 x 1,096.2 um
+Utilization after scan  53.8%               52.5%
+======================  ==================  =====================
+
+The figures come from the placement run on commit 8235e30 and are recomputed
+by the floorplan stage from each synthesis. The growth factors are estimates
+until the clock tree and routing have been run, and the outline is fixed at
+RTL freeze.
+
+The placer puts the correlator beside the west sample pins and the decision
+loop (combiner, demapper and LMS) in the centre and east, with the output
+stage at the east edge. No region guide is used yet. The configuration unit
+spreads across the block, because its control signals reach every unit, so
+signals from it are registered next to their loads.
+
+Power grid
+~~~~~~~~~~
+
+On ASAP7 the cell rails on M1 and M2 are joined by via stacks of two cuts a
+level to straps on M9, and a second mesh of M8 and M9 straps of 0.8 um at a
+10.8 um pitch carries the current across the block. The block pins of the grid
+are on M9. Signals are routed on M2 to M7.
+
+On IHP the Metal1 rails are joined to TopMetal1 straps of 2.2 um at a 75.6 um
+pitch, with a Metal5 and TopMetal1 mesh beside them, and the block pins on
+TopMetal1. Signals are routed on Metal2 to Metal5, and TopMetal2 is left to
+the chip.
+
+The static drop has not been computed yet. The strap widths and pitches will
+be sized against 3% per rail, with feed points where the chip's grid meets the
+block, once the routed database exists.
 
 Verification
 ------------
