@@ -7,6 +7,7 @@
     "rtl/mrc_carry_pairs.sv",
     "rtl/mrc_carry_out.sv",
     "rtl/mrc_adder.sv",
+    "rtl/mrc_register.sv",
     "rtl/mrc_axis_in.sv",
     "rtl/mrc_config.sv",
     "rtl/mrc_correlator.sv",

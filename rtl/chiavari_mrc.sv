@@ -143,7 +143,7 @@ module chiavari_mrc #(
   logic        hist_rd_ready;
   logic        rot_clear;
   logic        rot_start;
-  logic        rot_use_previous;
+  logic        rot_phase_select;
   logic        rot_theta_valid;
   logic        rot_d_valid;
   logic        h_load;
@@ -201,7 +201,7 @@ module chiavari_mrc #(
     .hist_rd_ready    (hist_rd_ready),
     .rot_clear        (rot_clear),
     .rot_start        (rot_start),
-    .rot_use_previous (rot_use_previous),
+    .rot_phase_select (rot_phase_select),
     .rot_theta_valid  (rot_theta_valid),
     .rot_d_valid      (rot_d_valid),
     .h_load           (h_load),
@@ -286,7 +286,7 @@ module chiavari_mrc #(
     .pd           (pd0),
     .theta_valid  (rot_theta_valid),
     .start        (rot_start),
-    .use_previous (rot_use_previous),
+    .phase_select (rot_phase_select),
     .r_i          (hist_rd_data[9:0]),
     .r_q          (hist_rd_data[19:10]),
     .d_valid      (rot_d_valid),
@@ -304,7 +304,7 @@ module chiavari_mrc #(
     .pd           (pd1),
     .theta_valid  (),
     .start        (rot_start),
-    .use_previous (rot_use_previous),
+    .phase_select (rot_phase_select),
     .r_i          (hist_rd_data[29:20]),
     .r_q          (hist_rd_data[39:30]),
     .d_valid      (),
@@ -321,10 +321,10 @@ module chiavari_mrc #(
   logic        combined_valid;
   logic [17:0] y_i;
   logic [17:0] y_q;
-  logic        sign_i;
-  logic [2:0]  therm_i;
-  logic        sign_q;
-  logic [2:0]  therm_q;
+  logic [3:0]  lane_sign_i;
+  logic [3:0][2:0] lane_therm_i;
+  logic [3:0]  lane_sign_q;
+  logic [3:0][2:0] lane_therm_q;
 
   mrc_combiner #(
     .SYM_CYCLES (SYM_CYCLES)
@@ -349,59 +349,59 @@ module chiavari_mrc #(
   mrc_demapper #(
     .SYM_CYCLES (SYM_CYCLES)
   ) u_demapper (
-    .clk        (loop_clk),
-    .rst        (rst),
-    .modulation (modulation),
-    .llr_shift  (llr_shift),
-    .in_valid   (combined_valid),
-    .y_i        (y_i),
-    .y_q        (y_q),
-    .g          (g),
-    .dec_valid  (dec_valid),
-    .sign_i     (sign_i),
-    .therm_i    (therm_i),
-    .sign_q     (sign_q),
-    .therm_q    (therm_q),
-    .llr_valid  (llr_valid),
-    .llr_beat   (llr_beat)
+    .clk          (loop_clk),
+    .rst          (rst),
+    .modulation   (modulation),
+    .llr_shift    (llr_shift),
+    .in_valid     (combined_valid),
+    .y_i          (y_i),
+    .y_q          (y_q),
+    .g            (g),
+    .dec_valid    (dec_valid),
+    .lane_sign_i  (lane_sign_i),
+    .lane_therm_i (lane_therm_i),
+    .lane_sign_q  (lane_sign_q),
+    .lane_therm_q (lane_therm_q),
+    .llr_valid    (llr_valid),
+    .llr_beat     (llr_beat)
   );
 
   mrc_lms #(
     .SYM_CYCLES (SYM_CYCLES)
   ) u_lms (
-    .clk        (loop_clk),
-    .rst        (rst),
-    .mu         (mu),
-    .pll_en     (pll_en),
-    .load       (h_load),
-    .init0_i    (init0_i),
-    .init0_q    (init0_q),
-    .init1_i    (init1_i),
-    .init1_q    (init1_q),
-    .start      (sym_start),
-    .rot0_i     (rot0_i),
-    .rot0_q     (rot0_q),
-    .rot1_i     (rot1_i),
-    .rot1_q     (rot1_q),
-    .loop_valid (loop_valid),
-    .h0_i       (h0_i),
-    .h0_q       (h0_q),
-    .h1_i       (h1_i),
-    .h1_q       (h1_q),
-    .d0_i       (d0_i),
-    .d0_q       (d0_q),
-    .d1_i       (d1_i),
-    .d1_q       (d1_q),
-    .dec_valid  (dec_valid),
-    .sign_i     (sign_i),
-    .therm_i    (therm_i),
-    .sign_q     (sign_q),
-    .therm_q    (therm_q),
-    .pd_valid   (pd_valid),
-    .pd0        (pd0),
-    .pd1        (pd1),
-    .err_valid  (err_valid),
-    .err_term   (err_term)
+    .clk          (loop_clk),
+    .rst          (rst),
+    .mu           (mu),
+    .pll_en       (pll_en),
+    .load         (h_load),
+    .init0_i      (init0_i),
+    .init0_q      (init0_q),
+    .init1_i      (init1_i),
+    .init1_q      (init1_q),
+    .start        (sym_start),
+    .rot0_i       (rot0_i),
+    .rot0_q       (rot0_q),
+    .rot1_i       (rot1_i),
+    .rot1_q       (rot1_q),
+    .loop_valid   (loop_valid),
+    .h0_i         (h0_i),
+    .h0_q         (h0_q),
+    .h1_i         (h1_i),
+    .h1_q         (h1_q),
+    .d0_i         (d0_i),
+    .d0_q         (d0_q),
+    .d1_i         (d1_i),
+    .d1_q         (d1_q),
+    .dec_valid    (dec_valid),
+    .lane_sign_i  (lane_sign_i),
+    .lane_therm_i (lane_therm_i),
+    .lane_sign_q  (lane_sign_q),
+    .lane_therm_q (lane_therm_q),
+    .pd_valid     (pd_valid),
+    .pd0          (pd0),
+    .pd1          (pd1),
+    .err_valid    (err_valid),
+    .err_term     (err_term)
   );
 
   // OUTPUT STAGE

@@ -231,6 +231,7 @@ module mrc_combiner #(
   logic [22:0] yi_q;
   logic [22:0] yq_q;
   logic [23:0] g_q;
+  logic        g_over;                       // g saturates, registered in the 6-cycle table
   logic        sum_valid;
 
   if (REG_OUTPUT) begin : g_rows_reg
@@ -251,6 +252,7 @@ module mrc_combiner #(
     assign yi_q = yi_sum[27:5];
     assign yq_q = yq_sum[27:5];
     assign g_q = g_sum[28:5];
+    assign g_over = g_q[23:17] != '0;
   end else begin : g_sum_reg
     mrc_adder #(.W(28)) u_yi_sum (.a(yi_last[0][27:0]), .b(yi_last[1][27:0]), .cin(1'b0), .sum(yi_sum));
     mrc_adder #(.W(28)) u_yq_sum (.a(yq_last[0][27:0]), .b(yq_last[1][27:0]), .cin(1'b0), .sum(yq_sum));
@@ -260,6 +262,7 @@ module mrc_combiner #(
       yi_q <= yi_sum[27:5];
       yq_q <= yq_sum[27:5];
       g_q <= g_sum[28:5];
+      g_over <= g_sum[28:22] != '0;
     end
   end
 
@@ -282,7 +285,7 @@ module mrc_combiner #(
     always_ff @(posedge clk) begin
       y_i <= sat_signed(yi_q);
       y_q <= sat_signed(yq_q);
-      g <= (g_q[23:17] != '0) ? 18'h1ffff : {1'b0, g_q[16:0]};
+      g <= g_over ? 18'h1ffff : {1'b0, g_q[16:0]};
     end
 
     always_ff @(posedge clk) begin
@@ -294,7 +297,7 @@ module mrc_combiner #(
   end else begin : g_output_wire
     assign y_i = sat_signed(yi_q);
     assign y_q = sat_signed(yq_q);
-    assign g = (g_q[23:17] != '0) ? 18'h1ffff : {1'b0, g_q[16:0]};
+    assign g = g_over ? 18'h1ffff : {1'b0, g_q[16:0]};
     assign out_valid = sum_valid;
   end
 

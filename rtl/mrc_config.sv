@@ -46,7 +46,7 @@ module mrc_config #(
   // Derotators
   output logic        rot_clear,
   output logic        rot_start,
-  output logic        rot_use_previous,
+  output logic        rot_phase_select,      // use_previous one cycle ahead
   input  logic        rot_theta_valid,
   input  logic        rot_d_valid,
 
@@ -166,6 +166,7 @@ module mrc_config #(
 
   // Input progress
   logic [13:0] sample_index;                 // next sample of the packet
+  logic [13:0] sample_following;             // sample_index + 1
   logic        ended;                        // early tlast, the rest is zero
   logic        complete;                     // every sample taken or zero-filled
   logic        take_beat;
@@ -225,23 +226,33 @@ module mrc_config #(
   assign hist_wr_valid = (state == SEARCH && take_sample) || (state == PAYLOAD && take_sample && payload_write);
 
   // PAYLOAD SCHEDULE
-  logic [12:0]        rotated;               // derotations started
+  logic [12:0]        rotations_left;        // symbols not yet derotated
+  logic [1:0]         phase_lag;             // derotations ahead of the oscillator updates
+  logic [1:0]         loop_lag;              // derotations not yet started in the loop
   logic [12:0]        started;               // symbols started in the loop
-  logic [12:0]        updated;               // oscillator updates
   logic [12:0]        pushed;                // LLR beats pushed
   logic [12:0]        finished;              // error energies added
+  logic               rot_allowed;           // rot_start but for the history handshake
   logic               d_ready;
   logic [3:0]         spacing;
   logic [COUNT_W-1:0] reserved;
   logic               loop_done;
+  logic [1:0]         phase_lag_next;
+  logic [1:0]         loop_lag_next;
+  logic               rotations_more;
 
   // A symbol is derotated once its sample is held, the symbol before it has
   // entered the loop, and the phase update of two symbols back is in. If the
   // update of the symbol just before has also landed, the previous phase is used.
-  assign rot_start = state == PAYLOAD && rotated != symbols && hist_rd_valid && started == rotated
-                     && updated + 13'd1 >= rotated;
-  assign rot_use_previous = updated == rotated;
+  // Both conditions are registered from next-state values, because their
+  // compares and the fanout into the derotators do not fit in one cycle.
+  assign rot_start = rot_allowed && hist_rd_valid;
   assign hist_rd_ready = rot_start;
+
+  assign phase_lag_next = phase_lag + 2'(rot_start) - 2'(rot_theta_valid);
+  assign loop_lag_next = loop_lag + 2'(rot_start) - 2'(sym_start);
+  assign rotations_more = rot_start ? rotations_left != 13'd1 : rotations_left != 13'd0;
+  assign rot_phase_select = phase_lag_next == 2'd0;
 
   // A symbol enters the loop SYM_CYCLES after the last one, once derotated and
   // with an output entry free for its LLR beat
@@ -252,9 +263,11 @@ module mrc_config #(
 
   always_ff @(posedge clk) begin
     if (rst || state == SETUP) begin
-      rotated <= '0;
+      rotations_left <= {1'b0, reg_nsym};
+      phase_lag <= '0;
+      loop_lag <= '0;
+      rot_allowed <= 1'b0;
       started <= '0;
-      updated <= '0;
       pushed <= '0;
       finished <= '0;
       d_ready <= 1'b0;
@@ -262,11 +275,12 @@ module mrc_config #(
       reserved <= '0;
     end else begin
       if (rot_start)
-        rotated <= rotated + 13'd1;
+        rotations_left <= rotations_left - 13'd1;
+      phase_lag <= phase_lag_next;
+      loop_lag <= loop_lag_next;
+      rot_allowed <= state_next == PAYLOAD && rotations_more && loop_lag_next == 2'd0 && !phase_lag_next[1];
       if (sym_start)
         started <= started + 13'd1;
-      if (rot_theta_valid)
-        updated <= updated + 13'd1;
       if (llr_valid)
         pushed <= pushed + 13'd1;
       if (err_valid)
@@ -351,6 +365,7 @@ module mrc_config #(
   always_ff @(posedge clk) begin
     if (rst) begin
       sample_index <= '0;
+      sample_following <= 14'd1;
       ended <= 1'b0;
       flag_cfg_in_samples <= 1'b0;
       flag_tlast_early <= 1'b0;
@@ -370,11 +385,16 @@ module mrc_config #(
       end
       if (state == SETUP) begin
         sample_index <= '0;
+        sample_following <= 14'd1;
         flag_mod_reserved <= reg_mod == 2'd3;
         flag_plen_reserved <= reg_plen == 2'd3;
       end
-      if (take_sample)
-        sample_index <= sample_index + 14'd1;
+      // The increment is formed a cycle ahead to keep its carry chain off the
+      // path from the input handshake
+      if (take_sample) begin
+        sample_index <= sample_following;
+        sample_following <= sample_following + 14'd1;
+      end
       if (take_beat) begin
         if (beat_user)
           flag_cfg_in_samples <= 1'b1;
@@ -417,19 +437,36 @@ module mrc_config #(
   end
 
   // ENERGY SUMS
+  // Each sum adds in its low 18 bits and moves the carry into the upper bits one
+  // cycle later, which the status record is far enough behind to allow. g is
+  // taken into a register of its own first because it arrives late from the combiner.
   logic [31:0] signal_energy;
   logic [31:0] error_energy;
+  logic        signal_carry;
+  logic        error_carry;
+  logic [18:0] signal_low;
+  logic [18:0] error_low;
+  logic [17:0] energy_g;
+  logic        energy_g_valid;
+
+  assign signal_low = {1'b0, signal_energy[17:0]} + (energy_g_valid ? {1'b0, energy_g} : 19'd0);
+  assign error_low = {1'b0, error_energy[17:0]} + (err_valid ? {2'b0, err_term} : 19'd0);
 
   always_ff @(posedge status_clk) begin
     if (rst || state == SETUP) begin
       signal_energy <= '0;
       error_energy <= '0;
+      signal_carry <= 1'b0;
+      error_carry <= 1'b0;
+      energy_g_valid <= 1'b0;
     end else begin
-      if (dec_valid)
-        signal_energy <= signal_energy + {14'd0, g};
-      if (err_valid)
-        error_energy <= error_energy + {15'd0, err_term};
+      signal_energy <= {signal_energy[31:18] + 14'(signal_carry), signal_low[17:0]};
+      signal_carry <= signal_low[18];
+      error_energy <= {error_energy[31:18] + 14'(error_carry), error_low[17:0]};
+      error_carry <= error_low[18];
+      energy_g_valid <= dec_valid;
     end
+    energy_g <= g;
   end
 
   // STATUS RECORD

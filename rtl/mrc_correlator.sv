@@ -135,18 +135,10 @@ module mrc_correlator #(
     end
   end
 
-  // ACCUMULATORS
-  logic signed [16:0] accumulator [4 * N_HYP];   // A_0I, A_0Q, A_1I, A_1Q of hypothesis h at 4h and up
-
-  function automatic logic signed [16:0] accumulate(
-    input logic signed [16:0] total,
-    input logic signed [10:0] value,
-    input logic               negate
-  );
-    accumulate = total + 17'(signed'(value ^ {11{negate}})) + 17'(negate);
-  endfunction
-
-  // operand per axis
+  // OPERANDS
+  // The selected and inverted term of each accumulator is registered, so that the
+  // select and the broadcast of the copies are out of the accumulate path. The
+  // extra cycle is covered by the read order of the decision sequence.
   logic signed [10:0] term_0i [N_HYP];
   logic signed [10:0] term_0q [N_HYP];
   logic signed [10:0] term_1i [N_HYP];
@@ -159,17 +151,40 @@ module mrc_correlator #(
     assign term_1q[h] = (tap_i[h] == tap_q[h]) ? difference_1[h / GROUP_SIZE] : sum_1[h / GROUP_SIZE];
   end
 
+  logic [10:0] operand [4 * N_HYP];         // term with the sign applied, less the carry
+  logic        operand_carry [4 * N_HYP];
+  logic        operand_valid [N_HYP];
+
   always_ff @(posedge clk) begin
     for (int h = 0; h < N_HYP; h++) begin
-      if (start) begin
-        for (int c = 0; c < 4; c++) begin
+      if (rst || start) begin
+        operand_valid[h] <= 1'b0;
+      end else begin
+        operand_valid[h] <= copy_valid[h / GROUP_SIZE] && tap_active[h];
+      end
+      operand[4 * h] <= term_0i[h] ^ {11{tap_i[h]}};
+      operand[4 * h + 1] <= term_0q[h] ^ {11{~tap_q[h]}};
+      operand[4 * h + 2] <= term_1i[h] ^ {11{tap_i[h]}};
+      operand[4 * h + 3] <= term_1q[h] ^ {11{~tap_q[h]}};
+      operand_carry[4 * h] <= tap_i[h];
+      operand_carry[4 * h + 1] <= ~tap_q[h];
+      operand_carry[4 * h + 2] <= tap_i[h];
+      operand_carry[4 * h + 3] <= ~tap_q[h];
+    end
+  end
+
+  // ACCUMULATORS
+  logic signed [16:0] accumulator [4 * N_HYP];   // A_0I, A_0Q, A_1I, A_1Q of hypothesis h at 4h and up
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < N_HYP; h++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (start) begin
           accumulator[4 * h + c] <= '0;
+        end else if (operand_valid[h]) begin
+          accumulator[4 * h + c] <= accumulator[4 * h + c] + 17'(signed'(operand[4 * h + c]))
+                                    + 17'(operand_carry[4 * h + c]);
         end
-      end else if (copy_valid[h / GROUP_SIZE] && tap_active[h]) begin
-        accumulator[4 * h] <= accumulate(accumulator[4 * h], term_0i[h], tap_i[h]);
-        accumulator[4 * h + 1] <= accumulate(accumulator[4 * h + 1], term_0q[h], ~tap_q[h]);
-        accumulator[4 * h + 2] <= accumulate(accumulator[4 * h + 2], term_1i[h], tap_i[h]);
-        accumulator[4 * h + 3] <= accumulate(accumulator[4 * h + 3], term_1q[h], ~tap_q[h]);
       end
     end
   end
@@ -295,13 +310,41 @@ module mrc_correlator #(
   logic        s4_negative;
   logic [30:0] s4_product;   // at most 2^30
   logic [30:0] product;
+  logic [1:0][30:0] product_rows;
 
+  function automatic logic [1:0][30:0] compress(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // The eight partial products go through four carry-save levels to two rows,
+  // because a chain of adders is too slow for the cycle.
   always_comb begin
-    product = '0;
+    logic [7:0][30:0] rows;
+    logic [5:0][30:0] level1;
+    logic [3:0][30:0] level2;
+    logic [2:0][30:0] level3;
     for (int j = 0; j < 4; j++) begin
-      product = product + (31'(s3_low[j]) << (4 * j)) + (31'(s3_high[j]) << (8 + 4 * j));
+      rows[2 * j] = 31'(s3_low[j]) << (4 * j);
+      rows[2 * j + 1] = 31'(s3_high[j]) << (8 + 4 * j);
     end
+    level1[1:0] = compress(rows[0], rows[1], rows[2]);
+    level1[3:2] = compress(rows[3], rows[4], rows[5]);
+    level1[5:4] = rows[7:6];
+    level2[1:0] = compress(level1[0], level1[1], level1[2]);
+    level2[3:2] = compress(level1[3], level1[4], level1[5]);
+    level3[1:0] = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    product_rows = compress(level3[0], level3[1], level3[2]);
   end
+
+  mrc_adder #(
+    .W (31)
+  ) u_product (
+    .a   (product_rows[0]),
+    .b   (product_rows[1]),
+    .cin (1'b0),
+    .sum (product)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -323,9 +366,19 @@ module mrc_correlator #(
   logic [31:0] s5_word;   // M(h) as it is summed, or A K_MOD
   logic        keep_sum;
   logic        flip;
+  logic [31:0] word_sum;
 
   assign keep_sum = !s4_scale && s4_component != 2'd0;
   assign flip = s4_scale && s4_negative;
+
+  mrc_adder #(
+    .W (32)
+  ) u_word (
+    .a   (keep_sum ? s5_word : 32'd0),
+    .b   (32'(s4_product) ^ {32{flip}}),
+    .cin (flip),
+    .sum (word_sum)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -335,22 +388,34 @@ module mrc_correlator #(
     end
     s5_scale <= s4_scale;
     s5_component <= s4_component;
-    s5_word <= (keep_sum ? s5_word : 32'd0) + (32'(s4_product) ^ {32{flip}}) + 32'(flip);
+    s5_word <= word_sum;
   end
 
-  // BEST HYPOTHESIS
-  // The strict compare keeps the lower hypothesis on equal metrics.
+  // STAGE 6: BEST HYPOTHESIS
+  // The finished metric is compared one cycle after its last sum. The strict
+  // compare keeps the lower hypothesis on equal metrics.
+  logic             s6_done;
+  logic [31:0]      s6_metric;
   logic [HYP_W-1:0] metric_hyp;
   logic [31:0]      best_metric;
 
   assign metric_done = s5_valid && !s5_scale && s5_component == 2'd3;
-  assign metric_end = metric_done && metric_hyp == HYP_W'(N_HYP - 1);
+  assign metric_end = s6_done && metric_hyp == HYP_W'(N_HYP - 1);
   assign scale_end = s5_valid && s5_scale && s5_component == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s6_done <= 1'b0;
+    end else begin
+      s6_done <= metric_done;
+    end
+    s6_metric <= s5_word;
+  end
 
   always_ff @(posedge clk) begin
     if (last_sample) begin
       metric_hyp <= '0;
-    end else if (metric_done) begin
+    end else if (s6_done) begin
       metric_hyp <= metric_hyp + 1'b1;
     end
   end
@@ -359,8 +424,8 @@ module mrc_correlator #(
     if (start) begin
       best_metric <= '0;
       best <= '0;
-    end else if (metric_done && s5_word > best_metric) begin
-      best_metric <= s5_word;
+    end else if (s6_done && s6_metric > best_metric) begin
+      best_metric <= s6_metric;
       best <= metric_hyp;
     end
   end

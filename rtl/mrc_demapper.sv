@@ -11,13 +11,25 @@ module mrc_demapper #(
   input  logic [17:0] y_q,
   input  logic [17:0] g,
   output logic        dec_valid,
-  output logic        sign_i,                // decision level is sign * (1 + 2 * thermometer count)
-  output logic [2:0]  therm_i,
-  output logic        sign_q,
-  output logic [2:0]  therm_q,
+  output logic [3:0]  lane_sign_i,           // decision of each LMS component lane
+  output logic [3:0][2:0] lane_therm_i,
+  output logic [3:0]  lane_sign_q,
+  output logic [3:0][2:0] lane_therm_q,
   output logic        llr_valid,
   output logic [35:0] llr_beat
 );
+
+  // CONFIGURATION COPY
+  // The loop takes its own copy of the settings, because the registers that hold
+  // them are far away and fan out widely. They are written only between packets,
+  // and the loop clock runs from the load of the first estimate.
+  logic [1:0] loop_modulation;
+  logic [3:0] loop_llr_shift;
+
+  always_ff @(posedge clk) begin
+    loop_modulation <= modulation;
+    loop_llr_shift <= llr_shift;
+  end
 
   // STAGE TABLE
   // The 8-cycle table registers the comparisons ahead of the decision register.
@@ -113,18 +125,36 @@ module mrc_demapper #(
   logic [2:0] level_mask;
 
   always_comb begin
-    case (modulation)
+    case (loop_modulation)
       2'd1:    level_mask = 3'b001;
       2'd2:    level_mask = 3'b111;
       default: level_mask = 3'b000;
     endcase
   end
 
+  // Decision level is sign * (1 + 2 * thermometer count)
+  logic       sign_i;
+  logic [2:0] therm_i;
+  logic       sign_q;
+  logic [2:0] therm_q;
+
   always_ff @(posedge clk) begin
     sign_i <= cmp_sign_i;
     sign_q <= cmp_sign_q;
     therm_i <= cmp_i & level_mask;
     therm_q <= cmp_q & level_mask;
+  end
+
+  // Each component lane of the LMS gets a copy of its own, because a single
+  // register cannot reach every update row within the cycle.
+  for (genvar c = 0; c < 4; c++) begin : g_lane
+    mrc_register #(
+      .W (8)
+    ) u_decision (
+      .clk (clk),
+      .d   ({cmp_sign_q, cmp_q & level_mask, cmp_sign_i, cmp_i & level_mask}),
+      .q   ({lane_sign_q[c], lane_therm_q[c], lane_sign_i[c], lane_therm_i[c]})
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -289,8 +319,8 @@ module mrc_demapper #(
 
   always_ff @(posedge clk) begin
     logic [LW-1:0] half;
-    half = (llr_shift == 4'd0) ? '0 : (LW'(1) << (llr_shift - 4'd1));
-    lane_rows <= bit_llr(op_x, op_g, op_negative, op_therm, modulation, op_index, half);
+    half = (loop_llr_shift == 4'd0) ? '0 : (LW'(1) << (loop_llr_shift - 4'd1));
+    lane_rows <= bit_llr(op_x, op_g, op_negative, op_therm, loop_modulation, op_index, half);
     rows_lane <= op_lane;
   end
 
@@ -333,7 +363,7 @@ module mrc_demapper #(
 
   always_ff @(posedge clk) begin
     if (sum_run)
-      slots[sum_lane] <= sat_llr(lane_sum, llr_shift);
+      slots[sum_lane] <= sat_llr(lane_sum, loop_llr_shift);
   end
 
   always_ff @(posedge clk) begin
@@ -347,7 +377,7 @@ module mrc_demapper #(
   end
 
   always_ff @(posedge clk) begin
-    case (modulation)
+    case (loop_modulation)
       2'd1:    llr_beat <= {12'd0, slots[4], slots[3], slots[1], slots[0]};
       2'd2:    llr_beat <= slots;
       default: llr_beat <= {24'd0, slots[3], slots[0]};

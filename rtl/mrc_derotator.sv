@@ -13,7 +13,7 @@ module mrc_derotator (
 
   // Sample of the next symbol
   input  logic        start,
-  input  logic        use_previous,          // phase of the symbol before the last update
+  input  logic        phase_select,          // use_previous one cycle ahead
   input  logic [9:0]  r_i,
   input  logic [9:0]  r_q,
   output logic        d_valid,
@@ -268,10 +268,16 @@ module mrc_derotator (
   // TABLE LOOKUP
   // Only the first quarter of the sine is stored. The quadrant sets the
   // signs and whether the entry at k or at 64 - k is used.
+  logic        use_previous;
   logic [15:0] phase;
   logic [7:0]  index;
   logic [8:0]  near;
   logic [8:0]  far;
+
+  // Each branch holds its own copy of the select next to the phase mux
+  always_ff @(posedge clk) begin
+    use_previous <= phase_select;
+  end
 
   assign phase = use_previous ? theta_prev : theta;
   assign index = phase[15:8] + {7'd0, phase[7]};

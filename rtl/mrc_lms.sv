@@ -34,10 +34,10 @@ module mrc_lms #(
 
   // Decisions from the demapper
   input  logic        dec_valid,
-  input  logic        sign_i,
-  input  logic [2:0]  therm_i,
-  input  logic        sign_q,
-  input  logic [2:0]  therm_q,
+  input  logic [3:0]  lane_sign_i,           // one copy per component
+  input  logic [3:0][2:0] lane_therm_i,
+  input  logic [3:0]  lane_sign_q,
+  input  logic [3:0][2:0] lane_therm_q,
 
   output logic        pd_valid,
   output logic [17:0] pd0,
@@ -178,7 +178,7 @@ module mrc_lms #(
   // SYMBOL REGISTERS
   logic [3:0][13:0] h;                       // {1Q, 1I, 0Q, 0I}
   logic [3:0][11:0] d;
-  logic [3:0][13:0] d3;                      // 3d, taken with d
+  logic [3:0][13:0] d3;                      // 3d, formed from d a cycle later
   logic [3:0][15:0] h3;                      // 3h, 5h and 7h of the symbol in the loop
   logic [3:0][16:0] h5;
   logic [3:0][16:0] h7;
@@ -186,34 +186,51 @@ module mrc_lms #(
   logic             h_update;
 
   logic [3:0][11:0] rot;
-  logic [3:0][13:0] rot3;
+  logic [3:0][13:0] triple;
 
   assign rot = {rot1_q, rot1_i, rot0_q, rot0_i};
 
-  for (genvar c = 0; c < 4; c++) begin : g_rot3
+  always_ff @(posedge clk) begin
+    if (start)
+      d <= rot;
+  end
+
+  // 3d is formed from the register rather than from the derotator outputs, which
+  // arrive late across the block. The update rows first use it after the decision.
+  for (genvar c = 0; c < 4; c++) begin : g_triple
     mrc_adder #(
       .W (14)
-    ) u_rot3 (
-      .a   (14'(signed'(rot[c]))),
-      .b   ({rot[c][11], rot[c], 1'b0}),
+    ) u_triple (
+      .a   (14'(signed'(d[c]))),
+      .b   ({d[c][11], d[c], 1'b0}),
       .cin (1'b0),
-      .sum (rot3[c])
+      .sum (triple[c])
     );
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      d <= rot;
-      d3 <= rot3;
-    end
+    if (loop_valid)
+      d3 <= triple;
   end
 
+  logic [3:0][13:0] h_incoming;
+  logic [3:0][13:0] h_copy;
+
+  assign h_incoming = load ? {init1_q, init1_i, init0_q, init0_i} : (h_update ? h_next : h);
+
   always_ff @(posedge clk) begin
-    if (load)
-      h <= {init1_q, init1_i, init0_q, init0_i};
-    else if (h_update)
-      h <= h_next;
+    h <= h_incoming;
   end
+
+  // The combiner and the status record read a copy of h, so that the product
+  // trees there and the update rows here each have a register of their own.
+  mrc_register #(
+    .W (56)
+  ) u_h_copy (
+    .clk (clk),
+    .d   (h_incoming),
+    .q   (h_copy)
+  );
 
   always_ff @(posedge clk) begin
     if (loop_valid)
@@ -231,7 +248,7 @@ module mrc_lms #(
       loop_valid <= start;
   end
 
-  assign {h1_q, h1_i, h0_q, h0_i} = h;
+  assign {h1_q, h1_i, h0_q, h0_i} = h_copy;
   assign {d1_q, d1_i, d0_q, d0_i} = d;
 
   // LEVEL MULTIPLES
@@ -273,18 +290,18 @@ module mrc_lms #(
     for (int c = 0; c < 4; c++) begin
       // I rows use dI aI + dQ aQ, Q rows use dQ aI - dI aQ
       other = (c % 2 == 0) ? c + 1 : c - 1;
-      sign_a = sign_i;
-      sign_b = (c % 2 == 0) ? sign_q : ~sign_q;
+      sign_a = lane_sign_i[c];
+      sign_b = (c % 2 == 0) ? lane_sign_q[c] : ~lane_sign_q[c];
       carries = {sign_a & sign_b, sign_a ^ sign_b, 1'b0};
       rows = '0;
-      part = odd_rows(therm_i, dx1[c], dx3[c]);
+      part = odd_rows(lane_therm_i[c], dx1[c], dx3[c]);
       rows[0] = flip_sign(W'(signed'(part[0] ^ {17{sign_a}})), 16);
       rows[1] = flip_sign(W'(signed'(part[1] ^ {17{sign_a}})), 16);
-      part = odd_rows(therm_q, dx1[other], dx3[other]);
+      part = odd_rows(lane_therm_q[c], dx1[other], dx3[other]);
       rows[2] = flip_sign(W'(signed'(part[0] ^ {17{sign_b}})), 16);
       rows[3] = flip_sign(W'(signed'(part[1] ^ {17{sign_b}})), 16);
-      rows[4] = flip_sign((W'(signed'(~pick_square(therm_i, hx1[c], hx3[c]))) << 3) | W'(carries), 20);
-      rows[5] = flip_sign(W'(signed'(~pick_square(therm_q, hx1[c], hx3[c]))) << 3, 20);
+      rows[4] = flip_sign((W'(signed'(~pick_square(lane_therm_i[c], hx1[c], hx3[c]))) << 3) | W'(carries), 20);
+      rows[5] = flip_sign(W'(signed'(~pick_square(lane_therm_q[c], hx1[c], hx3[c]))) << 3, 20);
       rows[6] = (W'(signed'(h[c])) << mu) | round_bit;
       rows[7] = flip_sign(~(W'(signed'(h[c])) << 1), 15);
       rows[8] = UPDATE_CONST;
@@ -383,10 +400,10 @@ module mrc_lms #(
     logic        sign_b;
     for (int c = 0; c < 4; c++) begin
       // Own component times aI, the other one times -aQ (I) or aQ (Q)
-      sign_b = (c % 2 == 0) ? ~sign_q : sign_q;
-      first = 18'(signed'(pick_odd(therm_i, hx1[c], hx3[c], h5[c], h7[c]) ^ {17{sign_i}}));
-      second = 18'(signed'(pick_odd(therm_q, hx1[c ^ 1], hx3[c ^ 1], h5[c ^ 1], h7[c ^ 1]) ^ {17{sign_b}}));
-      carries = {16'd0, sign_i & sign_b, sign_i ^ sign_b};
+      sign_b = (c % 2 == 0) ? ~lane_sign_q[c] : lane_sign_q[c];
+      first = 18'(signed'(pick_odd(lane_therm_i[c], hx1[c], hx3[c], h5[c], h7[c]) ^ {17{lane_sign_i[c]}}));
+      second = 18'(signed'(pick_odd(lane_therm_q[c], hx1[c ^ 1], hx3[c ^ 1], h5[c ^ 1], h7[c ^ 1]) ^ {17{sign_b}}));
+      carries = {16'd0, lane_sign_i[c] & sign_b, lane_sign_i[c] ^ sign_b};
       t_rows[c][0] = first ^ second ^ carries;
       t_rows[c][1] = ((first & second) | (first & carries) | (second & carries)) << 1;
     end

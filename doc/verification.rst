@@ -1,0 +1,83 @@
+Verification
+============
+
+The reference is the bit-exact Python model in ``model/``. It writes the test
+vectors under ``tests/cases/``, and the self-checking testbench compares every
+output beat of the RTL with them. The testbench was written from the interface
+page and the specification without reading the RTL.
+
+Model tests
+-----------
+
+``python3 -m pytest model/tests`` runs 93 tests in about 5 s. They cover the
+rounding and saturation, the K_MOD constants, the sine table, the demapper
+against a brute-force max-log search, the pattern rule with its
+counter-example, timing at every hypothesis under a raised-cosine pulse (R1),
+16-QAM and 64-QAM against a floating-point receiver at high SNR (R2), tlast one
+sample early and late (R7), the idle drop rule, a reset in the configuration
+beats, register persistence and N = 0. ``python3 model/gen_vectors.py
+--check`` regenerates every case and fails on any difference.
+
+Note that the floating-point receiver follows the model's loop structure, so a
+wrong loop delay would show in both. Only the RTL comparison covers that.
+
+Testbench runs
+--------------
+
+=============================================  ==========================================
+Run                                            Content
+=============================================  ==========================================
+``+test=workload``                             QPSK and a 64-QAM packet of 1,000 symbols,
+                                               input always valid and output always ready,
+                                               prints ``FIGURE cycles_per_ksym``
+``+test=qpsk +out_stall=30``                   QPSK packets under output backpressure
+``+test=qam16 +in_gap=30``                     16-QAM packets under input starvation
+``+test=qam64 +in_gap=25 +out_stall=25``       64-QAM packets under both
+``+test=timing``                               true timing at every hypothesis
+``+test=framing``                              every row of the interface's outcome table
+``+test=idle_drop``                            beats without a header before packets
+``+test=reset`` (two seeds)                    reset in every phase, a tail after reset, a
+                                               transfer in the first cycle after reset,
+                                               back-to-back and one-cycle resets, and a
+                                               one-cycle reset at every cycle of a symbol
+``+test=signals``                              large, small and saturating signals
+``+test=persist``                              reset values and kept registers
+``+test=pattern_worst``                        corner payload symbols after the preamble
+=============================================  ==========================================
+
+The testbench asserts that no port completes a transfer while the logic is in
+reset, that ``s_axis_tready`` and ``m_axis_tvalid`` are low after the first
+edge at which ``rst_n`` is sampled low, that the output holds while
+``m_axis_tready`` is low, and that no output is X after reset.
+
+``scripts/xcheck.sh LEVEL`` runs one short packet in Icarus, four-state, with
+the PDK's clock-gate model, and fails if a control output is X or Z after
+reset.
+
+Results
+-------
+
+On commit ac2351b, ``signoff run --only lock,design,bench`` passes on both
+levels with ``bench_cycles_per_ksym`` of 8000 on ASAP7 and 6000 on IHP, and
+``--only coverage,mutants`` passes on both. The mutant draw catches 27 of 30
+and 18 of 20 in control logic on both levels. Five mutants survive, and no
+test reaches them:
+
+* 21, ``searching`` reset to 1 in the correlator: the correlator sees samples
+  only in the search phase, which always follows the clear that sets it.
+* 27, a changed saturation threshold of h at MU = 5 or 6: the estimate cannot
+  grow past about 2,048 at those steps, because the derotated samples have 12
+  bits, so the 14-bit saturation is never reached there.
+* 28, ``last_needed`` never written: from the all-ones start that signoff uses
+  it is above the last sample of any packet, so the packet still ends on
+  tlast. From a zero start the same mutant hangs the workload run.
+* 96, the correlator's ``s4_valid`` not reset: after a reset the correlator's
+  clock stays gated until the next packet's clear, which overrides it. A
+  sweep of one-cycle resets over the decision did not show it.
+* 98, the loop clock-gate enable held high: it changes only power.
+
+Not run yet
+-----------
+
+The gate-level simulations, the scan shift simulation and the full signoff
+run need the routed netlist and are not run yet.
