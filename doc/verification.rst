@@ -57,24 +57,41 @@ reset.
 Results
 -------
 
-On commit ac2351b, ``signoff run --only lock,design,bench`` passes on both
-levels with ``bench_cycles_per_ksym`` of 8000 on ASAP7 and 6000 on IHP, and
-``--only coverage,mutants`` passes on both. The mutant draw catches 27 of 30
-and 18 of 20 in control logic on both levels. Five mutants survive, and no
-test reaches them:
+On commit 46f1129, ``signoff run --only lock,design,bench,coverage,mutants``
+passes on both levels, run as ``make ci`` runs it (reports in
+``build/signoff-ci/LEVEL``):
 
-* 21, ``searching`` reset to 1 in the correlator: the correlator sees samples
+=============================  ==============  ==============
+Figure                         mrc_asap7       mrc_ihp
+=============================  ==============  ==============
+cycles per 1000 symbols        8000            6000
+lines covered                  99.3%           99.3%
+branches covered               97.9%           97.9%
+mutants caught, all            27 of 30        27 of 30
+mutants caught, control        18 of 20        18 of 20
+=============================  ==============  ==============
+
+Five mutants survive on both levels, and no test reaches them (numbers as in
+that run's draw):
+
+* 24, ``searching`` reset to 1 in the correlator: the correlator sees samples
   only in the search phase, which always follows the clear that sets it.
-* 27, a changed saturation threshold of h at MU = 5 or 6: the estimate cannot
+* 30, a changed saturation threshold of h at MU = 5 or 6: the estimate cannot
   grow past about 2,048 at those steps, because the derotated samples have 12
   bits, so the 14-bit saturation is never reached there.
-* 28, ``last_needed`` never written: from the all-ones start that signoff uses
+* 31, ``last_needed`` never written: from the all-ones start that signoff uses
   it is above the last sample of any packet, so the packet still ends on
   tlast. From a zero start the same mutant hangs the workload run.
 * 96, the correlator's ``s4_valid`` not reset: after a reset the correlator's
   clock stays gated until the next packet's clear, which overrides it. A
   sweep of one-cycle resets over the decision did not show it.
 * 98, the loop clock-gate enable held high: it changes only power.
+
+A weakness found while closing timing: no case exercises the derotator's
+previous-phase select, which is used when an oscillator update lands before a
+delayed derotation starts. Forcing that select to 0 passes every case. A
+monitor against the original counter form, run outside the testbench on every
+case, found no difference, but the testbench does not show it.
 
 Not run yet
 -----------

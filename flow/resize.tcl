@@ -1,3 +1,6 @@
+# The scan enable is a constant in func mode, where repair_design would leave its tree unbuffered,
+# so the design rules are repaired in the flow mode, which leaves scan_en free.
+set ::env(MRC_MODE) flow
 source flow/load.tcl
 
 # Replaces the ties of one master by one tie for each group of at most fanout loads that share a square bin,
