@@ -393,13 +393,14 @@ module mrc_lms #(
   logic [3:0][1:0][17:0] t_rows;
   logic [3:0][17:0]      t_next;
 
-  always_comb begin
+  for (genvar c = 0; c < 4; c++) begin : g_t_rows
     logic [17:0] first;
     logic [17:0] second;
     logic [17:0] carries;
     logic        sign_b;
-    for (int c = 0; c < 4; c++) begin
-      // Own component times aI, the other one times -aQ (I) or aQ (Q)
+
+    // Own component times aI, the other one times -aQ (I) or aQ (Q)
+    always_comb begin
       sign_b = (c % 2 == 0) ? ~lane_sign_q[c] : lane_sign_q[c];
       first = 18'(signed'(pick_odd(lane_therm_i[c], hx1[c], hx3[c], h5[c], h7[c]) ^ {17{lane_sign_i[c]}}));
       second = 18'(signed'(pick_odd(lane_therm_q[c], hx1[c ^ 1], hx3[c ^ 1], h5[c ^ 1], h7[c ^ 1]) ^ {17{sign_b}}));
