@@ -64,4 +64,13 @@ global_connect
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Setup is repaired in the func mode, because the flow mode would hold scan_en to the functional period.
+set ::env(MRC_MODE) func
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
 write_db $::env(OUTPUT)
