@@ -60,15 +60,19 @@ model test (``model/tests``) or the run record under ``runs/``.
      - high
      - The six-cycle stage table comes first, carry-propagate adders leave the
        loop, and the loop is synthesized alone at IHP slow.
-     - Loop-alone synthesis and placed timing at IHP slow, in the run records.
+     - Loop-alone synthesis at IHP slow (runs/loop_timing.rst: worst loop
+       stage from -1.43 ns to +0.15 ns) and placed timing of the whole block
+       (runs/placement.rst and runs/runs.rst: -0.049 ns worst on IHP after
+       placement).
    * - R6
      - Neither starting outline held its cells at 62% utilization, and IHP maps
        the same RTL to more cells since it has no adder cells.
      - medium
      - The core is sized from the synthesized area times the measured growth
        over 0.62, and the planned size is restated after trial synthesis.
-     - Cells by unit and placed utilization on both levels, by the targets
-       script, in the run records.
+     - Cells by unit (trial synthesis record) and placed utilization by the
+       targets script (runs/runs.rst: 54.2% on ASAP7 and 55.7% on IHP after
+       placement). The final 62% waits for the clock tree and routing.
    * - R7
      - With 2(L + N) samples a packet timed at the last hypothesis lost its
        last symbols, and padding for it flagged every other packet as late.

@@ -298,13 +298,16 @@ N_HYP  ASAP7 cells   IHP cells
 =====  ============  ============
 
 N_HYP = 4 gives the smallest of the larger relative errors, so it was chosen.
-The planned size of IHP is restated as about 42,500 cells. It cannot be
-reached at any N_HYP, because IHP has no full-adder, half-adder or majority
-cell, and the multipliers and carry-save trees of the decision loop, which
-hold most of the logic, are built from AND, OR and XOR cells instead. The
-planned size of ASAP7 is restated as about 41,000 cells, the smallest N_HYP
-being forced by IHP. The counts move as the loop is closed, and the run table
-gives the current ones.
+IHP stays far above its plan at every N_HYP, because it has no full-adder,
+half-adder or majority cell, and the multipliers and carry-save trees of the
+decision loop, which hold most of the logic, are built from AND, OR and XOR
+cells instead.
+
+Closing the loop and the placed paths then added Kogge-Stone adders, pipeline
+registers and per-consumer register copies. After that work the synthesized
+counts are 48,205 cells on ASAP7 and 49,999 on IHP (commit 1e5b2e0), so the
+planned sizes are restated as about 48,000 and 50,000 cells. The ASAP7 figure
+lies 5% above the plan. The table of runs gives the current counts.
 
 Clocking, reset and test
 ------------------------
@@ -354,16 +357,16 @@ buffers and the taps, at the final utilization of 62%::
 ======================  ==================  =====================
 Quantity                mrc_asap7           mrc_ihp
 ======================  ==================  =====================
-A (synthesis)           6,018 um2           678,798 um2
-S (scan swap)           307 um2             58,685 um2
+A (synthesis)           6,178 um2           704,045 um2
+S (scan swap)           331 um2             63,635 um2
 g (tree, repair, taps)  1.15                1.18
-Core                    119.0 x 98.8 um     1,300.3 x 1,081.1 um
+Core                    120.6 x 100.2 um    1,327.7 x 1,103.8 um
 Core margin             1.08 um             7.56 um
-Die                     121.2 x 101.0 um    1,315.4 x 1,096.2 um
-Utilization after scan  53.8%               52.5%
+Die                     122.8 x 102.3 um    1,342.8 x 1,118.9 um
+Utilization after scan  53.9%               52.4%
 ======================  ==================  =====================
 
-The figures come from the placement run on commit 8235e30 and are recomputed
+The figures come from the placement run on commit 1e5b2e0 and are recomputed
 by the floorplan stage from each synthesis. The growth factors are estimates
 until the clock tree and routing have been run, and the outline is fixed at
 RTL freeze.

@@ -57,7 +57,7 @@ reset.
 Results
 -------
 
-On commit 46f1129, ``signoff run --only lock,design,bench,coverage,mutants``
+On commit 6946687, ``signoff run --only lock,design,bench,coverage,mutants``
 passes on both levels, run as ``make ci`` runs it (reports in
 ``build/signoff-ci/LEVEL``):
 
@@ -74,12 +74,12 @@ mutants caught, control        18 of 20        18 of 20
 Five mutants survive on both levels, and no test reaches them (numbers as in
 that run's draw):
 
-* 24, ``searching`` reset to 1 in the correlator: the correlator sees samples
+* 25, ``searching`` reset to 1 in the correlator: the correlator sees samples
   only in the search phase, which always follows the clear that sets it.
-* 30, a changed saturation threshold of h at MU = 5 or 6: the estimate cannot
+* 31, a changed saturation threshold of h at MU = 5 or 6: the estimate cannot
   grow past about 2,048 at those steps, because the derotated samples have 12
   bits, so the 14-bit saturation is never reached there.
-* 31, ``last_needed`` never written: from the all-ones start that signoff uses
+* 32, ``last_needed`` never written: from the all-ones start that signoff uses
   it is above the last sample of any packet, so the packet still ends on
   tlast. From a zero start the same mutant hangs the workload run.
 * 96, the correlator's ``s4_valid`` not reset: after a reset the correlator's

@@ -57,18 +57,25 @@ Fixes
 * The loop keeps per-consumer copies of the decision register and of h, held
   apart in synthesis by ``mrc_register``.
 
-Result (commit 46f1129)
------------------------
+Result
+------
 
-=========  ==================  ==================
-Level      WNS before          WNS after
-=========  ==================  ==================
-mrc_ihp    -1.709 ns           -0.140 ns
-mrc_asap7  -135 ps (func)      +33 ps
-=========  ==================  ==================
+=========  ==================  ======================  ======================
+Level      WNS before          WNS after the fixes     with setup repair
+                               (commit e7e192e)        (commit 1e5b2e0)
+=========  ==================  ======================  ======================
+mrc_ihp    -1.709 ns           -0.140 ns               -0.049 ns
+mrc_asap7  -135 ps (func)      +32.2 ps                +25.6 ps
+=========  ==================  ======================  ======================
 
-These are the engineering runs of the change. The table of runs gives the
-figures of the flow's own run on the committed tree. The IHP margin moved by
-up to 0.5 ns between placement runs of nearly equal netlists, so it may not
-hold from run to run. No timing repair was run at placement; the figures
-are before any resizing for setup.
+A later rewrite of one always_comb block in mrc_lms for Icarus (commit
+6946687) changed no logic, but the IHP placement then read -0.323 ns, over
+the target. The IHP margin had already moved by up to 0.5 ns between
+placement runs of nearly equal netlists. Commit 1e5b2e0 therefore runs one
+pass of ``repair_timing -setup`` in the func mode at the end of the resize
+stage. On IHP it inserted 4 buffers and resized 5 cells, and on ASAP7 it
+resized one cell. All ASAP7 cells are still RVT.
+
+The worst IHP path after repair runs inside the LMS, from a register with a
+fanout of 5 through four placement buffers into the error difference and its
+saturation. Hold was not timed, because the clock tree is not built.

@@ -13,8 +13,12 @@ Run                    Commit     Level   Stage     WNS          TNS           H
 trial synthesis        e30b1c4    both    1_synth   --           --            --    --        --           --      [2]     --
 first placement        8235e30    ihp     3_4_dpl   -1.709 ns    -98.0 ns      --    --        691,061 um2  --      48,850  --
 first placement        8235e30    asap7   3_4_dpl   -837 ps [1]  -1,065 ns     --    --        6,133 um2    --      46,975  100% RVT
-placed timing fixed    46f1129    ihp     3_4_dpl   -0.140 ns    -0.300 ns     --    --        713,935 um2  55.6%   49,817  --
-placed timing fixed    46f1129    asap7   3_4_dpl   +32.2 ps     0             --    --        6,292 um2    54.2%   48,324  100% RVT
+placed timing fixed    e7e192e    ihp     3_4_dpl   -0.140 ns    -0.300 ns     --    --        713,935 um2  55.6%   49,817  --
+placed timing fixed    e7e192e    asap7   3_4_dpl   +32.2 ps     0             --    --        6,292 um2    54.2%   48,324  100% RVT
+Icarus rewrite         6946687    ihp     3_4_dpl   -0.323 ns    -7.39 ns      --    --        716,530 um2  --      49,999  --
+Icarus rewrite         6946687    asap7   3_4_dpl   -7.3 ps      -67.8 ps      --    --        6,294 um2    --      48,205  100% RVT
+setup repair           1e5b2e0    ihp     3_4_dpl   -0.049 ns    -0.321 ns     --    --        716,530 um2  55.7%   49,999  --
+setup repair           1e5b2e0    asap7   3_4_dpl   +25.6 ps     0             --    --        6,294 um2    54.2%   48,205  100% RVT
 =====================  =========  ======  ========  ===========  ============  ====  ========  ===========  ======  ======  ===========
 
 [1] The first ASAP7 placement timed the flow mode, in which every path from
@@ -25,8 +29,11 @@ placed timing fixed    46f1129    asap7   3_4_dpl   +32.2 ps     0             -
 and 12 (trial_synthesis.rst).
 
 
-The rows of commit 46f1129 are the flow's own run of the committed tree
-(``make LEVEL=... place check early``), in ``build/LEVEL/reports/``. Both
-levels pass the targets script and ``signoff run --early`` on that database.
+The rows from commit e7e192e on are the flow's own runs of the committed tree
+(``make LEVEL=... place check early``), in ``build/LEVEL/reports/``. The
+cell area is the synthesized area with buffers and ties. The rewrite of commit
+6946687 changed no logic, but its placement read 0.18 ns worse on IHP, so
+commit 1e5b2e0 added one pass of setup repair to the resize stage. On that
+commit both levels pass the targets script and ``signoff run --early``.
 Records: trial_synthesis.rst (N_HYP), loop_timing.rst (the loop alone at IHP
 slow), placement.rst (placed timing).

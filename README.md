@@ -21,19 +21,20 @@ The design is placed on both levels. It is not routed and not signed off.
 | Testbench runs | all pass | 12 of 12 | 12 of 12 | function checks |
 | Mutants caught, all / control | 85% / 70% | 27/30, 18/20 | 27/30, 18/20 | function checks |
 | Coverage, lines and branches | 90% | 99.3%, 97.9% | 99.3%, 97.9% | function checks |
-| Synthesized cells, buffers and ties aside | 46,000 / 30,000 planned | 48,324 | 49,817 | placement |
-| Placed setup WNS, slow corner, func | -56 ps / -273 ps (5%) | +32.2 ps | -0.140 ns | placement |
-| Placed TNS, slow corner, func | | 0 | -0.300 ns | placement |
-| Outline ratio | 1.2 : 1 | 1.2000 | 1.1999 | placement |
-| Utilization | 62% final | 54.2% placed | 55.6% placed | placement |
+| Synthesized cells, buffers and ties aside | 46,000 / 30,000 planned | 48,205 | 49,999 | placement |
+| Placed setup WNS, slow corner, func | -56 ps / -273 ps (5%) | +25.6 ps | -0.049 ns | placement |
+| Placed TNS, slow corner, func | | 0 | -0.321 ns | placement |
+| Outline ratio | 1.2 : 1 | 1.2000 | 1.2001 | placement |
+| Utilization | 62% final | 54.2% placed | 55.7% placed | placement |
 | SLVT share of cells | at most 25% | 0% (all RVT) | n/a | placement |
 | Early signoff (constraints, taps) | pass | pass (partial run) | pass (partial run) | placement |
 | Setup and hold at every corner, routed | met | not run | not run | |
 | DRC, LVS, antennas, IR drop | clean, 3% | not run | not run | |
 
-The figures come from commit COMMIT_HASH. "function checks" is
-`signoff run --only lock,design,bench,coverage,mutants` on each level, as
-`make ci` runs it. "placement" is `make LEVEL=... place check early` on each
+The placement figures come from commit 1e5b2e0 and the function checks from
+commit 6946687, which has the same RTL, testbench and vectors. "function
+checks" is `signoff run --only lock,design,bench,coverage,mutants` on each
+level, as `make ci` runs it. "placement" is `make LEVEL=... place check early` on each
 level, whose reports are listed in `runs/runs.rst`. The utilization is after
 detailed placement, before the clock tree and routing, and the 62% applies to
 the final layout. The cell counts are the synthesized counts; the
