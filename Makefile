@@ -19,7 +19,7 @@ export SDC = sdc/$(LEVEL).sdc
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan scan gpl resize dpl place early check image unit ci ci-model ci-flow ci-mrc_asap7 ci-mrc_ihp ci-level clean-level \
+.PHONY: FORCE synth floorplan scan gpl resize dpl place stitch cts grt early check image unit ci ci-model ci-flow ci-mrc_asap7 ci-mrc_ihp ci-level clean-level \
   $(LEVELS:%=ci-function-%) $(LEVELS:%=ci-xcheck-%)
 
 # DESIGN FILE
@@ -138,6 +138,46 @@ gpl: $(OUT)/3_2_gpl.odb
 resize: $(OUT)/3_3_resize.odb
 dpl: $(OUT)/3_4_dpl.odb
 place: $(OUT)/3_4_dpl.odb $(REPORTS)/3_4_dpl.png
+
+# SCAN STITCHING
+STITCH_VARS = SCAN_PAIRS SCAN_DATA_PIN TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT MIN_BUFFER_CELL_AND_PORTS
+
+$(STAMPS)/3_5_scan_stitch: FORCE $(OUT)/3_4_dpl.odb scripts/scan_stitch.py
+	$(call stamp,$(STITCH_VARS))
+
+$(OUT)/3_5_scan_stitch.odb: $(STAMPS)/3_5_scan_stitch
+	$(call run_stage,$(ODB_PYTHON) scripts/scan_stitch.py,$(OUT)/3_4_dpl.odb)
+	$(call vt_mix,$@)
+
+stitch: $(OUT)/3_5_scan_stitch.odb
+
+# CLOCK TREE
+CTS_VARS = $(PLACE_VARS) CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CLOCK_GATES SETUP_MARGIN HOLD_MARGIN \
+  CTS_VT_RELEASE CTS_DONT_USE_CELLS
+
+$(STAMPS)/4_cts: FORCE $(OUT)/3_5_scan_stitch.odb $(SDC) flow/cts.tcl flow/load.tcl flow/timing_report.tcl flow/check_supply.tcl \
+  scripts/clock_report.tcl
+	$(call stamp,$(CTS_VARS))
+
+$(OUT)/4_cts.odb: $(STAMPS)/4_cts
+	$(call run_stage,$(OPENROAD) flow/cts.tcl,$(OUT)/3_5_scan_stitch.odb)
+	$(call vt_mix,$@)
+
+cts: $(OUT)/4_cts.odb
+
+# GLOBAL ROUTE
+GRT_VARS = $(PLACE_VARS) FASTROUTE_TCL GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE
+
+$(STAMPS)/5_1_grt: FORCE $(OUT)/4_cts.odb $(SDC) flow/global_route.tcl flow/load.tcl flow/timing_report.tcl $(FASTROUTE_TCL)
+	$(call stamp,$(GRT_VARS))
+
+# The router's last overflow table must be in the report, or the stage fails.
+$(OUT)/5_1_grt.odb: $(STAMPS)/5_1_grt
+	$(call run_stage,$(OPENROAD) flow/global_route.tcl,$(OUT)/4_cts.odb)
+	grep -q "Final congestion report" $(REPORTS)/5_1_grt_congestion.txt
+	$(call vt_mix,$@)
+
+grt: $(OUT)/5_1_grt.odb
 
 # CHECKS AND PICTURE
 CHECK_DB ?= $(OUT)/3_4_dpl.odb

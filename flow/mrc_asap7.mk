@@ -62,3 +62,21 @@ export PLACE_DENSITY = 0.64
 # Placement and its repair stay on RVT. LVT and SLVT are freed for timing repair after the tree.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_L *_ASAP7_75t_SL
 export CHECK_UTILIZATION = 50 60
+
+# CLOCK TREE AND HOLD
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_R
+export CTS_CLUSTER_SIZE =
+export CTS_BUF_DISTANCE =
+export CLOCK_GATES = u_gate_correlator.u_icg u_gate_history.u_icg u_gate_derotator0.u_icg u_gate_derotator1.u_icg u_gate_loop.u_icg u_gate_status.u_icg
+# Margins are in the SDC's unit (ps).
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 5
+# Released for setup repair after the tree only if RVT leaves setup short.
+export CTS_VT_RELEASE = *_ASAP7_75t_L *_ASAP7_75t_SL
+export CTS_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# GLOBAL ROUTE
+export FASTROUTE_TCL =
+export GRT_LAYER_ADJUSTMENTS =
+export ANTENNA_DIODE =

@@ -52,3 +52,20 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.64
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 export CHECK_UTILIZATION = 50 60
+
+# CLOCK TREE AND HOLD
+# The Liberty fanout limit of 8 holds on the clock nets too, so leaves take at most 8 sinks.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CLOCK_GATES = u_gate_correlator.u_icg u_gate_history.u_icg u_gate_derotator0.u_icg u_gate_derotator1.u_icg u_gate_loop.u_icg u_gate_status.u_icg
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 0.03
+export CTS_VT_RELEASE =
+export CTS_DONT_USE_CELLS = $(DONT_USE_CELLS)
+
+# GLOBAL ROUTE
+export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_DIODE = sg13g2_antennanp

@@ -4,8 +4,8 @@ Runs
 One row per run of the flow that decided something. WNS and TNS are setup
 figures at the slow corner in the func mode, from the placement parasitics
 estimate with ideal clocks. Cells are synthesized cells without buffers and
-ties. Utilization is after detailed placement. Hold, overflow and DRC need the
-clock tree and routing, which no run has reached yet.
+ties. Utilization is after detailed placement unless a note says otherwise.
+No run has reached detailed routing, so there is no DRC count yet.
 
 =====================  =========  ======  ========  ===========  ============  ====  ========  ===========  ======  ======  ===========
 Run                    Commit     Level   Stage     WNS          TNS           Hold  Overflow  Cell area    Util.   Cells   Vt mix
@@ -19,11 +19,17 @@ Icarus rewrite         6946687    ihp     3_4_dpl   -0.323 ns    -7.39 ns      -
 Icarus rewrite         6946687    asap7   3_4_dpl   -7.3 ps      -67.8 ps      --    --        6,294 um2    --      48,205  100% RVT
 setup repair           1e5b2e0    ihp     3_4_dpl   -0.049 ns    -0.321 ns     --    --        716,530 um2  55.7%   49,999  --
 setup repair           1e5b2e0    asap7   3_4_dpl   +25.6 ps     0             --    --        6,294 um2    54.2%   48,205  100% RVT
+first tree and route   [3]        ihp     5_1_grt   -0.510 ns    -80.6 ns      +48   0         --           59.3%   49,999  --
+first tree and route   [3]        asap7   5_1_grt   -28 ps       -1.55 ns      0     0         --           55.6%   48,205  100% RVT
 =====================  =========  ======  ========  ===========  ============  ====  ========  ===========  ======  ======  ===========
 
 [1] The first ASAP7 placement timed the flow mode, in which every path from
 ``scan_en`` was held to the functional period. Its func-mode WNS was about
 -78 ps, in the correlator.
+
+[3] Engineering runs on the RTL of 6946687 with the stages of the next commit
+(cts_grt.rst). Hold is the fast-corner slack in ps, and utilization is after
+the tree.
 
 [2] 40,713 to 47,642 on ASAP7 and 42,577 to 49,691 on IHP over N_HYP = 4, 8
 and 12 (trial_synthesis.rst).

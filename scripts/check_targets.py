@@ -1,5 +1,6 @@
 import os
 import pathlib
+import re
 import sys
 import tomllib
 
@@ -138,30 +139,90 @@ if len(tied) == len(scan_flops):
 elif tied:
     verdict(False, f"scan chains partly stitched: {len(tied)} scan data inputs still tied")
 else:
-    lengths = []
-    for chain in range(CHAINS):
-        length = 0
+    scan_names = {inst.getName() for inst in scan_flops}
+    out_ports = {f"scan_out[{chain}]" for chain in range(CHAINS)}
+
+    def scan_loads(net):
+        return [iterm.getInst() for iterm in net.getITerms()
+                if iterm.getMTerm().getName() == data_pin and iterm.getInst().getName() in scan_names]
+
+    # Buffers and inverters by their Liberty function, since the check session loads no Liberty.
+    cell_texts = liberty.cells(setting("SLOW_LIBS").split())
+    kinds = {}
+
+    def kind(master):
+        name = master.getName()
+        if name not in kinds:
+            pins = [mterm for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND")]
+            functions = re.findall(r'^\s*function\s*:\s*"([^"]*)"', cell_texts.get(name, ""), re.M)
+            single = len(pins) == 2 and name not in flop_cells and len(functions) == 1
+            kinds[name] = ("inverter" if "!" in functions[0] else "buffer") if single else None
+        return kinds[name]
+
+    def repeaters(net):
+        return [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal() and kind(iterm.getInst().getMaster())]
+
+    def output_net(inst):
+        return next(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
+
+    def leads_on(net):
+        # A flop output also feeds its functional loads, so the chain continues where a scan input or a scan port is
+        # within one buffer.
+        if net is None:
+            return False
+        if scan_loads(net) or {bterm.getName() for bterm in net.getBTerms()} & out_ports:
+            return True
+        return any({bterm.getName() for bterm in (output_net(inst).getBTerms() if output_net(inst) else [])} & out_ports
+                   for inst in repeaters(net))
+
+    def trace(chain):
         net = block.findBTerm(f"scan_in[{chain}]").getNet()
-        seen = set()
+        members, inversions, seen = [], 0, set()
         while net is not None and net.getName() not in seen:
             seen.add(net.getName())
-            following = None
-            for iterm in net.getITerms():
-                inst = iterm.getInst()
-                if iterm.getMTerm().getName() == data_pin and inst in scan_flops:
-                    length += 1
-                    following = next(out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet())
+            if f"scan_out[{chain}]" in {bterm.getName() for bterm in net.getBTerms()}:
+                return members, inversions, True
+            loads = scan_loads(net)
+            if loads:
+                members.append(loads[0].getName())
+                outputs = [out for out in loads[0].getITerms() if out.isOutputSignal() and leads_on(out.getNet())]
+                if not outputs:
                     break
-                if iterm.isInputSignal() and (design.isBuffer(inst.getMaster()) or design.isInverter(inst.getMaster())):
-                    following = next(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
-            if following is None:
+                inversions += outputs[0].getMTerm().getName() in ("QN", "Q_N")
+                net = outputs[0].getNet()
+                continue
+            steps = [inst for inst in repeaters(net) if leads_on(output_net(inst))]
+            if not steps:
                 break
-            net = following
-        ends = {bterm.getName() for bterm in net.getBTerms()} if net else set()
-        verdict(f"scan_out[{chain}]" in ends, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {length} flops")
-        lengths.append(length)
-    verdict(sum(lengths) == len(scan_flops) and max(lengths) - min(lengths) <= 1,
-            f"chains hold {sum(lengths)} of {len(scan_flops)} flops, lengths {min(lengths)} to {max(lengths)}")
+            inversions += kind(steps[0].getMaster()) == "inverter"
+            net = output_net(steps[0])
+        return members, inversions, False
+
+    # The chain report is read back and compared with what the database connects.
+    report = pathlib.Path(setting("REPORTS")) / "scan_chains.txt"
+    recorded = {}
+    if not report.exists():
+        verdict(False, f"chain report {report} is missing")
+    else:
+        for line in report.read_text().splitlines():
+            if line.startswith("#") or line.startswith("chain"):
+                continue
+            fields = line.split()
+            if len(fields) != 5 or not fields[0].isdigit():
+                verdict(False, f"unparsed line in {report}: {line}")
+                continue
+            recorded[int(fields[0])] = (int(fields[1]), int(fields[2]), fields[3], fields[4])
+
+    lengths, stitched = [], set()
+    for chain in range(CHAINS):
+        members, inversions, closed = trace(chain)
+        lengths.append(len(members))
+        stitched.update(members)
+        verdict(closed, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {len(members)} flops, {inversions} inversions")
+        found = (len(members), inversions, members[0] if members else "-", members[-1] if members else "-")
+        verdict(recorded.get(chain) == found, f"chain {chain} in the report {recorded.get(chain)} matches the database {found}")
+    verdict(len(stitched) == len(scan_flops) == sum(lengths) and max(lengths) - min(lengths) <= 1,
+            f"chains hold {len(stitched)} of {len(scan_flops)} flops, lengths {min(lengths)} to {max(lengths)}")
 
 if misses:
     print(f"{len(misses)} target(s) missed in {database}")

@@ -1,0 +1,44 @@
+source flow/load.tcl
+source flow/timing_report.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# ROUTING RESOURCES
+if {$::env(FASTROUTE_TCL) ne ""} {
+  source $::env(FASTROUTE_TCL)
+}
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+tee -file $::env(REPORTS)/5_1_grt_congestion.txt {
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $::env(REPORTS)/5_1_grt_congestion.rpt
+}
+
+# ANTENNAS
+# ASAP7 has no antenna rules and no diode cell, so its repair is left out and only the check runs.
+if {$::env(ANTENNA_DIODE) ne ""} {
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 3
+  check_placement -verbose
+}
+check_antennas -report_file $::env(REPORTS)/5_1_grt_antenna.txt
+
+write_db $::env(OUTPUT)
+
+# REPORTS
+estimate_parasitics -global_routing
+set handle [open $::env(REPORTS)/5_1_grt_timing.rpt w]
+puts $handle "global route parasitics estimate, slack in ns"
+report_area $handle
+report_corners $handle func
+set ::env(MRC_MODE) flow
+read_sdc $::env(SDC)
+report_corners $handle flow
+close $handle
+set ::env(MRC_MODE) func
+read_sdc $::env(SDC)
+report_checks -scenes slow -path_delay max -group_path_count 10 -digits 3 >> $::env(REPORTS)/5_1_grt_timing.rpt
+report_checks -scenes fast -path_delay min -group_path_count 10 -digits 3 >> $::env(REPORTS)/5_1_grt_timing.rpt

@@ -52,8 +52,10 @@ Closed:
 
 Open:
 
-- Scan chain stitching, clock tree, routing, GDS and the full signoff run. No
-  level is signed off, and `make signoff` does not exist yet.
+- Routing, GDS and the full signoff run. Scan stitching, the clock tree and
+  global route run on both levels, but setup after global route still misses
+  (ASAP7 -28 ps, IHP -0.510 ns, runs/cts_grt.rst). No level is signed off,
+  and `make signoff` does not exist yet.
 - The planned sizes: IHP maps the RTL to about 50,000 cells against the 30,000
   of the plan, and no N_HYP reaches it (see the specification, "Size").
 - Five surviving mutants that no test reaches (doc/verification.rst).
@@ -88,6 +90,7 @@ make LEVEL=mrc_ihp place        # one level through detailed placement
 make LEVEL=mrc_ihp check        # floorplan and scan targets on the placed database
 make LEVEL=mrc_ihp early        # signoff --early on the placed database
 make LEVEL=mrc_ihp image        # placement picture
+make LEVEL=mrc_ihp grt          # scan stitching, clock tree and global route
 make unit UNIT=mrc_lms LEVEL=mrc_ihp   # one unit alone at the slow corner
 ```
 
