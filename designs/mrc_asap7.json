@@ -51,7 +51,7 @@
     "plusargs": [
       "+test=workload",
       "+test=qpsk +out_stall=30 +seed=1",
-      "+test=qam16 +in_gap=30 +seed=2",
+      "+test=qam16 +in_gap=30 +in_spacing=8 +seed=2",
       "+test=qam64 +in_gap=25 +out_stall=25 +seed=3",
       "+test=timing +in_gap=20 +out_stall=20 +seed=4",
       "+test=framing +in_gap=20 +out_stall=20 +seed=5",

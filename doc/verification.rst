@@ -31,7 +31,9 @@ Run                                            Content
                                                input always valid and output always ready,
                                                prints ``FIGURE cycles_per_ksym``
 ``+test=qpsk +out_stall=30``                   QPSK packets under output backpressure
-``+test=qam16 +in_gap=30``                     16-QAM packets under input starvation
+``+test=qam16 +in_gap=30 +in_spacing=8``      16-QAM packets under input starvation,
+                                               every payload derotation waiting for its
+                                               sample
 ``+test=qam64 +in_gap=25 +out_stall=25``       64-QAM packets under both
 ``+test=timing``                               true timing at every hypothesis
 ``+test=framing``                              every row of the interface's outcome table
@@ -47,8 +49,25 @@ Run                                            Content
 
 The testbench asserts that no port completes a transfer while the logic is in
 reset, that ``s_axis_tready`` and ``m_axis_tvalid`` are low after the first
-edge at which ``rst_n`` is sampled low, that the output holds while
-``m_axis_tready`` is low, and that no output is X after reset.
+edge at which ``rst_n`` is sampled low and still low in the first cycle after
+the logic leaves reset, that the output holds while ``m_axis_tready`` is low,
+and that no output is X after reset. Every run starts with a reset, so the
+check after reset is applied at least once per run and at every reset of the
+reset runs. The ``SUMMARY`` line gives the count as ``release checks``, and a
+run in which it stays at zero fails.
+
+In the ``qam16`` run every input transfer is followed by at least 8 idle
+cycles (``+in_spacing``), so the two samples of a symbol take at least 18
+cycles. A payload sample then arrives after the oscillator update of the
+symbol before it has landed, and the derotator takes its previous phase
+(``theta_prev``). A monitor in a copy of the RTL counted 427 of the 431
+derotations of each branch on the previous phase, on both levels. The others are
+symbol 1 of a packet, and once symbol 2, whose samples are already in the
+sample history when the payload starts. The count was the same from 6 idle
+cycles on, so 8 leaves two cycles of margin per beat. A wrong select changes
+the output only where that update moves the sine table index, so
+``gen_vectors.py`` fails if the ``qam16`` case has fewer than 200 such steps
+over both branches. It has 439.
 
 ``scripts/xcheck.sh LEVEL`` runs one short packet in Icarus, four-state, with
 the PDK's clock-gate model, and fails if a control output is X or Z after
@@ -87,11 +106,21 @@ that run's draw):
   sweep of one-cycle resets over the decision did not show it.
 * 98, the loop clock-gate enable held high: it changes only power.
 
-A weakness found while closing timing: no case exercises the derotator's
-previous-phase select, which is used when an oscillator update lands before a
-delayed derotation starts. Forcing that select to 0 passes every case. A
-monitor against the original counter form, run outside the testbench on every
-case, found no difference, but the testbench does not show it.
+An earlier note stated that no case exercises the derotator's previous-phase
+select. That does not hold for the current RTL and testbench. With the select
+forced to 0 in a copy of ``mrc_derotator.sv``, 7 of the 12 runs already failed
+on both levels, because the random input gaps sometimes starve the loop. Only
+the ``workload``, ``qpsk``, ``signals`` and ``pattern_worst`` runs and the
+reset run with seed 8 passed. Before the spacing was added, the monitor counted
+39 derotations of branch 0 in the ``qam16`` run on ASAP7 (61 on IHP) that took
+the previous phase at a different table index. The spacing now makes the select
+matter at about half of the symbols, and the forced copy fails the ``qam16``
+run for every seed from 1 to 20 on both levels.
+
+The check after reset was tried on a copy of ``mrc_axis_in.sv`` whose
+``s_axis_tready`` ignores the registered reset and so rises one edge early.
+The unchanged testbench passed all 12 runs on it, and with the check every
+run fails at the first reset.
 
 Not run yet
 -----------

@@ -282,6 +282,32 @@ def case_beats(name):
     return result
 
 
+# PHASE STEPS
+# The qam16 run starves the loop, so that its derotations take the previous phase. A wrong
+# phase select shows only where the next oscillator update moves the sine table index.
+MIN_INDEX_STEPS = {"qam16": 200}
+
+
+def table_index(theta):
+    return ((theta + 128) >> 8) % 256
+
+
+def index_steps(packets):
+    steps = 0
+    for packet in packets:
+        for branch in packet.thetas:
+            steps += sum(table_index(now) != table_index(after) for now, after in zip(branch[1:], branch[2:]))
+    return steps
+
+
+def check_steps(name, packets):
+    steps = index_steps(packets)
+    if steps < MIN_INDEX_STEPS.get(name, 0):
+        return "%s has %d phase steps that move the table index, fewer than %d" % (
+            name, steps, MIN_INDEX_STEPS[name])
+    return None
+
+
 # OUTPUT
 
 def write_words(path, words):
@@ -301,7 +327,7 @@ def write_case(name, folder):
                 [last << 37 | user << 36 | data for data, user, last in outputs])
     payload = sum(packet.registers.nsym for packet in packets)
     cycles = len(beats) + 8 * payload + 40 * len(packets)
-    return len(beats), len(outputs), len(packets), cycles
+    return len(beats), len(outputs), len(packets), cycles, check_steps(name, packets)
 
 
 def dump(name):
@@ -333,11 +359,16 @@ def main():
 
     if not args.check:
         os.makedirs(args.out, exist_ok=True)
+        failures = []
         for name in CASES:
-            beats, outputs, packets, cycles = write_case(name, args.out)
+            beats, outputs, packets, cycles, failure = write_case(name, args.out)
             print("%-14s %6d in %6d out %3d packets  about %6d cycles"
                   % (name, beats, outputs, packets, cycles))
-        return 0
+            if failure:
+                failures.append(failure)
+        for failure in failures:
+            print("FAIL", failure)
+        return 1 if failures else 0
 
     if not os.path.isdir(args.out):
         print("FAIL", args.out, "is not a folder")
@@ -346,7 +377,9 @@ def main():
     failures = []
     with tempfile.TemporaryDirectory() as folder:
         for name in CASES:
-            write_case(name, folder)
+            failure = write_case(name, folder)[-1]
+            if failure:
+                failures.append(failure)
             for suffix in (".in.hex", ".out.hex"):
                 fresh = os.path.join(folder, name + suffix)
                 committed = os.path.join(args.out, name + suffix)

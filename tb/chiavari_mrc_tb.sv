@@ -54,6 +54,7 @@ module chiavari_mrc_tb;
   string case_dir   = "tests/cases";
   int    seed       = 1;
   int    in_gap     = 0;     // percent of cycles that start an input gap
+  int    in_spacing = 0;     // idle input cycles after every input transfer
   int    out_stall  = 0;     // percent of cycles that start an output stall
   real   period_ns  = 0.0;
   bit    reset_run  = 1'b0;
@@ -83,6 +84,8 @@ module chiavari_mrc_tb;
   bit          armed           = 1'b0;  // reset has acted
   int          armed_edges     = 0;
   bit          rst_sampled     = 1'b1;  // rst_n at the previous edge
+  bit          rst_sampled_old = 1'b1;  // rst_n two edges back
+  int          release_checks  = 0;     // first cycles after reset with the ports checked
   int          resets          = 0;
   int          passes          = 0;
   bit          draining        = 1'b0;
@@ -403,6 +406,7 @@ module chiavari_mrc_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("in_gap=%d", in_gap));
+    void'($value$plusargs("in_spacing=%d", in_spacing));
     void'($value$plusargs("out_stall=%d", out_stall));
     if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
       fail("no +period_ns given");
@@ -427,8 +431,8 @@ module chiavari_mrc_tb;
     check_content();
     if (errors != 0) finish_run();
     for (int packet = 0; packet <= MaxPackets; packet++) extra_dropped[packet] = 1'b0;
-    $display("RUN test=%s seed=%0d in_gap=%0d out_stall=%0d period %.3f ns, %0d input beats, %0d output packets",
-             test_name, seed, in_gap, out_stall, period_ns, in_count, out_packets);
+    $display("RUN test=%s seed=%0d in_gap=%0d in_spacing=%0d out_stall=%0d period %.3f ns, %0d input beats, %0d output packets",
+             test_name, seed, in_gap, in_spacing, out_stall, period_ns, in_count, out_packets);
 
     for (int i = 0; i < 4; i++) reset_pattern.push_back(0);
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
@@ -656,6 +660,14 @@ module chiavari_mrc_tb;
       if (s_axis_tready) fail("s_axis_tready high while the logic is in reset");
       if (m_axis_tvalid) fail("m_axis_tvalid high while the logic is in reset");
     end
+
+    // The logic leaves reset at the first edge that samples rst_n high, and the handshake
+    // registers may rise only one edge later.
+    if (rst_sampled && !rst_sampled_old) begin
+      if (s_axis_tready) fail("s_axis_tready high in the first cycle after the logic left reset");
+      if (m_axis_tvalid) fail("m_axis_tvalid high in the first cycle after the logic left reset");
+      release_checks++;
+    end
     if (check_stable && (!m_axis_tvalid || {m_axis_tlast, m_axis_tuser, m_axis_tdata} !== held_output))
       fail($sformatf("output beat changed under backpressure: held tlast %0b tuser %0b tdata %09h, now valid %0b tlast %0b tuser %0b tdata %09h",
                      held_output[37], held_output[36], held_output[35:0], m_axis_tvalid, m_axis_tlast,
@@ -670,7 +682,10 @@ module chiavari_mrc_tb;
     held_output  = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
 
     // ACCOUNTING
-    if (in_transfer) take_input();
+    if (in_transfer) begin
+      take_input();
+      if (gap_left < in_spacing) gap_left = in_spacing;
+    end
     if (out_transfer) take_output();
     if (in_transfer || out_transfer) quiet_cycles = 0;
     if (armed && m_axis_tvalid && !m_axis_tready && rst_now) begin
@@ -687,6 +702,7 @@ module chiavari_mrc_tb;
     end else if (armed) begin
       armed_edges++;
     end
+    rst_sampled_old = rst_sampled;
     rst_sampled = rst_now;
 
     // SEQUENCING
@@ -706,12 +722,13 @@ module chiavari_mrc_tb;
                          llr_stalls, status_stalls));
         if (reset_run && dropped_checked == 0) fail("no status was checked for DROPPED after a reset");
         if (reset_run && release_offers == 0) fail("no transfer was offered in the first cycle after a reset");
+        if (release_checks == 0) fail("the ports were never checked in the first cycle after a reset");
         if (figure_run) begin
           if (worst_packet < 0) fail("workload has no packet with two or more symbols");
           else $display("FIGURE cycles_per_ksym %0d", worst_ratio);   // worst packet of the case
         end
-        $display("SUMMARY test=%s cycles %0d resets %0d passes %0d dropped checks %0d stalls %0d/%0d",
-                 test_name, cycle, resets, passes, dropped_checked, llr_stalls, status_stalls);
+        $display("SUMMARY test=%s cycles %0d resets %0d passes %0d dropped checks %0d release checks %0d stalls %0d/%0d",
+                 test_name, cycle, resets, passes, dropped_checked, release_checks, llr_stalls, status_stalls);
         finish_run();
       end
     end
