@@ -19,7 +19,7 @@ export SDC = sdc/$(LEVEL).sdc
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan scan gpl resize dpl place stitch cts grt early check image unit ci ci-model ci-flow ci-mrc_asap7 ci-mrc_ihp ci-level clean-level \
+.PHONY: FORCE signoff signoff-level synth floorplan scan gpl resize dpl place stitch cts grt route eco final early check image unit ci ci-model ci-flow ci-mrc_asap7 ci-mrc_ihp ci-level clean-level \
   $(LEVELS:%=ci-function-%) $(LEVELS:%=ci-xcheck-%)
 
 # DESIGN FILE
@@ -59,7 +59,7 @@ endef
 SYNTH_VARS = TOP RTL_FILES RTL_INCLUDES RTL_DEFINES CLOCK_PERIOD_NS SYNTH_LIBS SYNTH_DONT_USE ABC_SCRIPT SYNTH_DRIVER_CELL SYNTH_LOAD \
   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUFFER_CELL_AND_PORTS BUFFER_CELLS TIE_CELLS
 
-$(STAMPS)/1_synth: FORCE $(DESIGN) $(RTL_FILES) flow/synth.tcl scripts/cell_counts.py scripts/liberty.py
+$(STAMPS)/1_synth: FORCE $(RTL_FILES) flow/synth.tcl scripts/cell_counts.py scripts/liberty.py
 	$(call stamp,$(SYNTH_VARS))
 
 $(OUT)/1_synth.v: $(STAMPS)/1_synth
@@ -179,6 +179,63 @@ $(OUT)/5_1_grt.odb: $(STAMPS)/5_1_grt
 
 grt: $(OUT)/5_1_grt.odb
 
+# DETAILED ROUTE
+ROUTE_VARS = $(PLACE_VARS) DROUTE_END_ITER ANTENNA_DIODE FILL_CELLS
+
+$(STAMPS)/5_2_route: FORCE $(OUT)/5_1_grt.odb flow/detail_route.tcl flow/load.tcl flow/check_supply.tcl
+	$(call stamp,$(ROUTE_VARS))
+
+$(OUT)/5_2_route.odb: $(STAMPS)/5_2_route
+	$(call run_stage,$(OPENROAD) flow/detail_route.tcl,$(OUT)/5_1_grt.odb)
+
+route: $(OUT)/5_2_route.odb
+
+# ECO ON THE ROUTED DATABASE
+$(STAMPS)/5_2_route_rc: FORCE $(OUT)/5_2_route.odb flow/extract.tcl flow/load.tcl
+	$(call stamp,RCX_RULES)
+
+$(OUT)/5_2_route_rc.spef: $(STAMPS)/5_2_route_rc
+	$(call run_stage,$(OPENROAD) flow/extract.tcl,$(OUT)/5_2_route.odb)
+
+ECO_VARS = $(ROUTE_VARS) SETUP_MARGIN HOLD_MARGIN CTS_VT_RELEASE CTS_DONT_USE_CELLS
+
+$(STAMPS)/5_3_eco: FORCE $(OUT)/5_2_route.odb $(OUT)/5_2_route_rc.spef $(SDC) flow/eco.tcl flow/load.tcl flow/timing_report.tcl \
+  flow/parasitics.tcl flow/check_supply.tcl
+	$(call stamp,$(ECO_VARS))
+
+$(OUT)/5_3_eco.odb: $(STAMPS)/5_3_eco
+	$(call run_stage,SPEF=$(OUT)/5_2_route_rc.spef $(OPENROAD) flow/eco.tcl,$(OUT)/5_2_route.odb)
+	$(call vt_mix,$@)
+
+eco: $(OUT)/5_3_eco.odb
+
+# FINISH
+FINAL_VARS = $(PLACE_VARS) PHYSICAL_CELLS RCX_RULES CLOCK_GATES
+GDS_VARS = TECH_LEF CELL_LEFS KLAYOUT_TECH KLAYOUT_MAP CELL_GDS
+
+$(STAMPS)/6_final: FORCE $(OUT)/5_3_eco.odb $(SDC) flow/final.tcl flow/load.tcl flow/timing_report.tcl flow/parasitics.tcl \
+  scripts/clock_report.tcl
+	$(call stamp,$(FINAL_VARS))
+
+$(OUT)/6_final.odb: $(STAMPS)/6_final
+	$(call run_stage,$(OPENROAD) flow/final.tcl,$(OUT)/5_3_eco.odb)
+	$(call vt_mix,$@)
+
+$(STAMPS)/6_final_gds: FORCE $(OUT)/6_final.odb scripts/def2gds.py
+	$(call stamp,$(GDS_VARS))
+
+$(OUT)/6_final.gds: $(STAMPS)/6_final_gds
+	@echo "$(LEVEL): 6_final_gds"
+	DEF=$(OUT)/6_final.def TOP=$(TOP) TECH=$(KLAYOUT_TECH) MAP=$(KLAYOUT_MAP) LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	  GDS="$(CELL_GDS)" OUTPUT=$@ klayout -zz -r scripts/def2gds.py > $(LOGS)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/6_final_gds.log; exit 1; }
+
+$(REPORTS)/6_final.png: $(OUT)/6_final.odb scripts/layout_image.py
+	DEF=$(OUT)/6_final.def OUTPUT=$@ LEFS="$(TECH_LEF) $(CELL_LEFS)" klayout -zz -r scripts/layout_image.py \
+	  > $(LOGS)/layout_image_final.log 2>&1
+
+final: $(OUT)/6_final.gds $(REPORTS)/6_final.png
+
 # CHECKS AND PICTURE
 CHECK_DB ?= $(OUT)/3_4_dpl.odb
 
@@ -195,6 +252,26 @@ $(OUT)/3_4_dpl.def: $(OUT)/3_4_dpl.odb flow/write_def.tcl
 
 $(REPORTS)/3_4_dpl.png: $(OUT)/3_4_dpl.def scripts/layout_image.py
 	DEF=$< OUTPUT=$@ LEFS="$(TECH_LEF) $(CELL_LEFS)" klayout -zz -r scripts/layout_image.py > $(LOGS)/layout_image.log 2>&1
+
+# SIGN-OFF
+# Every level is built to GDS and judged. The command's verdict and the project's own checks are kept
+# side by side, and a failing one fails the target only after every level has run.
+OWN = build/signoff/own
+
+signoff:
+	@mkdir -p $(OWN); status=0; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; done; \
+	python3 scripts/signoff_summary.py $(LEVELS) | tee build/signoff/summary.txt || status=1; exit $$status
+
+signoff-level: $(OUT)/6_final.gds $(REPORTS)/6_final.png
+	@mkdir -p $(OWN)
+	-signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(LEVEL) -j $(THREADS) > $(OWN)/$(LEVEL).signoff.log 2>&1; \
+	  echo $$? > $(OWN)/$(LEVEL).signoff.rc
+	-python3 scripts/scan_shift.py --full $(LEVEL) $(OUT)/6_final.v $(REPORTS)/scan_chains.txt $(REPORTS)/scan_shift.txt \
+	  > $(OWN)/$(LEVEL).scan_shift.log 2>&1; echo $$? > $(OWN)/$(LEVEL).scan_shift.rc
+	-scripts/xcheck.sh $(LEVEL) > $(OWN)/$(LEVEL).xcheck.log 2>&1; echo $$? > $(OWN)/$(LEVEL).xcheck.rc
+	-CHECK_UTILIZATION="$(FINAL_UTILIZATION)" $(ODB_PYTHON) scripts/check_targets.py $(LEVEL) $(OUT)/6_final.odb > $(OWN)/$(LEVEL).targets.log 2>&1; \
+	  echo $$? > $(OWN)/$(LEVEL).targets.rc
 
 # SINGLE UNIT
 UNIT_OUT = $(OUT)/unit/$(UNIT)

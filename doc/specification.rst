@@ -381,18 +381,30 @@ Power grid
 ~~~~~~~~~~
 
 On ASAP7 the cell rails on M1 and M2 are joined by via stacks of two cuts a
-level to straps on M9, and a second mesh of M8 and M9 straps of 0.8 um at a
-10.8 um pitch carries the current across the block. The block pins of the grid
-are on M9. Signals are routed on M2 to M7.
+level to straps on M9 of 0.8 um at a 10.8 um pitch, which run to the die edge
+and carry the block pins. Signals are routed on M2 to M7. An M8 mesh was tried
+and dropped, because its via arrays collided with the stacks (V8 spacing) and
+it lowered the drop only from 2.26% to 2.05% on the first routed layout.
 
 On IHP the Metal1 rails are joined to TopMetal1 straps of 2.2 um at a 75.6 um
 pitch, with a Metal5 and TopMetal1 mesh beside them, and the block pins on
 TopMetal1. Signals are routed on Metal2 to Metal5, and TopMetal2 is left to
 the chip.
 
-The static drop has not been computed yet. The strap widths and pitches will
-be sized against 3% per rail, with feed points where the chip's grid meets the
-block, once the routed database exists.
+The chip's grid meets the block on the top supply straps. The chip's straps of
+the same layer and pitch continue across the north and south edges and join
+the block's straps there, so each strap is fed at both ends. Sign-off is given
+one feed point 1 um inside each end of every top strap, on M9 for ASAP7 (22 a
+rail) and on TopMetal1 for IHP (36 a rail), and judges the static drop of each
+rail against 3%. The points are written into the sign-off configuration by a
+script from the floorplan database.
+
+Timing sign-off
+~~~~~~~~~~~~~~~
+
+Each level is one flat block with no hardened partition, so its sign-off
+timing is the flat timing of the whole layout, extracted afresh, in the
+``func`` and ``shift`` modes at the slow and fast corners.
 
 Verification
 ------------

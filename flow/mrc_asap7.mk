@@ -47,7 +47,7 @@ export PIN_LAYER_VERTICAL = M5
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export PDN_TCL = flow/pdn_asap7.tcl
-export PDN_STRAP_LAYERS = M8 M9
+export PDN_STRAP_LAYERS = M9
 export PDN_PIN_LAYER = M9
 
 # SCAN
@@ -62,6 +62,8 @@ export PLACE_DENSITY = 0.64
 # Placement and its repair stay on RVT. LVT and SLVT are freed for timing repair after the tree.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_L *_ASAP7_75t_SL
 export CHECK_UTILIZATION = 50 60
+# After the tree, repair and routing the cells may reach the floorplan's 62%.
+export FINAL_UTILIZATION = 50 62
 
 # CLOCK TREE AND HOLD
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
@@ -80,3 +82,14 @@ export CTS_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 export FASTROUTE_TCL =
 export GRT_LAYER_ADJUSTMENTS =
 export ANTENNA_DIODE =
+
+# DETAILED ROUTE AND FINISH
+export DROUTE_END_ITER = 64
+# Every Vt has its own fillers, since a row's implant must match its neighbours after a Vt swap.
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export PHYSICAL_CELLS = TAPCELL_* FILLER* DECAP*
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export KLAYOUT_MAP =
+export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -52,6 +52,8 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.64
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 export CHECK_UTILIZATION = 50 60
+# After the tree, repair and routing the cells may reach the floorplan's 62%.
+export FINAL_UTILIZATION = 50 62
 
 # CLOCK TREE AND HOLD
 # The Liberty fanout limit of 8 holds on the clock nets too, so leaves take at most 8 sinks.
@@ -69,3 +71,13 @@ export CTS_DONT_USE_CELLS = $(DONT_USE_CELLS)
 export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_DIODE = sg13g2_antennanp
+
+# DETAILED ROUTE AND FINISH
+# No decap cells, because they break M1.b next to routed Metal1.
+export DROUTE_END_ITER = 64
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PHYSICAL_CELLS = sg13g2_fill_* sg13g2_decap_*
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+export KLAYOUT_MAP = $(PLATFORM_DIR)/sg13g2.map
+export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds

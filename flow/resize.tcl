@@ -40,7 +40,7 @@ proc share_ties {cell port fanout} {
     for {set first 0} {$first < [llength $members]} {incr first $fanout} {
       set name "tie_${cell}_[incr count]"
       set tie [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$tie findITerm $port] connect $net
       set group [lrange $members $first [expr {$first + $fanout - 1}]]
       foreach member $group {

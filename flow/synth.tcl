@@ -28,6 +28,12 @@ hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
 synth -top $top -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# REGISTER NAMES
+# Each flop takes the name of the register bit that it holds before the purge drops the wire names,
+# so that the layout can be compared with the RTL register by register.
+splitnets
+yosys rename -wire -move-to-cell {t:$_*DFF*}
 opt -purge
 
 # FLOPS

@@ -13,10 +13,9 @@ import liberty
 
 OUTLINE_RATIO = 1.2          # die width to height
 OUTLINE_TOLERANCE = 0.01
-UTILIZATION_WINDOW = (50.0, 60.0)   # percent, placed before the clock tree and repair
 CHAINS = 8
 RAILS = {"mrc_asap7": {"M1", "M2"}, "mrc_ihp": {"Metal1"}}
-STRAPS = {"mrc_asap7": {"M8", "M9"}, "mrc_ihp": {"Metal5", "TopMetal1"}}
+STRAPS = {"mrc_asap7": {"M9"}, "mrc_ihp": {"Metal5", "TopMetal1"}}
 
 level, database = sys.argv[1], sys.argv[2]
 root = pathlib.Path(__file__).resolve().parent.parent
@@ -54,10 +53,12 @@ verdict(abs(ratio / OUTLINE_RATIO - 1) <= OUTLINE_TOLERANCE,
 insts = list(block.getInsts())
 unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
 verdict(not unplaced, f"{len(insts)} cells, {len(unplaced)} unplaced" + (f" (first {unplaced[0]})" if unplaced else ""))
-cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
+# Fill and decap cells are left out of the utilization.
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
+                if inst.getMaster().getType() != "CORE_SPACER")
 utilization = 100.0 * cell_area / core.area()
-low, high = UTILIZATION_WINDOW
-verdict(low <= utilization <= high, f"placed utilization {utilization:.1f}% (window {low:.0f} to {high:.0f}%)")
+low, high = (float(bound) for bound in setting("CHECK_UTILIZATION").split())
+verdict(low <= utilization <= high, f"utilization {utilization:.1f}% (window {low:.0f} to {high:.0f}%)")
 
 # PINS
 wrong = []
