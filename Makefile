@@ -19,7 +19,7 @@ export SDC = sdc/$(LEVEL).sdc
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE signoff signoff-level synth floorplan scan gpl resize dpl place stitch cts grt route eco final early check image unit ci ci-model ci-flow ci-mrc_asap7 ci-mrc_ihp ci-level clean-level \
+.PHONY: FORCE session signoff signoff-level synth floorplan scan gpl resize dpl place stitch cts grt route eco final early check image unit ci ci-model ci-flow ci-mrc_asap7 ci-mrc_ihp ci-level clean-level \
   $(LEVELS:%=ci-function-%) $(LEVELS:%=ci-xcheck-%)
 
 # DESIGN FILE
@@ -197,7 +197,7 @@ $(STAMPS)/5_2_route_rc: FORCE $(OUT)/5_2_route.odb flow/extract.tcl flow/load.tc
 $(OUT)/5_2_route_rc.spef: $(STAMPS)/5_2_route_rc
 	$(call run_stage,$(OPENROAD) flow/extract.tcl,$(OUT)/5_2_route.odb)
 
-ECO_VARS = $(ROUTE_VARS) SETUP_MARGIN HOLD_MARGIN CTS_VT_RELEASE CTS_DONT_USE_CELLS
+ECO_VARS = $(ROUTE_VARS) ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_GRID_REMOVE HOLD_MARGIN CTS_VT_RELEASE CTS_DONT_USE_CELLS
 
 $(STAMPS)/5_3_eco: FORCE $(OUT)/5_2_route.odb $(OUT)/5_2_route_rc.spef $(SDC) flow/eco.tcl flow/load.tcl flow/timing_report.tcl \
   flow/parasitics.tcl flow/check_supply.tcl
@@ -234,13 +234,16 @@ $(REPORTS)/6_final.png: $(OUT)/6_final.odb scripts/layout_image.py
 	DEF=$(OUT)/6_final.def OUTPUT=$@ LEFS="$(TECH_LEF) $(CELL_LEFS)" klayout -zz -r scripts/layout_image.py \
 	  > $(LOGS)/layout_image_final.log 2>&1
 
-final: $(OUT)/6_final.gds $(REPORTS)/6_final.png
+$(REPORTS)/6_final_area.txt: $(OUT)/6_final.odb scripts/area_breakdown.py
+	$(ODB_PYTHON) scripts/area_breakdown.py $< > $@
+
+final: $(OUT)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_area.txt
 
 # CHECKS AND PICTURE
 CHECK_DB ?= $(OUT)/3_4_dpl.odb
 
-check: $(CHECK_DB)
-	$(ODB_PYTHON) scripts/check_targets.py $(LEVEL) $<
+check:
+	$(ODB_PYTHON) scripts/check_targets.py $(LEVEL) $(CHECK_DB)
 
 early: $(OUT)/3_4_dpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_OUT) -j $(THREADS)
@@ -263,7 +266,7 @@ signoff:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; done; \
 	python3 scripts/signoff_summary.py $(LEVELS) | tee build/signoff/summary.txt || status=1; exit $$status
 
-signoff-level: $(OUT)/6_final.gds $(REPORTS)/6_final.png
+signoff-level: $(OUT)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_area.txt
 	@mkdir -p $(OWN)
 	-signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(LEVEL) -j $(THREADS) > $(OWN)/$(LEVEL).signoff.log 2>&1; \
 	  echo $$? > $(OWN)/$(LEVEL).signoff.rc
@@ -272,6 +275,11 @@ signoff-level: $(OUT)/6_final.gds $(REPORTS)/6_final.png
 	-scripts/xcheck.sh $(LEVEL) > $(OWN)/$(LEVEL).xcheck.log 2>&1; echo $$? > $(OWN)/$(LEVEL).xcheck.rc
 	-CHECK_UTILIZATION="$(FINAL_UTILIZATION)" $(ODB_PYTHON) scripts/check_targets.py $(LEVEL) $(OUT)/6_final.odb > $(OWN)/$(LEVEL).targets.log 2>&1; \
 	  echo $$? > $(OWN)/$(LEVEL).targets.rc
+
+# ENGINEERING SESSION
+# Runs a Tcl script on a database with the level's settings: make session SCRIPT=x.tcl DB=build/...odb
+session:
+	INPUT=$(DB) $(OPENROAD) $(SCRIPT)
 
 # SINGLE UNIT
 UNIT_OUT = $(OUT)/unit/$(UNIT)

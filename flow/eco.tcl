@@ -6,17 +6,57 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# read_sdc adds to what an earlier mode set, so the func mode's case analysis on scan_en is lifted by
+# hand, or the scan enable paths go untimed in the other modes.
+proc read_mode {mode} {
+  set ::env(MRC_MODE) $mode
+  read_sdc $::env(SDC)
+  if {$mode ne "func"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
+# GRID REPAIR
+# pdngen builds a strap mesh as a grid of its own, so its straps can cross the rail stacks of the other
+# net and short to them. The listed layer's straps and the vias centred on them are removed, which
+# leaves the rails joined to the top straps by their stacks alone.
+if {$::env(ECO_GRID_REMOVE) ne ""} {
+  set removed 0
+  foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      set straps {}
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $::env(ECO_GRID_REMOVE) && [$box getWireShapeType] eq "STRIPE"} {
+          lappend straps [list [$box yMin] [$box yMax]]
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+        if {[[[$box getBlockVia] getBottomLayer] getName] ne $::env(ECO_GRID_REMOVE)} continue
+        foreach strap $straps {
+          if {[$box yMin] + [$box yMax] == [lindex $strap 0] + [lindex $strap 1]} {
+            odb::dbSBox_destroy $box
+            incr removed
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "grid repair: $removed shapes removed on and above $::env(ECO_GRID_REMOVE)"
+}
+
 # EXTRACTED TIMING
 read_parasitics $::env(SPEF)
 set handle [open $::env(REPORTS)/5_3_eco_timing.rpt w]
 puts $handle "extracted parasitics, before the ECO, slack in ns"
 report_corners $handle func
 set setup [sta::worst_slack_scene [get_scenes slow] max]
-set ::env(MRC_MODE) flow
-read_sdc $::env(SDC)
+read_mode flow
 report_corners $handle flow
-set hold [sta::worst_slack_scene [get_scenes fast] min]
-set margin_setup [expr {$::env(SETUP_MARGIN) * [sta::time_ui_sta 1]}]
+set hold [expr {min([sta::worst_slack_scene [get_scenes fast] min], [sta::worst_slack_scene [get_scenes slow] min])}]
 set margin_hold [expr {$::env(HOLD_MARGIN) * [sta::time_ui_sta 1]}]
 puts [format "extracted setup %.1f ps, hold %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 
@@ -35,69 +75,68 @@ proc net_pins {} {
 }
 
 # REPAIR
-# Setup is repaired by sizing and Vt alone, because rebuffering from the routed guides fails on some
-# nets (RSZ-0074). Only cells that repair adds or resizes move. Every net whose pins changed loses its wires, so that
-# the router takes it from the new guides.
-if {$setup < $margin_setup || $hold < $margin_hold} {
-  set before [net_pins]
-  remove_fillers
-  global_route -start_incremental
-  if {$hold < $margin_hold} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
-  }
-  set ::env(MRC_MODE) func
-  read_sdc $::env(SDC)
-  if {$setup < $margin_setup} {
-    if {$::env(CTS_VT_RELEASE) ne ""} {
-      unset_dont_use $::env(CTS_VT_RELEASE)
-      set_dont_use $::env(CTS_DONT_USE_CELLS)
-    }
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_gate_cloning
-  }
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    $inst setPlacementStatus LOCKED
-  }
-  set after_repair [net_pins]
-  set moved 0
-  dict for {name terms} $after_repair {
-    if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
-      foreach iterm [[$block findNet $name] getITerms] {
-        [$iterm getInst] setPlacementStatus PLACED
-      }
-      incr moved
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  set changed 0
-  dict for {name terms} [net_pins] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr changed
-    }
-  }
-  puts "ECO: $moved nets touched by repair, $changed nets rerouted"
-  global_route -end_incremental
-  set route_args [list -output_drc $::env(REPORTS)/5_3_eco_drc.rpt \
-    -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1]
-  detailed_route {*}$route_args
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-  check_supply
-  if {![design_is_routed]} {
-    error "nets are left unrouted after the ECO"
-  }
-  write_db $::env(OUTPUT)
-} else {
-  puts $handle "no ECO needed"
-  write_db $::env(OUTPUT)
+# Design rules and hold are repaired in the flow mode, where scan_en is free, and setup in the func mode
+# by sizing and Vt alone, because rebuffering from the routed guides fails on some IHP nets (RSZ-0074),
+# which also keeps the design-rule repair to ASAP7. The setup margin covers the gap between the flow's
+# nominal extraction and sign-off's corner RC. Only cells that repair adds or resizes move, and every net
+# whose pins changed loses its wires, so that the router takes it from the new guides.
+set before [net_pins]
+remove_fillers
+global_route -start_incremental
+if {$::env(ECO_SLEW_MARGIN) ne ""} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 }
+if {$hold < $margin_hold} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+}
+read_mode func
+if {$::env(ECO_SETUP_MARGIN) ne "" && $setup < $::env(ECO_SETUP_MARGIN) * [sta::time_ui_sta 1]} {
+  if {$::env(CTS_VT_RELEASE) ne ""} {
+    unset_dont_use $::env(CTS_VT_RELEASE)
+    set_dont_use $::env(CTS_DONT_USE_CELLS)
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning
+}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  $inst setPlacementStatus LOCKED
+}
+set after_repair [net_pins]
+set moved 0
+dict for {name terms} $after_repair {
+  if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+    foreach iterm [[$block findNet $name] getITerms] {
+      [$iterm getInst] setPlacementStatus PLACED
+    }
+    incr moved
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set changed 0
+dict for {name terms} [net_pins] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts $handle "ECO: $moved nets touched by repair, $changed nets rerouted"
+global_route -end_incremental
+if {$changed} {
+  detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+check_supply
+if {![design_is_routed]} {
+  error "nets are left unrouted after the ECO"
+}
+write_db $::env(OUTPUT)
 close $handle

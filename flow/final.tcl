@@ -38,9 +38,24 @@ load_extracted $final.spef
 set handle [open $::env(REPORTS)/6_final_timing.rpt w]
 puts $handle "extracted parasitics, slack in ns"
 report_area $handle
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+puts $handle [format "without fill and decap: cell area %.1f um2, utilization %.1f%%" \
+  [expr {$cell_area / $dbu / $dbu}] [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]]
+# read_sdc adds to what an earlier mode set, so the func mode's case analysis on scan_en is lifted by hand.
 foreach mode {func shift} {
   set ::env(MRC_MODE) $mode
   read_sdc $::env(SDC)
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
   report_corners $handle $mode
 }
 close $handle

@@ -93,3 +93,9 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export KLAYOUT_MAP =
 export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# ECO
+# One set of extraction rules serves both flow and sign-off, so a small setup margin is enough.
+export ECO_SETUP_MARGIN = 5
+export ECO_SLEW_MARGIN = 5
+export ECO_GRID_REMOVE =

@@ -81,3 +81,12 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 export KLAYOUT_MAP = $(PLATFORM_DIR)/sg13g2.map
 export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+
+# ECO
+# No setup repair: sizing on the routed database stops with RSZ-0074 on nets that antenna repair gave a
+# diode after global route. Sign-off's slow corner also takes the nominal rules' capacitance times 1.12,
+# which cost 0.16 ns on the first routed layout, so setup must be met before routing.
+export ECO_SETUP_MARGIN =
+export ECO_SLEW_MARGIN =
+# The Metal5 mesh of the floorplan shorts to the rail stacks of the other net, so the ECO removes it.
+export ECO_GRID_REMOVE = Metal5

@@ -55,3 +55,27 @@ What the checks found
   router's patches. Extraction now runs in a session of its own. Setup repair
   from the routed guides then failed on IHP (RSZ-0074), so the ECO sizes and
   swaps Vt without new buffers for setup.
+* The full sign-off run of the ASAP7 engineering layout then read hold misses
+  of up to 30 ps from ``scan_en`` to the scan-enable pins in the shift mode,
+  at every corner, while the flow's own reports showed none. The flow reads
+  the SDC once per mode in one session, and ``read_sdc`` adds to what the
+  mode before it set, so the func mode's case analysis on ``scan_en`` stayed
+  in force and the scan-enable paths were never timed or repaired after the
+  first func read. The ECO and final stages now lift it by hand when they
+  change mode. The clock-tree stage has the same fault (its hold repair in the
+  flow mode runs after a func read); the ECO's hold repair covers it on these
+  layouts, and the stage itself is left as it is until the next layout run.
+* IHP's first sign-off run found a VDD to VSS short on Metal5. The Metal5
+  mesh, like ASAP7's M8 mesh, is a second pdngen grid, and its straps cross
+  the rail stacks of the other net. The ECO removes the Metal5 straps and
+  their vias to TopMetal1 (570 shapes), which leaves the rails joined to the
+  TopMetal1 straps by their stacks. The floorplan still builds the mesh; it
+  should leave it out at the next layout run.
+* Setup repair on the routed IHP database stopped with RSZ-0074 even without
+  new buffers. The nets it stopped on had a diode from the antenna repair
+  after global route, and their guides do not reach the diode, so the
+  resizer cannot build their route tree. IHP's ECO therefore repairs hold
+  only.
+* IHP's slow corner at sign-off uses the nominal rules' capacitance times
+  1.12, and read 0.16 ns worse than the flow's nominal extraction on the
+  engineering layout (-0.206 ns against -0.049 ns).

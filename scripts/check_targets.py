@@ -107,7 +107,9 @@ for name in ("VDD", "VSS"):
     for bterm in net.getBTerms():
         for pin in bterm.getBPins():
             supply_pins.update(box.getTechLayer().getName() for box in pin.getBoxes())
-verdict(rails == RAILS[level] and straps == STRAPS[level], f"grid rails on {sorted(rails)}, straps on {sorted(straps)}")
+# The ECO may remove a mesh layer, so the routed grid keeps a subset of the straps with the pin layer among them.
+verdict(rails == RAILS[level] and setting("PDN_PIN_LAYER") in straps and straps <= STRAPS[level],
+        f"grid rails on {sorted(rails)}, straps on {sorted(straps)}")
 verdict(supply_pins == {setting("PDN_PIN_LAYER")} and all(layers.findLayer(name).getRoutingLevel() <= top_supply.getRoutingLevel() for name in straps),
         f"grid pins on {sorted(supply_pins)}, nothing above {top_supply.getName()}")
 
@@ -166,15 +168,14 @@ else:
     def output_net(inst):
         return next(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
 
-    def leads_on(net):
+    def leads_on(net, depth=8):
         # A flop output also feeds its functional loads, so the chain continues where a scan input or a scan port is
-        # within one buffer.
+        # reached through a few buffers at most (hold repair strings them between Q and the next scan input).
         if net is None:
             return False
         if scan_loads(net) or {bterm.getName() for bterm in net.getBTerms()} & out_ports:
             return True
-        return any({bterm.getName() for bterm in (output_net(inst).getBTerms() if output_net(inst) else [])} & out_ports
-                   for inst in repeaters(net))
+        return depth > 0 and any(leads_on(output_net(inst), depth - 1) for inst in repeaters(net))
 
     def trace(chain):
         net = block.findBTerm(f"scan_in[{chain}]").getNet()
