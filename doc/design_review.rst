@@ -52,8 +52,13 @@ model test (``model/tests``) or the run record under ``runs/``.
      - high
      - ``func`` holds ``scan_en`` at 0, ``shift`` leaves it free with 40% of
        the shift period, and the flow's own SDC leaves it free.
-     - The full signoff run in both modes on both levels and the scan shift
-       simulation, both after routing (not run yet).
+     - The full signoff run of commit 4003245 in both modes at every corner
+       (runs/signoff.rst): shift-mode hold is met on both levels, +0.002 ns
+       at ASAP7 FF and +0.033 ns at IHP fast. That run first found 30 ps
+       misses on the scan-enable paths, which the flow had left untimed
+       because a func-mode case analysis persisted between modes
+       (runs/first_route.rst). The scan shift simulation passes through
+       every chain of both final netlists.
    * - R5
      - The IHP decision loop at six cycles of 5.464 ns needs about 20 to 24 ns
        of logic against about 25 ns usable.
@@ -61,18 +66,19 @@ model test (``model/tests``) or the run record under ``runs/``.
      - The six-cycle stage table comes first, carry-propagate adders leave the
        loop, and the loop is synthesized alone at IHP slow.
      - Loop-alone synthesis at IHP slow (runs/loop_timing.rst: worst loop
-       stage from -1.43 ns to +0.15 ns) and placed timing of the whole block
-       (runs/placement.rst and runs/runs.rst: -0.049 ns worst on IHP after
-       placement).
+       stage from -1.43 ns to +0.15 ns) and the routed block at sign-off
+       (runs/signoff.rst): the loop holds the worst IHP paths and misses by
+       0.197 ns at the slow corner, 3.6% of the period. Still open.
    * - R6
      - Neither starting outline held its cells at 62% utilization, and IHP maps
        the same RTL to more cells since it has no adder cells.
      - medium
      - The core is sized from the synthesized area times the measured growth
        over 0.62, and the planned size is restated after trial synthesis.
-     - Cells by unit (trial synthesis record) and placed utilization by the
-       targets script (runs/runs.rst: 54.2% on ASAP7 and 55.7% on IHP after
-       placement). The final 62% waits for the clock tree and routing.
+     - Cells by unit (trial synthesis record) and the routed utilization,
+       fill and decap aside: 55.7% on ASAP7 and 59.2% on IHP (runs/signoff.rst).
+       The specification gives the 1.2:1 outline that holds each level's
+       final cells at 62%.
    * - R7
      - With 2(L + N) samples a packet timed at the last hypothesis lost its
        last symbols, and padding for it flagged every other packet as late.
@@ -86,7 +92,9 @@ model test (``model/tests``) or the run record under ``runs/``.
        so the RTL-to-netlist comparison would differ.
      - low
      - No change to the logic. The scan ports are listed as inserted.
-     - The equiv and rtl checks of the full signoff run (not run yet).
+     - The full signoff run with the scan ports listed as inserted: equiv
+       passes on both levels. The rtl check fails on both for another cause,
+       the register names of synthesis (signoff/pending).
    * - C1
      - A pattern with a small lag-one sum can still lose to a late
        hypothesis. With N_HYP = 8, L = 8 and the signs ++--++-- times

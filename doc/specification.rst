@@ -367,9 +367,26 @@ Utilization after scan  53.9%               52.4%
 ======================  ==================  =====================
 
 The figures come from the placement run on commit 1e5b2e0 and are recomputed
-by the floorplan stage from each synthesis. The growth factors are estimates
-until the clock tree and routing have been run, and the outline is fixed at
-RTL freeze.
+by the floorplan stage from each synthesis.
+
+The routed layouts of commit 4003245 give the final standard-cell area, fill
+and decap aside (``scripts/area_breakdown.py``, ``build/LEVEL/reports/6_final_area.txt``),
+and the 1.2:1 outline that holds it at 62%. These outlines are the ones to
+freeze, since the present cores hold the cells at 55.7% and 59.2%.
+
+=========================  ====================  =========================
+Quantity                   mrc_asap7             mrc_ihp
+=========================  ====================  =========================
+Logic                      6,305.2 um2           758,569.8 um2
+Clock tree                 169.4 um2             56,059.5 um2
+Repair buffers             209.2 um2             45,998.7 um2
+Scan port buffers, ties    4.2 um2               6,198.0 um2
+Taps, antenna diodes       43.4 um2              364.7 um2
+Standard cells             6,731.3 um2           867,190.7 um2
+Core at 62%                114.14 x 95.12 um     1,295.54 x 1,079.62 um
+Die at 62%                 116.30 x 97.28 um     1,310.66 x 1,094.74 um
+Die area at 62%            11,313.6 um2          1,434,835.7 um2
+=========================  ====================  =========================
 
 The placer puts the correlator beside the west sample pins and the decision
 loop (combiner, demapper and LMS) in the centre and east, with the output
@@ -386,10 +403,12 @@ and carry the block pins. Signals are routed on M2 to M7. An M8 mesh was tried
 and dropped, because its via arrays collided with the stacks (V8 spacing) and
 it lowered the drop only from 2.26% to 2.05% on the first routed layout.
 
-On IHP the Metal1 rails are joined to TopMetal1 straps of 2.2 um at a 75.6 um
-pitch, with a Metal5 and TopMetal1 mesh beside them, and the block pins on
-TopMetal1. Signals are routed on Metal2 to Metal5, and TopMetal2 is left to
-the chip.
+On IHP the Metal1 rails are joined by via stacks to TopMetal1 straps of 2.2 um
+at a 75.6 um pitch, with the block pins on TopMetal1. Signals are routed on
+Metal2 to Metal5, and TopMetal2 is left to the chip. The floorplan still
+builds a Metal5 mesh beside the straps as a second pdngen grid, whose straps
+short to the rail stacks of the other net, so the ECO stage removes it. The
+next floorplan should leave it out.
 
 The chip's grid meets the block on the top supply straps. The chip's straps of
 the same layer and pitch continue across the north and south edges and join

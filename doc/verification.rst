@@ -24,28 +24,28 @@ wrong loop delay would show in both. Only the RTL comparison covers that.
 Testbench runs
 --------------
 
-=============================================  ==========================================
-Run                                            Content
-=============================================  ==========================================
-``+test=workload``                             QPSK and a 64-QAM packet of 1,000 symbols,
-                                               input always valid and output always ready,
-                                               prints ``FIGURE cycles_per_ksym``
-``+test=qpsk +out_stall=30``                   QPSK packets under output backpressure
-``+test=qam16 +in_gap=30 +in_spacing=8``      16-QAM packets under input starvation,
-                                               every payload derotation waiting for its
-                                               sample
-``+test=qam64 +in_gap=25 +out_stall=25``       64-QAM packets under both
-``+test=timing``                               true timing at every hypothesis
-``+test=framing``                              every row of the interface's outcome table
-``+test=idle_drop``                            beats without a header before packets
-``+test=reset`` (two seeds)                    reset in every phase, a tail after reset, a
-                                               transfer in the first cycle after reset,
-                                               back-to-back and one-cycle resets, and a
-                                               one-cycle reset at every cycle of a symbol
-``+test=signals``                              large, small and saturating signals
-``+test=persist``                              reset values and kept registers
-``+test=pattern_worst``                        corner payload symbols after the preamble
-=============================================  ==========================================
+==================================================  ==========================================
+Run                                                 Content
+==================================================  ==========================================
+``+test=workload``                                  QPSK and a 64-QAM packet of 1,000 symbols,
+                                                    input always valid and output always ready,
+                                                    prints ``FIGURE cycles_per_ksym``
+``+test=qpsk +out_stall=30``                        QPSK packets under output backpressure
+``+test=qam16 +in_gap=30 +in_spacing=8``            16-QAM packets under input starvation,
+                                                    every payload derotation waiting for its
+                                                    sample
+``+test=qam64 +in_gap=25 +out_stall=25``            64-QAM packets under both
+``+test=timing``                                    true timing at every hypothesis
+``+test=framing``                                   every row of the interface's outcome table
+``+test=idle_drop``                                 beats without a header before packets
+``+test=reset`` (two seeds)                         reset in every phase, a tail after reset, a
+                                                    transfer in the first cycle after reset,
+                                                    back-to-back and one-cycle resets, and a
+                                                    one-cycle reset at every cycle of a symbol
+``+test=signals``                                   large, small and saturating signals
+``+test=persist``                                   reset values and kept registers
+``+test=pattern_worst``                             corner payload symbols after the preamble
+==================================================  ==========================================
 
 The testbench asserts that no port completes a transfer while the logic is in
 reset, that ``s_axis_tready`` and ``m_axis_tvalid`` are low after the first
@@ -122,8 +122,30 @@ The check after reset was tried on a copy of ``mrc_axis_in.sv`` whose
 The unchanged testbench passed all 12 runs on it, and with the check every
 run fails at the first reset.
 
-Not run yet
------------
+Gate level and scan shift
+-------------------------
 
-The gate-level simulations, the scan shift simulation and the full signoff
-run need the routed netlist and are not run yet.
+The full signoff run of commit 4003245 runs every testbench run on the
+synthesized and on the final netlist of each level, from three random starts
+and from all ones (the gatesim check), with cells from Liberty and no delays.
+Its results are in the table of targets in the README.
+
+``scripts/scan_shift.py`` shifts every chain of the final netlist in Icarus,
+with every cell of the netlist and the kits' cell models: all zeros, a walking
+one, all ones, a walking zero and a pseudo-random stretch, and compares each
+``scan_out`` bit with the chain length and the inversion count of the chain
+report. It fails on a mismatch, on X or Z after the chain is full, and on a
+chain count or length that disagrees with the report. It was seen to fail on a
+netlist with one flop skipped in a chain, with a chain link left open, with two
+``scan_out`` bits swapped, and on a wrong report.
+
+=========  ===========  ==========  ================  ========
+Level      Chains       Flops       Cycles compared   Result
+=========  ===========  ==========  ================  ========
+mrc_asap7  8 x 568      4,544       2,937 a chain     pass
+mrc_ihp    8 x 548      4,384       2,837 a chain     pass
+=========  ===========  ==========  ================  ========
+
+The simulation has no delays, so it checks the chains' logic and wiring, and
+shift timing is left to the signoff run's shift mode. The ASAP7 chains hold
+568 inversions each (every SDFH flop has only QN), an even count.

@@ -5,7 +5,8 @@ One row per run of the flow that decided something. WNS and TNS are setup
 figures at the slow corner in the func mode, from the placement parasitics
 estimate with ideal clocks. Cells are synthesized cells without buffers and
 ties. Utilization is after detailed placement unless a note says otherwise.
-No run has reached detailed routing, so there is no DRC count yet.
+The sign-off rows are signoff's own figures on the routed layout, with hold at
+the worst corner and mode.
 
 =====================  =========  ======  ========  ===========  ============  ====  ========  ===========  ======  ======  ===========
 Run                    Commit     Level   Stage     WNS          TNS           Hold  Overflow  Cell area    Util.   Cells   Vt mix
@@ -21,6 +22,8 @@ setup repair           1e5b2e0    ihp     3_4_dpl   -0.049 ns    -0.321 ns     -
 setup repair           1e5b2e0    asap7   3_4_dpl   +25.6 ps     0             --    --        6,294 um2    54.2%   48,205  100% RVT
 first tree and route   [3]        ihp     5_1_grt   -0.510 ns    -80.6 ns      +48   0         --           59.3%   49,999  --
 first tree and route   [3]        asap7   5_1_grt   -28 ps       -1.55 ns      0     0         --           55.6%   48,205  100% RVT
+sign-off [4]           4003245    ihp     6_final   -0.197 ns    -5.88 ns      +33   0         867,191 um2  59.2%   50,875  --
+sign-off [4]           4003245    asap7   6_final   +5.9 ps      0             +2    0         6,731 um2    55.7%   49,927  6 SLVT
 =====================  =========  ======  ========  ===========  ============  ====  ========  ===========  ======  ======  ===========
 
 [1] The first ASAP7 placement timed the flow mode, in which every path from
@@ -30,6 +33,10 @@ first tree and route   [3]        asap7   5_1_grt   -28 ps       -1.55 ns      0
 [3] Engineering runs on the RTL of 6946687 with the stages of the next commit
 (cts_grt.rst). Hold is the fast-corner slack in ps, and utilization is after
 the tree.
+
+[4] Full signoff run on the routed, extracted layout (signoff.rst), with DRC
+and LVS clean on both levels. Cell area there is the standard-cell area of
+the final layout, fill and decap aside.
 
 [2] 40,713 to 47,642 on ASAP7 and 42,577 to 49,691 on IHP over N_HYP = 4, 8
 and 12 (trial_synthesis.rst).
@@ -42,4 +49,6 @@ cell area is the synthesized area with buffers and ties. The rewrite of commit
 commit 1e5b2e0 added one pass of setup repair to the resize stage. On that
 commit both levels pass the targets script and ``signoff run --early``.
 Records: trial_synthesis.rst (N_HYP), loop_timing.rst (the loop alone at IHP
-slow), placement.rst (placed timing).
+slow), placement.rst (placed timing), cts_grt.rst (the first tree and global
+route), first_route.rst (the engineering routes and what they found) and
+signoff.rst (the full sign-off).
