@@ -63,8 +63,12 @@ Closed:
 - ASAP7 meets setup and hold in both modes at every corner, with DRC, LVS and
   the drop inside their limits (see `signoff/pending` for what remains).
 
-Open (each with its figure in `signoff/pending`):
+Open (the sign-off misses stand in `signoff/pending` with their figures):
 
+- The steps of `make signoff` (`make LEVEL=... signoff-level` and the
+  summary) have been run on the build above, with every stage up to date, but
+  not from a clean checkout, which rebuilds both levels in about four hours at
+  8 threads.
 - IHP misses setup in the func mode at the slow corner by 0.197 ns
   (101 of 8,772 endpoints). Sign-off's slow corner takes the nominal extraction
   rules' capacitance times 1.12, which the flow does not, and the ECO cannot
