@@ -7,7 +7,10 @@ at every corner, with ``--record`` (``runs/signoff.csv``). The project's own
 checks ran on the same databases: the scan shift simulation, the four-state
 check and the targets script pass on both levels. ASAP7 fails only the rtl
 check. IHP fails the rtl check and setup at the slow corner. Both misses stand
-in ``signoff/pending``.
+in ``signoff/pending``. A second run through ``make LEVEL=... signoff-level``,
+with every stage up to date and the pending list in place, gave SIGNOFF OPEN on
+both levels, and its record check found every figure as recorded
+(``build/signoff/summary.txt``).
 
 Timing
 ------

@@ -12,8 +12,9 @@ level `mrc_ihp` (IHP SG13G2, 183 MHz, 6 cycles per symbol).
 ![mrc_asap7, routed, one colour per unit](doc/images/mrc_asap7_final.png)
 
 Both levels are routed, with a GDS and a full signoff run in both modes
-(`func` and `shift`) at every corner. Neither is signed off: the open items
-are listed below and in `signoff/pending`.
+(`func` and `shift`) at every corner. The verdict is SIGNOFF OPEN on both:
+nothing fails outside `signoff/pending`, but neither level is signed off. The
+open items are listed below.
 
 ## Targets and results
 
