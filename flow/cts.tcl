@@ -38,13 +38,11 @@ if {$worst < 0 && $::env(CTS_VT_RELEASE) ne ""} {
 }
 
 # HOLD REPAIR, FLOW MODE
-set ::env(MRC_MODE) flow
-read_sdc $::env(SDC)
+read_mode flow
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 
 # SETUP AFTER HOLD
-set ::env(MRC_MODE) func
-read_sdc $::env(SDC)
+read_mode func
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # LEGALIZATION
@@ -83,13 +81,11 @@ set handle [open $::env(REPORTS)/4_cts_timing.rpt w]
 puts $handle "clock tree built, placed parasitics estimate, slack in ns"
 report_area $handle
 report_corners $handle func
-set ::env(MRC_MODE) flow
-read_sdc $::env(SDC)
+read_mode flow
 report_corners $handle flow
 close $handle
 
-set ::env(MRC_MODE) func
-read_sdc $::env(SDC)
+read_mode func
 clock_report $::env(REPORTS)/4_cts_clock.txt $::env(CLOCK_GATES)
 report_clock_skew -setup -digits 3
 report_checks -scenes slow -path_delay max -group_path_count 10 -digits 3 >> $::env(REPORTS)/4_cts_timing.rpt

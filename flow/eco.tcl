@@ -6,16 +6,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# read_sdc adds to what an earlier mode set, so the func mode's case analysis on scan_en is lifted by
-# hand, or the scan enable paths go untimed in the other modes.
-proc read_mode {mode} {
-  set ::env(MRC_MODE) $mode
-  read_sdc $::env(SDC)
-  if {$mode ne "func"} {
-    unset_case_analysis [get_ports scan_en]
-  }
-}
-
 # GRID REPAIR
 # pdngen builds a strap mesh as a grid of its own, so its straps can cross the rail stacks of the other
 # net and short to them. The listed layer's straps and the vias centred on them are removed, which

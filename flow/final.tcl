@@ -49,20 +49,14 @@ set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 puts $handle [format "without fill and decap: cell area %.1f um2, utilization %.1f%%" \
   [expr {$cell_area / $dbu / $dbu}] [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]]
-# read_sdc adds to what an earlier mode set, so the func mode's case analysis on scan_en is lifted by hand.
 foreach mode {func shift} {
-  set ::env(MRC_MODE) $mode
-  read_sdc $::env(SDC)
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
+  read_mode $mode
   report_corners $handle $mode
 }
 close $handle
 
 # WORST PATHS AND DESIGN RULES, FUNCTIONAL MODE
-set ::env(MRC_MODE) func
-read_sdc $::env(SDC)
+read_mode func
 set report $::env(REPORTS)/6_final_paths.rpt
 report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
 report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report

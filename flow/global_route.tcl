@@ -34,11 +34,9 @@ set handle [open $::env(REPORTS)/5_1_grt_timing.rpt w]
 puts $handle "global route parasitics estimate, slack in ns"
 report_area $handle
 report_corners $handle func
-set ::env(MRC_MODE) flow
-read_sdc $::env(SDC)
+read_mode flow
 report_corners $handle flow
 close $handle
-set ::env(MRC_MODE) func
-read_sdc $::env(SDC)
+read_mode func
 report_checks -scenes slow -path_delay max -group_path_count 10 -digits 3 >> $::env(REPORTS)/5_1_grt_timing.rpt
 report_checks -scenes fast -path_delay min -group_path_count 10 -digits 3 >> $::env(REPORTS)/5_1_grt_timing.rpt

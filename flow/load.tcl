@@ -29,6 +29,16 @@ if {![info exists ::env(MRC_MODE)]} {
   set ::env(MRC_MODE) func
 }
 read_sdc $::env(SDC)
+
+# Switches the loaded SDC to another mode. read_sdc adds to what an earlier mode set, so the func mode's
+# case analysis on scan_en is lifted by hand, or the scan enable paths go untimed in the other modes.
+proc read_mode {mode} {
+  set ::env(MRC_MODE) $mode
+  read_sdc $::env(SDC)
+  if {$mode ne "func"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(THREADS)
