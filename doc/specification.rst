@@ -405,10 +405,11 @@ it lowered the drop only from 2.26% to 2.05% on the first routed layout.
 
 On IHP the Metal1 rails are joined by via stacks to TopMetal1 straps of 2.2 um
 at a 75.6 um pitch, with the block pins on TopMetal1. Signals are routed on
-Metal2 to Metal5, and TopMetal2 is left to the chip. The floorplan still
-builds a Metal5 mesh beside the straps as a second pdngen grid, whose straps
-short to the rail stacks of the other net, so the ECO stage removes it. The
-next floorplan should leave it out.
+Metal2 to Metal5, and TopMetal2 is left to the chip. The plan's Metal5 straps
+are left out: built as a second pdngen grid they crossed the rail stacks of
+the other net and shorted to them, in one grid with the rails pdngen stops on
+channels it cannot repair, and without them the first routed layout's static
+drop was 0.53% of the 3% allowed.
 
 The chip's grid meets the block on the top supply straps. The chip's straps of
 the same layer and pitch continue across the north and south edges and join

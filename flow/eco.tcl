@@ -6,38 +6,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# GRID REPAIR
-# pdngen builds a strap mesh as a grid of its own, so its straps can cross the rail stacks of the other
-# net and short to them. The listed layer's straps and the vias centred on them are removed, which
-# leaves the rails joined to the top straps by their stacks alone.
-if {$::env(ECO_GRID_REMOVE) ne ""} {
-  set removed 0
-  foreach net {VDD VSS} {
-    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
-      set straps {}
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq $::env(ECO_GRID_REMOVE) && [$box getWireShapeType] eq "STRIPE"} {
-          lappend straps [list [$box yMin] [$box yMax]]
-          odb::dbSBox_destroy $box
-          incr removed
-        }
-      }
-      foreach box [$swire getWires] {
-        if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
-        if {[[[$box getBlockVia] getBottomLayer] getName] ne $::env(ECO_GRID_REMOVE)} continue
-        foreach strap $straps {
-          if {[$box yMin] + [$box yMax] == [lindex $strap 0] + [lindex $strap 1]} {
-            odb::dbSBox_destroy $box
-            incr removed
-            break
-          }
-        }
-      }
-    }
-  }
-  puts "grid repair: $removed shapes removed on and above $::env(ECO_GRID_REMOVE)"
-}
-
 # EXTRACTED TIMING
 read_parasitics $::env(SPEF)
 set handle [open $::env(REPORTS)/5_3_eco_timing.rpt w]

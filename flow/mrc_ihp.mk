@@ -38,7 +38,7 @@ export PIN_LAYER_HORIZONTAL = Metal3
 export PIN_LAYER_VERTICAL = Metal2
 export TAP_CELL =
 export PDN_TCL = flow/pdn_ihp.tcl
-export PDN_STRAP_LAYERS = Metal5 TopMetal1
+export PDN_STRAP_LAYERS = TopMetal1
 export PDN_PIN_LAYER = TopMetal1
 
 # SCAN
@@ -88,5 +88,3 @@ export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 # which cost 0.16 ns on the first routed layout, so setup must be met before routing.
 export ECO_SETUP_MARGIN =
 export ECO_SLEW_MARGIN =
-# The Metal5 mesh of the floorplan shorts to the rail stacks of the other net, so the ECO removes it.
-export ECO_GRID_REMOVE = Metal5

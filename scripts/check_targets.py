@@ -15,7 +15,7 @@ OUTLINE_RATIO = 1.2          # die width to height
 OUTLINE_TOLERANCE = 0.01
 CHAINS = 8
 RAILS = {"mrc_asap7": {"M1", "M2"}, "mrc_ihp": {"Metal1"}}
-STRAPS = {"mrc_asap7": {"M9"}, "mrc_ihp": {"Metal5", "TopMetal1"}}
+STRAPS = {"mrc_asap7": {"M9"}, "mrc_ihp": {"TopMetal1"}}
 
 level, database = sys.argv[1], sys.argv[2]
 root = pathlib.Path(__file__).resolve().parent.parent
@@ -107,8 +107,7 @@ for name in ("VDD", "VSS"):
     for bterm in net.getBTerms():
         for pin in bterm.getBPins():
             supply_pins.update(box.getTechLayer().getName() for box in pin.getBoxes())
-# The ECO may remove a mesh layer, so the routed grid keeps a subset of the straps with the pin layer among them.
-verdict(rails == RAILS[level] and setting("PDN_PIN_LAYER") in straps and straps <= STRAPS[level],
+verdict(rails == RAILS[level] and setting("PDN_PIN_LAYER") in straps and straps == STRAPS[level],
         f"grid rails on {sorted(rails)}, straps on {sorted(straps)}")
 verdict(supply_pins == {setting("PDN_PIN_LAYER")} and all(layers.findLayer(name).getRoutingLevel() <= top_supply.getRoutingLevel() for name in straps),
         f"grid pins on {sorted(supply_pins)}, nothing above {top_supply.getName()}")
