@@ -19,7 +19,7 @@ export SDC = sdc/$(LEVEL).sdc
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE session signoff signoff-level synth floorplan scan gpl resize dpl place stitch cts grt route eco final early check image unit ci ci-model ci-flow ci-mrc_asap7 ci-mrc_ihp ci-level clean-level \
+.PHONY: FORCE session signoff signoff-level $(LEVELS:%=signoff-build-%) synth floorplan scan gpl resize dpl place stitch cts grt route eco final early check image unit ci ci-model ci-flow ci-mrc_asap7 ci-mrc_ihp ci-level clean-level \
   $(LEVELS:%=ci-function-%) $(LEVELS:%=ci-xcheck-%)
 
 # DESIGN FILE
@@ -258,13 +258,19 @@ $(REPORTS)/3_4_dpl.png: $(OUT)/3_4_dpl.def scripts/layout_image.py
 
 # SIGN-OFF
 # Every level is built to GDS and judged. The command's verdict and the project's own checks are kept
-# side by side, and a failing one fails the target only after every level has run.
+# side by side, and a failing one fails the target only after every level has run. Each level is a make
+# of its own, so that make -j2 signoff builds both levels side by side, each with THREADS threads.
 OWN = build/signoff/own
 
-signoff:
-	@mkdir -p $(OWN); status=0; \
-	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; done; \
-	python3 scripts/signoff_summary.py $(LEVELS) | tee build/signoff/summary.txt || status=1; exit $$status
+signoff: $(LEVELS:%=signoff-build-%)
+	python3 scripts/signoff_summary.py $(LEVELS) | tee build/signoff/summary.txt
+
+# A level's earlier verdicts are removed first, so a build that stops leaves none behind.
+$(LEVELS:%=signoff-build-%): signoff-build-%:
+	@mkdir -p $(OWN); rm -f build/signoff/$*/report.json $(OWN)/$*.*
+	@echo "$*: building and judging, log in $(OWN)/$*.make.log"
+	-@$(MAKE) --no-print-directory LEVEL=$* signoff-level > $(OWN)/$*.make.log 2>&1; \
+	  status=$$?; echo $$status > $(OWN)/$*.make.rc; echo "$*: make exit status $$status"
 
 signoff-level: $(OUT)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_area.txt
 	@mkdir -p $(OWN)

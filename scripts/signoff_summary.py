@@ -2,7 +2,7 @@ import json
 import pathlib
 import sys
 
-OWN_CHECKS = ("scan_shift", "xcheck", "targets")
+OWN_CHECKS = ("make", "scan_shift", "xcheck", "targets")
 FIGURES = ("setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "power_mw", "leakage_power_mw",
            "ir_drop_pct", "utilisation_pct", "cell_area_um2", "core_area_um2", "die_area_um2", "router_violations",
            "wire_length_um")
