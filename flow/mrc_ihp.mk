@@ -62,7 +62,11 @@ export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CLOCK_GATES = u_gate_correlator.u_icg u_gate_history.u_icg u_gate_derotator0.u_icg u_gate_derotator1.u_icg u_gate_loop.u_icg u_gate_status.u_icg
-export SETUP_MARGIN = 0
+# Setup is repaired with margin after the tree: sign-off's slow corner takes the nominal rules'
+# capacitance times 1.12, which cost 0.17 ns between the tree and sign-off on the first routed layout,
+# On the first layout's placement a margin of 0.25 ns left the tree stage at +0.20 ns and global route at
+# -0.39 ns (TNS -22 ns); 0.35 ns gave +0.20 ns and -0.21 ns (TNS -9.9 ns) for 0.2% more cell area.
+export SETUP_MARGIN = 0.35
 export HOLD_MARGIN = 0.03
 export CTS_VT_RELEASE =
 export CTS_DONT_USE_CELLS = $(DONT_USE_CELLS)
