@@ -27,7 +27,14 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-synth -top $top -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Unpacked arrays become registers one word each, as they are written, and state machines keep the
+# RTL's encoding, so that every flop can take the name of a register bit of the RTL. Memory sharing
+# would merge words into wide ones with other indices, and state machine recoding drops the
+# RTL's state register.
+yosys proc
+opt_clean
+memory -nowiden
+synth -top $top -booth -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # REGISTER NAMES
 # Each flop takes the name of the register bit that it holds before the purge drops the wire names,
