@@ -53,7 +53,40 @@ if {$::env(ECO_SETUP_MARGIN) ne "" && $setup < $::env(ECO_SETUP_MARGIN) * [sta::
     unset_dont_use $::env(CTS_VT_RELEASE)
     set_dont_use $::env(CTS_DONT_USE_CELLS)
   }
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning
+  # On IHP the resizer cannot build some nets' route trees from the global routes (RSZ-0074). Such a net
+  # and its cells are kept as they are, and the repair starts again from where it stopped. The marks are
+  # taken off afterwards, so the database carries none.
+  set kept {}
+  for {set round 0} {$round < 50} {incr round} {
+    set failed [catch {
+      tee -file $::env(REPORTS)/5_3_eco_setup.log [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+        -skip_buffering -skip_gate_cloning]
+    } message]
+    if {!$failed} {
+      break
+    }
+    set log [open $::env(REPORTS)/5_3_eco_setup.log]
+    set output [read $log]
+    close $log
+    if {![regexp {RSZ-0074\][^\n]*net '([^']+)'} $output -> net_name]} {
+      error $message
+    }
+    puts "setup repair stopped on net $net_name, which is now kept with its cells"
+    puts $handle "setup repair stopped on net $net_name, which is now kept with its cells"
+    set net [get_nets $net_name]
+    lappend kept $net
+    set_dont_touch $net
+    foreach pin [get_pins -of_objects $net] {
+      lappend kept [get_cells -of_objects $pin]
+      set_dont_touch [get_cells -of_objects $pin]
+    }
+  }
+  if {$failed} {
+    error "setup repair stopped 50 times"
+  }
+  foreach object $kept {
+    unset_dont_touch $object
+  }
 }
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

@@ -87,8 +87,8 @@ export KLAYOUT_MAP = $(PLATFORM_DIR)/sg13g2.map
 export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
 # ECO
-# No setup repair: sizing on the routed database stops with RSZ-0074 on nets that antenna repair gave a
-# diode after global route. Sign-off's slow corner also takes the nominal rules' capacitance times 1.12,
-# which cost 0.16 ns on the first routed layout, so setup must be met before routing.
-export ECO_SETUP_MARGIN =
+# Setup is repaired by sizing with 0.35 ns over the flow's nominal extraction, since sign-off's slow corner
+# takes the nominal rules' capacitance times 1.12, which cost 0.16 ns on the first routed layout. Design
+# rules are not repaired here, because rebuffering from the routed guides stops with RSZ-0074.
+export ECO_SETUP_MARGIN = 0.35
 export ECO_SLEW_MARGIN =
