@@ -3,6 +3,8 @@ LEVELS = mrc_asap7 mrc_ihp
 THREADS ?= 4
 DESIGN ?= designs/$(LEVEL).json
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+# Extra flags for signoff run in make signoff, such as --record after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 OUT ?= build/$(LEVEL)
 EARLY_OUT ?= build/signoff-early/$(LEVEL)
 export FLOW_HOME ?= /opt/orfs/flow
@@ -274,7 +276,7 @@ $(LEVELS:%=signoff-build-%): signoff-build-%:
 
 signoff-level: $(OUT)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_area.txt
 	@mkdir -p $(OWN)
-	-signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(LEVEL) -j $(THREADS) > $(OWN)/$(LEVEL).signoff.log 2>&1; \
+	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) -j $(THREADS) > $(OWN)/$(LEVEL).signoff.log 2>&1; \
 	  echo $$? > $(OWN)/$(LEVEL).signoff.rc
 	-python3 scripts/scan_shift.py --full $(LEVEL) $(OUT)/6_final.v $(REPORTS)/scan_chains.txt $(REPORTS)/scan_shift.txt \
 	  > $(OWN)/$(LEVEL).scan_shift.log 2>&1; echo $$? > $(OWN)/$(LEVEL).scan_shift.rc
