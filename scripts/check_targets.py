@@ -8,6 +8,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import feed_points
 import interface
 import liberty
 
@@ -111,6 +112,17 @@ verdict(rails == RAILS[level] and setting("PDN_PIN_LAYER") in straps and straps 
         f"grid rails on {sorted(rails)}, straps on {sorted(straps)}")
 verdict(supply_pins == {setting("PDN_PIN_LAYER")} and all(layers.findLayer(name).getRoutingLevel() <= top_supply.getRoutingLevel() for name in straps),
         f"grid pins on {sorted(supply_pins)}, nothing above {top_supply.getName()}")
+
+# FEED POINTS
+# The sign-off configuration's power sources are written from the floorplan by scripts/feed_points.py,
+# and must still be the feed points of this layout's top straps, which move when the die does.
+config = tomllib.loads((root / "signoff" / f"{level}.toml").read_text())
+for name in ("VDD", "VSS"):
+    expected = feed_points.feed_points(block, setting("PDN_PIN_LAYER"), name)
+    given = config.get("power", {}).get("sources", {}).get(name)
+    verdict(expected is not None and given == expected,
+            f"{len(given or [])} feed points of {name} in signoff/{level}.toml"
+            + ("" if given == expected else f" differ from the {len(expected or [])} of this layout's straps"))
 
 # SCAN
 twins = {pair.split(":")[1] for pair in setting("SCAN_PAIRS").split()}
