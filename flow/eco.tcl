@@ -53,6 +53,8 @@ if {$::env(ECO_SETUP_MARGIN) ne "" && $setup < $::env(ECO_SETUP_MARGIN) * [sta::
     unset_dont_use $::env(CTS_VT_RELEASE)
     set_dont_use $::env(CTS_DONT_USE_CELLS)
   }
+  # Buffers are not removed either: on the IHP layout of commit e4038eb that move crashed the resizer
+  # (signal 11 in estimateSlewsAfterBufferRemoval).
   # On IHP the resizer cannot build some nets' route trees from the global routes (RSZ-0074). Such a net
   # and its cells are kept as they are, and the repair starts again from where it stopped. The marks are
   # taken off afterwards, so the database carries none.
@@ -60,7 +62,7 @@ if {$::env(ECO_SETUP_MARGIN) ne "" && $setup < $::env(ECO_SETUP_MARGIN) * [sta::
   for {set round 0} {$round < 50} {incr round} {
     set failed [catch {
       tee -file $::env(REPORTS)/5_3_eco_setup.log [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
-        -skip_buffering -skip_gate_cloning]
+        -skip_buffering -skip_buffer_removal -skip_gate_cloning]
     } message]
     if {!$failed} {
       break
