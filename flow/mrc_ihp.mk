@@ -87,8 +87,8 @@ export KLAYOUT_MAP = $(PLATFORM_DIR)/sg13g2.map
 export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
 # ECO
-# Setup is repaired by sizing with 0.35 ns over the flow's nominal extraction, since sign-off's slow corner
-# takes the nominal rules' capacitance times 1.12, which cost 0.16 ns on the first routed layout. Design
-# rules are not repaired here, because rebuffering from the routed guides stops with RSZ-0074.
-export ECO_SETUP_MARGIN = 0.35
+# Hold only. Setup repair by sizing with 0.35 ns over the nominal extraction estimated -0.195 ns to
+# -0.149 ns on the layout of commit e4038eb, but the rerouted layout read -0.278 ns (runs/closure.rst).
+# Design rules are not repaired here, because rebuffering from the routed guides stops with RSZ-0074.
+export ECO_SETUP_MARGIN =
 export ECO_SLEW_MARGIN =
