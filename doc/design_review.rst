@@ -52,13 +52,15 @@ model test (``model/tests``) or the run record under ``runs/``.
      - high
      - ``func`` holds ``scan_en`` at 0, ``shift`` leaves it free with 40% of
        the shift period, and the flow's own SDC leaves it free.
-     - The full signoff run of commit 4003245 in both modes at every corner
-       (runs/signoff.rst): shift-mode hold is met on both levels, +0.002 ns
-       at ASAP7 FF and +0.033 ns at IHP fast. That run first found 30 ps
-       misses on the scan-enable paths, which the flow had left untimed
-       because a func-mode case analysis persisted between modes
-       (runs/first_route.rst). The scan shift simulation passes through
-       every chain of both final netlists.
+     - The full signoff runs of the rebuilt layouts in both modes at every
+       corner (runs/signoff.rst): shift-mode hold is met on both levels,
+       +0.005 ns at ASAP7 FF and +0.032 ns at IHP fast. The first sign-off
+       found 30 ps misses on the scan-enable paths, which the flow had left
+       untimed because a func-mode case analysis persisted between modes
+       (runs/first_route.rst); every stage now switches mode through one
+       procedure that lifts it, the clock-tree stage's hold repair included
+       (runs/closure.rst). The scan shift simulation passes through every
+       chain of both final netlists.
    * - R5
      - The IHP decision loop at six cycles of 5.464 ns needs about 20 to 24 ns
        of logic against about 25 ns usable.
@@ -67,8 +69,11 @@ model test (``model/tests``) or the run record under ``runs/``.
        loop, and the loop is synthesized alone at IHP slow.
      - Loop-alone synthesis at IHP slow (runs/loop_timing.rst: worst loop
        stage from -1.43 ns to +0.15 ns) and the routed block at sign-off
-       (runs/signoff.rst): the loop holds the worst IHP paths and misses by
-       0.197 ns at the slow corner, 3.6% of the period. Still open.
+       (runs/signoff.rst). The first routed layout missed by 0.197 ns inside
+       the loop; on the rebuilt layout the worst path is no longer in the
+       loop but runs from the configuration counters into the correlator's
+       read sequence (-0.305 ns at the slow corner, 5.6% of the period),
+       with the loop's paths behind it. Still open.
    * - R6
      - Neither starting outline held its cells at 62% utilization, and IHP maps
        the same RTL to more cells since it has no adder cells.
@@ -76,9 +81,9 @@ model test (``model/tests``) or the run record under ``runs/``.
      - The core is sized from the synthesized area times the measured growth
        over 0.62, and the planned size is restated after trial synthesis.
      - Cells by unit (trial synthesis record) and the routed utilization,
-       fill and decap aside: 55.7% on ASAP7 and 59.2% on IHP (runs/signoff.rst).
-       The specification gives the 1.2:1 outline that holds each level's
-       final cells at 62%.
+       fill and decap aside: 55.7% on ASAP7 and 60.0% on IHP on the rebuilt
+       layouts (runs/signoff.rst). The specification gives the 1.2:1 outline
+       that holds each level's final cells at 62%.
    * - R7
      - With 2(L + N) samples a packet timed at the last hypothesis lost its
        last symbols, and padding for it flagged every other packet as late.
@@ -92,9 +97,11 @@ model test (``model/tests``) or the run record under ``runs/``.
        so the RTL-to-netlist comparison would differ.
      - low
      - No change to the logic. The scan ports are listed as inserted.
-     - The full signoff run with the scan ports listed as inserted: equiv
-       passes on both levels. The rtl check fails on both for another cause,
-       the register names of synthesis (signoff/pending).
+     - The full signoff runs with the scan ports listed as inserted: equiv
+       and rtl pass on both levels (runs/signoff.rst). The rtl check first
+       failed on the register names of synthesis; synthesis now keeps them,
+       and two register bits that synthesis ties to a constant are listed
+       under ``[[retimed]]`` (runs/closure.rst).
    * - C1
      - A pattern with a small lag-one sum can still lose to a late
        hypothesis. With N_HYP = 8, L = 8 and the signs ++--++-- times

@@ -369,23 +369,26 @@ Utilization after scan  53.9%               52.4%
 The figures come from the placement run on commit 1e5b2e0 and are recomputed
 by the floorplan stage from each synthesis.
 
-The routed layouts of commit 4003245 give the final standard-cell area, fill
-and decap aside (``scripts/area_breakdown.py``, ``build/LEVEL/reports/6_final_area.txt``),
+The routed layouts of the sign-off runs (ASAP7 on commit daee6bc, IHP on
+commit e5b2a06, built from a clean ``make signoff`` of commit e4038eb) give
+the final standard-cell area, fill and decap aside
+(``scripts/area_breakdown.py``, ``build/LEVEL/reports/6_final_area.txt``),
 and the 1.2:1 outline that holds it at 62%. These outlines are the ones to
-freeze, since the present cores hold the cells at 55.7% and 59.2%.
+freeze, since the present cores hold the cells at 55.7% and 60.0%, and the
+die of an unfrozen outline moves with each synthesis.
 
 =========================  ====================  =========================
 Quantity                   mrc_asap7             mrc_ihp
 =========================  ====================  =========================
-Logic                      6,305.2 um2           758,569.8 um2
-Clock tree                 169.4 um2             56,059.5 um2
-Repair buffers             209.2 um2             45,998.7 um2
-Scan port buffers, ties    4.2 um2               6,198.0 um2
-Taps, antenna diodes       43.4 um2              364.7 um2
-Standard cells             6,731.3 um2           867,190.7 um2
-Core at 62%                114.14 x 95.12 um     1,295.54 x 1,079.62 um
-Die at 62%                 116.30 x 97.28 um     1,310.66 x 1,094.74 um
-Die area at 62%            11,313.6 um2          1,434,835.7 um2
+Logic                      6,282.6 um2           757,564.6 um2
+Clock tree                 170.0 um2             55,477.1 um2
+Repair buffers             200.5 um2             53,265.3 um2
+Scan port buffers, ties    4.3 um2               6,248.8 um2
+Taps, antenna diodes       43.3 um2              206.8 um2
+Standard cells             6,700.6 um2           872,762.7 um2
+Core at 62%                113.88 x 94.90 um     1,299.70 x 1,083.08 um
+Die at 62%                 116.04 x 97.06 um     1,314.82 x 1,098.20 um
+Die area at 62%            11,263.1 um2          1,443,938.0 um2
 =========================  ====================  =========================
 
 The placer puts the correlator beside the west sample pins and the decision

@@ -24,6 +24,8 @@ first tree and route   [3]        ihp     5_1_grt   -0.510 ns    -80.6 ns      +
 first tree and route   [3]        asap7   5_1_grt   -28 ps       -1.55 ns      0     0         --           55.6%   48,205  100% RVT
 sign-off [4]           4003245    ihp     6_final   -0.197 ns    -5.88 ns      +33   0         867,191 um2  59.2%   50,875  --
 sign-off [4]           4003245    asap7   6_final   +5.9 ps      0             +2    0         6,731 um2    55.7%   49,927  6 SLVT
+sign-off, rebuilt [5]  e5b2a06    ihp     6_final   -0.305 ns    -21.9 ns      +32   0         872,763 um2  60.0%   50,719  --
+sign-off, rebuilt [5]  daee6bc    asap7   6_final   +11.7 ps     0             +5    0         6,701 um2    55.7%   49,631  7 SLVT
 =====================  =========  ======  ========  ===========  ============  ====  ========  ===========  ======  ======  ===========
 
 [1] The first ASAP7 placement timed the flow mode, in which every path from
@@ -38,6 +40,12 @@ the tree.
 and LVS clean on both levels. Cell area there is the standard-cell area of
 the final layout, fill and decap aside.
 
+[5] Both levels built from a fresh clone of commit e4038eb by ``make -j2
+signoff THREADS=8``, then the ECO, final stage and sign-off redone on the
+commit named, with ``--record`` (closure.rst, signoff.rst). Cell area is the
+standard-cell area of ``scripts/area_breakdown.py``; cells are signoff's
+synthesized count.
+
 [2] 40,713 to 47,642 on ASAP7 and 42,577 to 49,691 on IHP over N_HYP = 4, 8
 and 12 (trial_synthesis.rst).
 
@@ -50,5 +58,6 @@ commit 1e5b2e0 added one pass of setup repair to the resize stage. On that
 commit both levels pass the targets script and ``signoff run --early``.
 Records: trial_synthesis.rst (N_HYP), loop_timing.rst (the loop alone at IHP
 slow), placement.rst (placed timing), cts_grt.rst (the first tree and global
-route), first_route.rst (the engineering routes and what they found) and
-signoff.rst (the full sign-off).
+route), first_route.rst (the engineering routes and what they found), closure.rst
+(the runs after the first sign-off and the clean rebuild) and signoff.rst
+(the full sign-off).
