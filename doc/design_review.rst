@@ -73,7 +73,8 @@ model test (``model/tests``) or the run record under ``runs/``.
        the loop; on the rebuilt layout the worst path is no longer in the
        loop but runs from the configuration counters into the correlator's
        read sequence (-0.305 ns at the slow corner, 5.6% of the period),
-       with the loop's paths behind it. Still open.
+       and none of the five worst paths that sign-off reports lies in the
+       loop; how far the loop's own paths miss was not read. Still open.
    * - R6
      - Neither starting outline held its cells at 62% utilization, and IHP maps
        the same RTL to more cells since it has no adder cells.
