@@ -36,8 +36,8 @@ export SETUP_UNCERTAINTY_NS = 0.033
 export PLACE_SITE = asap7sc7p5t
 export CORE_UTILIZATION = 62
 export DIE_ASPECT_RATIO = 1.2
-# Width and height in um once the outline is frozen; until then it follows the synthesized area.
-export DIE_SIZE ?=
+# The outline frozen at 62% of the final standard cells (specification, Floorplan).
+export DIE_SIZE ?= 116.04 97.06
 # Scan is added exactly; this covers the clock tree, repair and taps on top of it.
 export AREA_GROWTH = 1.15
 export CORE_MARGIN = 1.08
@@ -61,9 +61,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.64
 # Placement and its repair stay on RVT. LVT and SLVT are freed for timing repair after the tree.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_L *_ASAP7_75t_SL
-export CHECK_UTILIZATION = 50 60
-# After the tree, repair and routing the cells may reach the floorplan's 62%.
-export FINAL_UTILIZATION = 50 62
+# Placement window from the measured growth to the final cells (specification, Floorplan).
+export CHECK_UTILIZATION = 59.5 61.5
+export FINAL_UTILIZATION = 61 63
 
 # CLOCK TREE AND HOLD
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R

@@ -27,8 +27,8 @@ export SETUP_UNCERTAINTY_NS = 0.165
 export PLACE_SITE = CoreSite
 export CORE_UTILIZATION = 62
 export DIE_ASPECT_RATIO = 1.2
-# Width and height in um once the outline is frozen; until then it follows the synthesized area.
-export DIE_SIZE ?=
+# The outline frozen at 62% of the final standard cells (specification, Floorplan).
+export DIE_SIZE ?= 1314.82 1098.20
 # Scan is added exactly; this covers the clock tree and repair on top of it.
 export AREA_GROWTH = 1.18
 export CORE_MARGIN = 7.56
@@ -51,9 +51,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.64
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-export CHECK_UTILIZATION = 50 60
-# After the tree, repair and routing the cells may reach the floorplan's 62%.
-export FINAL_UTILIZATION = 50 62
+# Placement window from the measured growth to the final cells (specification, Floorplan).
+export CHECK_UTILIZATION = 57 59
+export FINAL_UTILIZATION = 61 63
 
 # CLOCK TREE AND HOLD
 # The Liberty fanout limit of 8 holds on the clock nets too, so leaves take at most 8 sinks.

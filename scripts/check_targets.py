@@ -59,7 +59,7 @@ cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for i
                 if inst.getMaster().getType() != "CORE_SPACER")
 utilization = 100.0 * cell_area / core.area()
 low, high = (float(bound) for bound in setting("CHECK_UTILIZATION").split())
-verdict(low <= utilization <= high, f"utilization {utilization:.1f}% (window {low:.0f} to {high:.0f}%)")
+verdict(low <= utilization <= high, f"utilization {utilization:.1f}% (window {low:g} to {high:g}%)")
 
 # PINS
 wrong = []

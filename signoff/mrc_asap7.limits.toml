@@ -72,3 +72,9 @@ against = "mean"
 [[goal]]
 figure = "bench_cycles_per_ksym"
 max = 8000
+
+# Outline frozen at RTL freeze: 62% utilization of the final standard cells at 1.2:1,
+# core 113.88 x 94.90 um inside 1.08 um margins, die 116.04 x 97.06 um.
+[[goal]]
+figure = "die_area_um2"
+max = 11264

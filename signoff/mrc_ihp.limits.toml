@@ -73,3 +73,9 @@ against = "mean"
 [[goal]]
 figure = "bench_cycles_per_ksym"
 max = 6000
+
+# Outline frozen at RTL freeze: 62% utilization of the final standard cells at 1.2:1,
+# core 1,299.70 x 1,083.08 um inside 7.56 um margins, die 1,314.82 x 1,098.20 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1443940
