@@ -12,6 +12,12 @@ if {$::env(CTS_CLUSTER_SIZE) ne ""} {
 if {$::env(CTS_BUF_DISTANCE) ne ""} {
   lappend cts_args -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 }
+if {$::env(CTS_SINK_BUFFER) ne ""} {
+  lappend cts_args -sink_clustering_buffer $::env(CTS_SINK_BUFFER)
+}
+if {!$::env(CTS_DUMMY_LOADS)} {
+  lappend cts_args -dont_use_dummy_load
+}
 clock_tree_synthesis {*}$cts_args
 
 # The SDC is read again once the tree exists, so the port budgets follow the propagated arrivals.

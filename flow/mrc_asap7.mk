@@ -70,6 +70,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export CTS_ROOT_BUF = BUFx12_ASAP7_75t_R
 export CTS_CLUSTER_SIZE =
 export CTS_BUF_DISTANCE =
+export CTS_SINK_BUFFER =
+export CTS_DUMMY_LOADS = 1
 export CLOCK_GATES = u_gate_correlator.u_icg u_gate_history.u_icg u_gate_derotator0.u_icg u_gate_derotator1.u_icg u_gate_loop.u_icg u_gate_status.u_icg
 # Margins are in the SDC's unit (ps). The first routed layout lost 42 ps of setup from the tree to
 # global route and ended 6 ps clear at sign-off, so the tree stage keeps 15 ps in hand.

@@ -60,7 +60,12 @@ export FINAL_UTILIZATION = 61 63
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Buffers every 300 um rather than 100 um halve the levels across the die, buf_8 drives a leaf of 8
+# flops where characterization picked buf_16, and no dummy loads are added; on one placement the tree
+# lost 0.43 ns of insertion, 27,000 um2 of cells and 0.06 ns of skew (runs/outline_closure.rst).
+export CTS_BUF_DISTANCE = 300
+export CTS_SINK_BUFFER = sg13g2_buf_8
+export CTS_DUMMY_LOADS = 0
 export CLOCK_GATES = u_gate_correlator.u_icg u_gate_history.u_icg u_gate_derotator0.u_icg u_gate_derotator1.u_icg u_gate_loop.u_icg u_gate_status.u_icg
 # Setup is repaired with margin after the tree: sign-off's slow corner takes the nominal rules'
 # capacitance times 1.12, which cost 0.17 ns between the tree and sign-off on the first routed layout,

@@ -12,7 +12,8 @@ proc gated_sinks {gate registers} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      # OpenDB escapes the brackets of bus bits and STA does not.
+      set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
       if {[dict exists $registers $name]} {
         lappend sinks $name
         continue
