@@ -168,7 +168,7 @@ $(OUT)/4_cts.odb: $(STAMPS)/4_cts
 cts: $(OUT)/4_cts.odb
 
 # GLOBAL ROUTE
-GRT_VARS = $(PLACE_VARS) FASTROUTE_TCL GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE
+GRT_VARS = $(PLACE_VARS) FASTROUTE_TCL GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE GRT_SETUP_MARGIN HOLD_MARGIN
 
 $(STAMPS)/5_1_grt: FORCE $(OUT)/4_cts.odb $(SDC) flow/global_route.tcl flow/load.tcl flow/timing_report.tcl $(FASTROUTE_TCL)
 	$(call stamp,$(GRT_VARS))

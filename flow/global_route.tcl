@@ -18,6 +18,20 @@ tee -file $::env(REPORTS)/5_1_grt_congestion.txt {
     -congestion_report_file $::env(REPORTS)/5_1_grt_congestion.rpt
 }
 
+# SETUP REPAIR ON ROUTED WIRES
+# The placement estimate misses the detours of the routed nets, so setup is repaired again on the
+# global-route parasitics, and the nets that the repair changes are routed again incrementally.
+if {$::env(GRT_SETUP_MARGIN) ne ""} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffer_removal
+  read_mode flow
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+  read_mode func
+  detailed_placement
+  global_route -end_incremental
+}
+
 # ANTENNAS
 # ASAP7 has no antenna rules and no diode cell, so its repair is left out and only the check runs.
 if {$::env(ANTENNA_DIODE) ne ""} {

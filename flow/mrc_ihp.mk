@@ -77,6 +77,7 @@ export CTS_VT_RELEASE =
 export CTS_DONT_USE_CELLS = $(DONT_USE_CELLS)
 
 # GLOBAL ROUTE
+export GRT_SETUP_MARGIN = 0.2
 export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_DIODE = sg13g2_antennanp
