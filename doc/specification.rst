@@ -141,6 +141,16 @@ The derotated sample of symbol n is::
 
 which is r_b multiplied by exp(-j theta) and by 511/256.
 
+The update from pd_b(n-1) (see "Phase tracking") is written before or after
+symbol n is derotated, depending on when the sample of symbol n arrives. When
+the loop runs back to back, the update is still in flight and the oscillator
+holds theta_b(n). When gaps in the input make the loop wait for that sample,
+the update has already been written and the oscillator holds theta_b(n+1).
+Each derotator therefore keeps the phase from before the last update as well,
+and takes that one in the second case. The output then does not depend on the
+input timing, as "Outcomes where requests meet" in the interface page requires
+for input starvation.
+
 Phase tracking
 ~~~~~~~~~~~~~~
 
@@ -396,6 +406,16 @@ loop (combiner, demapper and LMS) in the centre and east, with the output
 stage at the east edge. No region guide is used yet. The configuration unit
 spreads across the block, because its control signals reach every unit, so
 signals from it are registered next to their loads.
+
+The compares of the sample count are registered as flags one cycle ahead,
+from the next count (``sample_following``). The flags mark the last search
+sample, sample S - 1 and sample S, and ``payload_write`` is set while a
+payload sample is still needed by a symbol. The valid strobes into the
+correlator and the sample history then come from registers of the
+configuration unit, ``beat_valid`` and the history's ready rather than from a
+14-bit compare, and no port changes its timing. Throughout the decision the
+count stands at N_HYP + 2L - 2, so the write flag is loaded there from
+H + 2N >= N_HYP.
 
 Power grid
 ~~~~~~~~~~

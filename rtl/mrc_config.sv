@@ -157,9 +157,13 @@ module mrc_config #(
   logic [3:0] state;
   logic [3:0] state_next;
 
+  // S and the last search sample differ from N_HYP - 1 by even amounts, so bit 0 of
+  // both is a constant and only the upper bits are stored.
+  localparam logic SIZE_BIT0 = 1'((N_HYP - 1) % 2);
+
   // Packet sizes, fixed in SETUP
-  logic [13:0] total;                        // S
-  logic [13:0] last_search;                  // N_HYP + 2L - 3
+  logic [13:1] total;                        // S without bit 0
+  logic [13:1] last_search;                  // N_HYP + 2L - 3 without bit 0
   logic [13:0] last_needed;                  // last on-time payload sample
   logic [6:0]  twice_length;                 // 2L
   logic [12:0] symbols;                      // N
@@ -169,6 +173,9 @@ module mrc_config #(
   logic [13:0] sample_following;             // sample_index + 1
   logic        ended;                        // early tlast, the rest is zero
   logic        complete;                     // every sample taken or zero-filled
+  logic        at_last_search;               // sample_index == last_search
+  logic        at_last_sample;               // sample_index == S - 1
+  logic        at_total;                     // sample_index == S
   logic        take_beat;
   logic        take_zero;
   logic        take_sample;
@@ -183,15 +190,13 @@ module mrc_config #(
   logic flag_dropped;
 
   assign header_beat = beat_user && write_address == 8'h00;
-  assign complete = ended || sample_index == total;
+  assign complete = ended || at_total;
 
   // INPUT ROUTING
   // Search samples go to the correlator and the history together. Payload
   // samples go to the history only up to the last on-time sample that a symbol
   // uses, and later ones are taken and dropped.
-  logic payload_write;
-
-  assign payload_write = sample_index <= last_needed;
+  logic payload_write;                       // sample_index <= last_needed in the payload
 
   always_comb begin
     beat_ready = 1'b0;
@@ -212,7 +217,7 @@ module mrc_config #(
         take_zero = ended;
       end
       PAYLOAD: begin
-        beat_ready = !ended && sample_index != total && (!payload_write || hist_wr_ready);
+        beat_ready = !ended && !at_total && (!payload_write || hist_wr_ready);
         take_zero = ended && payload_write && hist_wr_ready;
       end
       default: ;
@@ -222,8 +227,11 @@ module mrc_config #(
   assign take_beat = beat_valid && beat_ready && (state == SEARCH || state == PAYLOAD);
   assign take_sample = take_beat || take_zero;
   assign sample_data = ended ? 40'd0 : beat_data;
-  assign corr_valid = state == SEARCH && take_sample;
-  assign hist_wr_valid = (state == SEARCH && take_sample) || (state == PAYLOAD && take_sample && payload_write);
+
+  // The search case of take_sample is written out, so that the payload terms of
+  // beat_ready stay off the paths into the correlator and the history.
+  assign corr_valid = state == SEARCH && (beat_valid || ended);
+  assign hist_wr_valid = corr_valid || (state == PAYLOAD && take_sample && payload_write);
 
   // PAYLOAD SCHEDULE
   logic [12:0]        rotations_left;        // symbols not yet derotated
@@ -319,7 +327,7 @@ module mrc_config #(
       end
       SETUP: state_next = SEARCH;
       SEARCH: begin
-        if (take_sample && sample_index == last_search)
+        if (take_sample && at_last_search)
           state_next = DECIDE;
       end
       DECIDE: begin
@@ -354,8 +362,8 @@ module mrc_config #(
     if (state == SETUP) begin
       twice_length <= 7'd16 << plen;
       symbols <= {1'b0, reg_nsym};
-      total <= 14'(N_HYP - 1) + (14'd16 << plen) + {1'b0, reg_nsym, 1'b0};
-      last_search <= 14'(N_HYP - 3) + (14'd16 << plen);
+      total <= 13'((N_HYP - 1) / 2) + (13'd8 << plen) + {1'b0, reg_nsym};
+      last_search <= 13'((N_HYP - 3) / 2) + (13'd8 << plen);
     end
     if (state == DECIDE && corr_done)
       last_needed <= 14'(best_hyp) + 14'(twice_length) + {1'b0, symbols} + {1'b0, symbols} - 14'd2;
@@ -386,23 +394,38 @@ module mrc_config #(
       if (state == SETUP) begin
         sample_index <= '0;
         sample_following <= 14'd1;
+        at_last_search <= 1'b0;
+        at_last_sample <= 1'b0;
+        at_total <= 1'b0;
         flag_mod_reserved <= reg_mod == 2'd3;
         flag_plen_reserved <= reg_plen == 2'd3;
       end
-      // The increment is formed a cycle ahead to keep its carry chain off the
-      // path from the input handshake
+      // The increment and the compares of the count are formed a cycle ahead from
+      // sample_following, which keeps them off the paths from the input handshake
+      // into the correlator and the history.
       if (take_sample) begin
         sample_index <= sample_following;
         sample_following <= sample_following + 14'd1;
+        at_last_search <= sample_following == {last_search, SIZE_BIT0};
+        at_last_sample <= sample_following == {total, SIZE_BIT0} - 14'd1;
+        at_total <= sample_following == {total, SIZE_BIT0};
       end
+
+      // The count stands at last_search + 1 throughout the decision, so that
+      // sample_index <= last_needed reduces to H + 2N >= N_HYP there.
+      if (state == DECIDE && corr_done)
+        payload_write <= 14'(best_hyp) + {symbols, 1'b0} >= 14'(N_HYP);
+      else if (state == PAYLOAD && take_sample)
+        payload_write <= sample_following <= last_needed;
+
       if (take_beat) begin
         if (beat_user)
           flag_cfg_in_samples <= 1'b1;
-        if (beat_last && sample_index != total - 14'd1) begin
+        if (beat_last && !at_last_sample) begin
           ended <= 1'b1;
           flag_tlast_early <= 1'b1;
         end
-        if (!beat_last && sample_index == total - 14'd1)
+        if (!beat_last && at_last_sample)
           flag_tlast_late <= 1'b1;
       end
     end
