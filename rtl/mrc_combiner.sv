@@ -19,6 +19,8 @@ module mrc_combiner #(
   output logic [17:0] g
 );
 
+  import mrc_pkg::*;
+
   // STAGE TABLE
   // Both tables cut the product trees after four levels. The 6-cycle table
   // registers the sums and leaves the saturation to the slicer's compare stage.
@@ -27,58 +29,18 @@ module mrc_combiner #(
   localparam int TREE_LEVELS = 4;
   localparam bit REG_OUTPUT = (SYM_CYCLES == 8);
 
-  localparam int W = 32;
-  localparam int MAXR = 40;
+  localparam int W = ROW_BITS;
 
   // ARITHMETIC HELPERS
-  function automatic logic [MAXR-1:0][W-1:0] add_product(
-    input logic [MAXR-1:0][W-1:0] rows,
-    input int                     first,
-    input logic [W-1:0]           a,         // multiplicand, sign-extended
-    input int                     a_bits,
-    input logic [W-1:0]           b,         // multiplier, sign-extended
-    input int                     b_bits,    // even
-    input logic                   negate,
-    input logic [W-1:0]           extra      // constant added to the sum
-  );
-    logic [W-1:0] mag;
-    logic [W-1:0] r;
-    logic [W-1:0] correction;
-    logic         one;
-    logic         two;
-    logic         neg;
-    logic         neg_prev;
-    logic         low;
-    correction = extra;
-    neg_prev = 1'b0;
-    for (int k = 0; k < b_bits / 2; k++) begin
-      low = (k == 0) ? 1'b0 : b[2*k-1];
-      one = b[2*k] ^ low;
-      two = (b[2*k+1] & ~b[2*k] & ~low) | (~b[2*k+1] & b[2*k] & low);
-      neg = b[2*k+1] ^ negate;
-      mag = one ? a : (two ? (a << 1) : '0);
-      r = mag ^ {W{neg}};
-
-      // Flip the row sign bit and move its weight into the correction row
-      rows[first+k] = ((r & ((W'(1) << (a_bits + 2)) - 1)) ^ (W'(1) << (a_bits + 1))) << (2 * k);
-      if (k > 0)
-        rows[first+k] = rows[first+k] | (W'(neg_prev) << (2 * k - 2));
-      correction = correction - (W'(1) << (a_bits + 1 + 2 * k));
-      neg_prev = neg;
-    end
-    rows[first+b_bits/2] = correction | (W'(neg_prev) << (b_bits - 2));
-    return rows;
-  endfunction
-
   // Square of a 14-bit signed x in nine rows of plain AND terms. With u = x[12:0]
   // and s = x[13], x^2 = u^2 + s (~u) 2^14 + s 2^14 - s 2^26. The cross terms
   // u_i u_j (i < j) of u^2 are paired by the parity of j - i so that each row
   // holds two interleaved diagonals.
-  function automatic logic [MAXR-1:0][W-1:0] add_square(
-    input logic [MAXR-1:0][W-1:0] rows,
-    input int                     first,
-    input logic [13:0]            x,
-    input logic [W-1:0]           extra      // constant below bit 14
+  function automatic rows_t add_square(
+    input rows_t        rows,
+    input int           first,
+    input logic [13:0]  x,
+    input logic [W-1:0] extra                // constant below bit 14
   );
     logic [12:0]         u;
     logic                s;
@@ -108,37 +70,6 @@ module mrc_combiner #(
     return n;
   endfunction
 
-  function automatic logic [MAXR-1:0][W-1:0] reduce(
-    input logic [MAXR-1:0][W-1:0] rows,
-    input int                     count,
-    input int                     levels
-  );
-    logic [MAXR-1:0][W-1:0] work;
-    logic [MAXR-1:0][W-1:0] next;
-    int n;
-    int groups;
-    int rest;
-    work = rows;
-    n = count;
-    for (int level = 0; level < levels; level++) begin
-      groups = n / 3;
-      rest = n % 3;
-      next = '0;
-      for (int i = 0; i < MAXR / 3; i++) begin
-        if (i < groups) begin
-          next[2*i] = work[3*i] ^ work[3*i+1] ^ work[3*i+2];
-          next[2*i+1] = ((work[3*i] & work[3*i+1]) | (work[3*i] & work[3*i+2]) | (work[3*i+1] & work[3*i+2])) << 1;
-        end
-      end
-      for (int i = 0; i < 2; i++)
-        if (i < rest)
-          next[2*groups+i] = work[3*groups+i];
-      work = next;
-      n = 2 * groups + rest;
-    end
-    return work;
-  endfunction
-
   function automatic logic [W-1:0] sext14(input logic [13:0] x);
     return {{(W-14){x[13]}}, x};
   endfunction
@@ -154,9 +85,9 @@ module mrc_combiner #(
   localparam int G_CUT = rows_left(G_ROWS, TREE_LEVELS);
   localparam logic [W-1:0] ROUND = W'(16);
 
-  logic [MAXR-1:0][W-1:0] yi_rows;
-  logic [MAXR-1:0][W-1:0] yq_rows;
-  logic [MAXR-1:0][W-1:0] g_rows;
+  rows_t yi_rows;
+  rows_t yq_rows;
+  rows_t g_rows;
 
   always_comb begin
     yi_rows = '0;
@@ -205,12 +136,12 @@ module mrc_combiner #(
   end
 
   // FINAL SUMS
-  logic [MAXR-1:0][W-1:0] yi_last;
-  logic [MAXR-1:0][W-1:0] yq_last;
-  logic [MAXR-1:0][W-1:0] g_last;
-  logic [27:0]            yi_sum;
-  logic [27:0]            yq_sum;
-  logic [28:0]            g_sum;
+  rows_t       yi_last;
+  rows_t       yq_last;
+  rows_t       g_last;
+  logic [27:0] yi_sum;
+  logic [27:0] yq_sum;
+  logic [28:0] g_sum;
 
   always_comb begin
     yi_last = '0;

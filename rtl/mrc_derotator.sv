@@ -21,78 +21,11 @@ module mrc_derotator (
   output logic [11:0] d_q
 );
 
+  import mrc_pkg::*;
+
   localparam int W = 24;
-  localparam int MAXR = 16;
 
-  // ARITHMETIC HELPERS
-  function automatic logic [MAXR-1:0][W-1:0] add_product(
-    input logic [MAXR-1:0][W-1:0] rows,
-    input int                     first,
-    input logic [W-1:0]           a,         // multiplicand, sign-extended
-    input int                     a_bits,
-    input logic [W-1:0]           b,         // multiplier, sign-extended
-    input int                     b_bits,    // even
-    input logic                   negate,
-    input logic [W-1:0]           extra
-  );
-    logic [W-1:0] mag;
-    logic [W-1:0] r;
-    logic [W-1:0] correction;
-    logic         one;
-    logic         two;
-    logic         neg;
-    logic         neg_prev;
-    logic         low;
-    correction = extra;
-    neg_prev = 1'b0;
-    for (int k = 0; k < b_bits / 2; k++) begin
-      low = (k == 0) ? 1'b0 : b[2*k-1];
-      one = b[2*k] ^ low;
-      two = (b[2*k+1] & ~b[2*k] & ~low) | (~b[2*k+1] & b[2*k] & low);
-      neg = b[2*k+1] ^ negate;
-      mag = one ? a : (two ? (a << 1) : '0);
-      r = mag ^ {W{neg}};
-      rows[first+k] = ((r & ((W'(1) << (a_bits + 2)) - 1)) ^ (W'(1) << (a_bits + 1))) << (2 * k);
-      if (k > 0)
-        rows[first+k] = rows[first+k] | (W'(neg_prev) << (2 * k - 2));
-      correction = correction - (W'(1) << (a_bits + 1 + 2 * k));
-      neg_prev = neg;
-    end
-    rows[first+b_bits/2] = correction | (W'(neg_prev) << (b_bits - 2));
-    return rows;
-  endfunction
-
-  function automatic logic [MAXR-1:0][W-1:0] reduce(
-    input logic [MAXR-1:0][W-1:0] rows,
-    input int                     count,
-    input int                     levels
-  );
-    logic [MAXR-1:0][W-1:0] work;
-    logic [MAXR-1:0][W-1:0] next;
-    int n;
-    int groups;
-    int rest;
-    work = rows;
-    n = count;
-    for (int level = 0; level < levels; level++) begin
-      groups = n / 3;
-      rest = n % 3;
-      next = '0;
-      for (int i = 0; i < MAXR / 3; i++) begin
-        if (i < groups) begin
-          next[2*i] = work[3*i] ^ work[3*i+1] ^ work[3*i+2];
-          next[2*i+1] = ((work[3*i] & work[3*i+1]) | (work[3*i] & work[3*i+2]) | (work[3*i+1] & work[3*i+2])) << 1;
-        end
-      end
-      for (int i = 0; i < 2; i++)
-        if (i < rest)
-          next[2*groups+i] = work[3*groups+i];
-      work = next;
-      n = 2 * groups + rest;
-    end
-    return work;
-  endfunction
-
+  // SINE TABLE
   // floor(511 sin(2 pi k / 256) + 0.5) for the first quarter turn
   function automatic logic [8:0] quarter_sine(input logic [6:0] k);
     case (k)
@@ -310,21 +243,21 @@ module mrc_derotator (
   logic              rows_valid;
 
   always_ff @(posedge clk) begin
-    logic [MAXR-1:0][W-1:0] rows;
-    logic [W-1:0]           cos_w;
-    logic [W-1:0]           sin_w;
-    cos_w = {{(W-9){1'b0}}, cos_mag};
-    sin_w = {{(W-9){1'b0}}, sin_mag};
+    rows_t               rows;
+    logic [ROW_BITS-1:0] cos_w;
+    logic [ROW_BITS-1:0] sin_w;
+    cos_w = ROW_BITS'(cos_mag);
+    sin_w = ROW_BITS'(sin_mag);
     rows = '0;
-    rows = add_product(rows, 0, cos_w, 10, W'(signed'(sample_i)), 10, cos_neg, W'(128));
-    rows = add_product(rows, 6, sin_w, 10, W'(signed'(sample_q)), 10, sin_neg, '0);
+    rows = add_product(rows, 0, cos_w, 10, ROW_BITS'(signed'(sample_i)), 10, cos_neg, ROW_BITS'(128));
+    rows = add_product(rows, 6, sin_w, 10, ROW_BITS'(signed'(sample_q)), 10, sin_neg, '0);
     rows = reduce(rows, 12, 5);
-    i_rows <= {rows[1], rows[0]};
+    i_rows <= {rows[1][W-1:0], rows[0][W-1:0]};
     rows = '0;
-    rows = add_product(rows, 0, cos_w, 10, W'(signed'(sample_q)), 10, cos_neg, W'(128));
-    rows = add_product(rows, 6, sin_w, 10, W'(signed'(sample_i)), 10, ~sin_neg, '0);
+    rows = add_product(rows, 0, cos_w, 10, ROW_BITS'(signed'(sample_q)), 10, cos_neg, ROW_BITS'(128));
+    rows = add_product(rows, 6, sin_w, 10, ROW_BITS'(signed'(sample_i)), 10, ~sin_neg, '0);
     rows = reduce(rows, 12, 5);
-    q_rows <= {rows[1], rows[0]};
+    q_rows <= {rows[1][W-1:0], rows[0][W-1:0]};
   end
 
   // ROUND AND SATURATE

@@ -46,96 +46,11 @@ module mrc_lms #(
   output logic [16:0] err_term
 );
 
+  import mrc_pkg::*;
+
   localparam int W = 30;
-  localparam int MAXR = 16;
 
   // ARITHMETIC HELPERS
-  function automatic logic [MAXR-1:0][31:0] add_product(
-    input logic [MAXR-1:0][31:0] rows,
-    input int                    first,
-    input logic [31:0]           a,          // multiplicand, sign-extended
-    input int                    a_bits,
-    input logic [31:0]           b,          // multiplier, sign-extended
-    input int                    b_bits,     // even
-    input logic                  negate,
-    input logic [31:0]           extra       // constant added to the sum
-  );
-    logic [31:0] mag;
-    logic [31:0] r;
-    logic [31:0] correction;
-    logic        one;
-    logic        two;
-    logic        neg;
-    logic        neg_prev;
-    logic        low;
-    correction = extra;
-    neg_prev = 1'b0;
-    for (int k = 0; k < b_bits / 2; k++) begin
-      low = (k == 0) ? 1'b0 : b[2*k-1];
-      one = b[2*k] ^ low;
-      two = (b[2*k+1] & ~b[2*k] & ~low) | (~b[2*k+1] & b[2*k] & low);
-      neg = b[2*k+1] ^ negate;
-      mag = one ? a : (two ? (a << 1) : '0);
-      r = mag ^ {32{neg}};
-      rows[first+k] = ((r & ((32'd1 << (a_bits + 2)) - 1)) ^ (32'd1 << (a_bits + 1))) << (2 * k);
-      if (k > 0)
-        rows[first+k] = rows[first+k] | (32'(neg_prev) << (2 * k - 2));
-      correction = correction - (32'd1 << (a_bits + 1 + 2 * k));
-      neg_prev = neg;
-    end
-    rows[first+b_bits/2] = correction | (32'(neg_prev) << (b_bits - 2));
-    return rows;
-  endfunction
-
-  function automatic logic [MAXR-1:0][31:0] reduce_wide(
-    input logic [MAXR-1:0][31:0] rows,
-    input int                    count,
-    input int                    levels
-  );
-    logic [MAXR-1:0][31:0] work;
-    logic [MAXR-1:0][31:0] next;
-    int n;
-    int groups;
-    int rest;
-    work = rows;
-    n = count;
-    for (int level = 0; level < levels; level++) begin
-      groups = n / 3;
-      rest = n % 3;
-      next = '0;
-      for (int i = 0; i < MAXR / 3; i++) begin
-        if (i < groups) begin
-          next[2*i] = work[3*i] ^ work[3*i+1] ^ work[3*i+2];
-          next[2*i+1] = ((work[3*i] & work[3*i+1]) | (work[3*i] & work[3*i+2]) | (work[3*i+1] & work[3*i+2])) << 1;
-        end
-      end
-      for (int i = 0; i < 2; i++)
-        if (i < rest)
-          next[2*groups+i] = work[3*groups+i];
-      work = next;
-      n = 2 * groups + rest;
-    end
-    return work;
-  endfunction
-
-  function automatic logic [MAXR-1:0][W-1:0] reduce(
-    input logic [MAXR-1:0][W-1:0] rows,
-    input int                     count,
-    input int                     levels
-  );
-    logic [MAXR-1:0][31:0] wide;
-    logic [MAXR-1:0][W-1:0] narrow;
-    logic [31:0]            word;
-    for (int i = 0; i < MAXR; i++)
-      wide[i] = 32'(rows[i]);
-    wide = reduce_wide(wide, count, levels);
-    for (int i = 0; i < MAXR; i++) begin
-      word = wide[i];
-      narrow[i] = word[W-1:0];
-    end
-    return narrow;
-  endfunction
-
   // A signed row of the given width with its sign bit flipped, so that it needs
   // no sign extension. The weight of the flip goes into the constant row.
   function automatic logic [W-1:0] flip_sign(input logic [W-1:0] x, input int bits);
@@ -279,13 +194,14 @@ module mrc_lms #(
   logic [3:0][1:0][W-1:0] update_rows;
 
   always_comb begin
-    logic [MAXR-1:0][W-1:0] rows;
-    logic [1:0][16:0]       part;
-    logic [W-1:0]           round_bit;
-    logic [2:0]             carries;
-    logic                   sign_a;
-    logic                   sign_b;
-    int                     other;
+    logic [8:0][W-1:0] terms;
+    rows_t             rows;
+    logic [1:0][16:0]  part;
+    logic [W-1:0]      round_bit;
+    logic [2:0]        carries;
+    logic              sign_a;
+    logic              sign_b;
+    int                other;
     round_bit = (mu == 4'd0) ? '0 : (W'(1) << (mu - 4'd1));
     for (int c = 0; c < 4; c++) begin
       // I rows use dI aI + dQ aQ, Q rows use dQ aI - dI aQ
@@ -293,20 +209,22 @@ module mrc_lms #(
       sign_a = lane_sign_i[c];
       sign_b = (c % 2 == 0) ? lane_sign_q[c] : ~lane_sign_q[c];
       carries = {sign_a & sign_b, sign_a ^ sign_b, 1'b0};
-      rows = '0;
       part = odd_rows(lane_therm_i[c], dx1[c], dx3[c]);
-      rows[0] = flip_sign(W'(signed'(part[0] ^ {17{sign_a}})), 16);
-      rows[1] = flip_sign(W'(signed'(part[1] ^ {17{sign_a}})), 16);
+      terms[0] = flip_sign(W'(signed'(part[0] ^ {17{sign_a}})), 16);
+      terms[1] = flip_sign(W'(signed'(part[1] ^ {17{sign_a}})), 16);
       part = odd_rows(lane_therm_q[c], dx1[other], dx3[other]);
-      rows[2] = flip_sign(W'(signed'(part[0] ^ {17{sign_b}})), 16);
-      rows[3] = flip_sign(W'(signed'(part[1] ^ {17{sign_b}})), 16);
-      rows[4] = flip_sign((W'(signed'(~pick_square(lane_therm_i[c], hx1[c], hx3[c]))) << 3) | W'(carries), 20);
-      rows[5] = flip_sign(W'(signed'(~pick_square(lane_therm_q[c], hx1[c], hx3[c]))) << 3, 20);
-      rows[6] = (W'(signed'(h[c])) << mu) | round_bit;
-      rows[7] = flip_sign(~(W'(signed'(h[c])) << 1), 15);
-      rows[8] = UPDATE_CONST;
+      terms[2] = flip_sign(W'(signed'(part[0] ^ {17{sign_b}})), 16);
+      terms[3] = flip_sign(W'(signed'(part[1] ^ {17{sign_b}})), 16);
+      terms[4] = flip_sign((W'(signed'(~pick_square(lane_therm_i[c], hx1[c], hx3[c]))) << 3) | W'(carries), 20);
+      terms[5] = flip_sign(W'(signed'(~pick_square(lane_therm_q[c], hx1[c], hx3[c]))) << 3, 20);
+      terms[6] = (W'(signed'(h[c])) << mu) | round_bit;
+      terms[7] = flip_sign(~(W'(signed'(h[c])) << 1), 15);
+      terms[8] = UPDATE_CONST;
+      rows = '0;
+      for (int i = 0; i < 9; i++)
+        rows[i] = ROW_BITS'(terms[i]);
       rows = reduce(rows, 9, 4);
-      update_rows[c] = {rows[1], rows[0]};
+      update_rows[c] = {rows[1][W-1:0], rows[0][W-1:0]};
     end
   end
 
@@ -462,13 +380,13 @@ module mrc_lms #(
   end
 
   always_ff @(posedge clk) begin
-    logic [MAXR-1:0][31:0] rows;
+    rows_t rows;
     for (int b = 0; b < 2; b++) begin
       // dQ tI - dI tQ, with the rounding constant of the shift by 4
       rows = '0;
       rows = add_product(rows, 0, 32'(signed'(t[2*b])), 18, 32'(signed'(d[2*b+1])), 12, 1'b0, 32'd8);
       rows = add_product(rows, 7, 32'(signed'(t[2*b+1])), 18, 32'(signed'(d[2*b])), 12, 1'b1, '0);
-      rows = reduce_wide(rows, 14, 6);
+      rows = reduce(rows, 14, 6);
       pd_cut[b] <= {rows[1], rows[0]};
     end
   end
