@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the
-requirements, and a second reading later added two cases (C1 and C2). Each row
-gives the failing case, its severity, the fix that was taken and the test or
-run that covers it. Runs are named by the testbench run (``+test=NAME``), the
-model test (``model/tests``) or the run record under ``runs/``.
+requirements, and a second reading later added two cases (C1 and C2).
+Verification added a third (C3). Each row gives the failing case, its
+severity, the fix that was taken and the test or run that covers it. Runs are
+named by the testbench run (``+test=NAME``), the model test (``model/tests``)
+or the run record under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +104,30 @@ model test (``model/tests``) or the run record under ``runs/``.
        failed on the register names of synthesis; synthesis now keeps them,
        and two register bits that synthesis ties to a constant are listed
        under ``[[retimed]]`` (runs/closure.rst).
+   * - R9
+     - At the IHP slow corner the worst setup path (-0.305 ns, 131 endpoints)
+       ran from ``u_config.sample_index[4]`` through the 14-bit compare of
+       ``payload_write`` and the input handshake into
+       ``u_correlator.issue_hyp[1]``, with 15 cells in the configuration unit
+       and 10 in the correlator. The same compare fed the write port of the
+       sample history.
+     - high
+     - The compares of the sample count against S - 1, S, the last search
+       sample and the last sample needed are registered one cycle ahead from
+       ``sample_following``, and ``corr_valid`` is formed from the state,
+       ``beat_valid`` and ``ended`` alone. Every port keeps its cycle
+       behaviour at both values of ``SYM_CYCLES``.
+     - Testbench runs ``framing`` and ``timing`` and the coverage and mutant
+       runs on both levels. Timed at the IHP slow corner with an ideal clock,
+       the worst path of the synthesized netlist from the configuration unit
+       into the correlator went from 25 cells and 4.95 ns to 13 cells and
+       2.38 ns, and the worst path overall moved into the LMS (+0.77 ns). The
+       routed layout has not been rebuilt with the change. The change was
+       read against the specification and the interface, and the old and new
+       configuration units, simulated side by side for N_HYP 4 to 12 at both
+       values of ``SYM_CYCLES``, matched at every port through early and late
+       tlast, zero fill, history stalls, resets in every phase and the
+       largest packet.
    * - C1
      - A pattern with a small lag-one sum can still lose to a late
        hypothesis. With N_HYP = 8, L = 8 and the signs ++--++-- times
@@ -124,3 +149,16 @@ model test (``model/tests``) or the run record under ``runs/``.
        packet that does not, up to tlast, and flags it in the next status.
      - Testbench runs ``reset`` (reset after the header beat) and
        ``idle_drop``, and the model tests.
+   * - C3
+     - A one-cycle reset while the output stage holds LLR beats and
+       ``m_axis_tready`` is low. ``m_axis_tvalid`` is cleared from ``rst_n``
+       and the output buffer one edge later from the registered copy, so in
+       the cycle between, the port register can load a beat of the cut packet
+       again, and the stale beat then waits on the port.
+     - high
+     - ``m_axis_tvalid`` stays low until one edge after the logic leaves
+       reset, as the interface's reset rules require, so it can rise only
+       once the buffer is empty. The RTL met the case without a change.
+     - Testbench run ``reset`` (both seeds) on the RTL and on both netlists
+       of each level: its held-output event and the check of every beat while
+       it waits on the port.

@@ -4,18 +4,22 @@ Verification
 The reference is the bit-exact Python model in ``model/``. It writes the test
 vectors under ``tests/cases/``, and the self-checking testbench compares every
 output beat of the RTL with them. The testbench was written from the interface
-page and the specification without reading the RTL.
+page and the specification without reading the RTL. Two later additions, the
+input spacing of the ``qam16`` run and the decision sweep of the ``reset`` run,
+were aimed at the RTL after reading it. Their expected output still comes from
+the model alone.
 
 Model tests
 -----------
 
-``python3 -m pytest model/tests`` runs 93 tests in about 5 s. They cover the
+``python3 -m pytest model/tests`` runs 99 tests in about 8 s. They cover the
 rounding and saturation, the K_MOD constants, the sine table, the demapper
 against a brute-force max-log search, the pattern rule with its
 counter-example, timing at every hypothesis under a raised-cosine pulse (R1),
 16-QAM and 64-QAM against a floating-point receiver at high SNR (R2), tlast one
 sample early and late (R7), the idle drop rule, a reset in the configuration
-beats, register persistence and N = 0. ``python3 model/gen_vectors.py
+beats, register persistence, N = 0, and a greedy search that drives the channel
+estimate as far out as it can at MU = 5 and 6. ``python3 model/gen_vectors.py
 --check`` regenerates every case and fails on any difference.
 
 Note that the floating-point receiver follows the model's loop structure, so a
@@ -40,8 +44,10 @@ Run                                                 Content
 ``+test=idle_drop``                                 beats without a header before packets
 ``+test=reset`` (two seeds)                         reset in every phase, a tail after reset, a
                                                     transfer in the first cycle after reset,
-                                                    back-to-back and one-cycle resets, and a
-                                                    one-cycle reset at every cycle of a symbol
+                                                    back-to-back and one-cycle resets, a
+                                                    one-cycle reset at every cycle of a symbol,
+                                                    one with the output held (C3) and one at
+                                                    every cycle of the decision
 ``+test=signals``                                   large, small and saturating signals
 ``+test=persist``                                   reset values and kept registers
 ``+test=pattern_worst``                             corner payload symbols after the preamble
@@ -51,10 +57,12 @@ The testbench asserts that no port completes a transfer while the logic is in
 reset, that ``s_axis_tready`` and ``m_axis_tvalid`` are low after the first
 edge at which ``rst_n`` is sampled low and still low in the first cycle after
 the logic leaves reset, that the output holds while ``m_axis_tready`` is low,
-and that no output is X after reset. Every run starts with a reset, so the
-check after reset is applied at least once per run and at every reset of the
-reset runs. The ``SUMMARY`` line gives the count as ``release checks``, and a
-run in which it stays at zero fails.
+and that no output is X after reset. Every beat is also compared with the
+expected one in each cycle that it waits on the port, not only when it is
+taken, so that a stale beat cannot hide behind ``m_axis_tready`` low. Every run
+starts with a reset, so the check after reset is applied at least once per run
+and at every reset of the reset runs. The ``SUMMARY`` line gives the count as
+``release checks``, and a run in which it stays at zero fails.
 
 In the ``qam16`` run every input transfer is followed by at least 8 idle
 cycles (``+in_spacing``), so the two samples of a symbol take at least 18
@@ -73,49 +81,118 @@ over both branches. It has 439.
 the PDK's clock-gate model, and fails if a control output is X or Z after
 reset.
 
+Held output at reset (C3)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``m_axis_tvalid`` is cleared from ``rst_n`` itself and the output buffer from
+the registered copy, one edge later. After a reset of one clock the buffer
+therefore still holds beats of the cut packet in the first cycle in which the
+port register may load again. The ``reset`` run has an event for this case.
+Once a packet with at least 16 LLR beats has sent its first beat, the
+testbench holds ``m_axis_tready`` low and offers input in every cycle. When no
+input has been taken for 6 SYM_CYCLES + 16 cycles, the buffers are full and an
+LLR beat waits on the port, and ``rst_n`` then falls for exactly one clock.
+``m_axis_tready`` stays low through the reset and for 4 SYM_CYCLES + 24 cycles
+after it, while the tail of the cut packet and the next packet are sent.
+
+The run fails when:
+
+* ``m_axis_tvalid`` is high after the reset with anything but beat 0 of the
+  next packet as the model gives it (a message that starts with ``C3:``),
+* the next packet is not received in full and bit-exact, with DROPPED set in
+  its status, before the following reset, or the event never took place
+  (``C3:`` at the end of the run),
+* ``m_axis_tvalid`` is high after the reset edge or in the first cycle after
+  the logic leaves reset (the reset checks of every run).
+
+To see the case fail, we removed the registered reset from the stalled term of
+``m_axis_tvalid`` in a copy of ``mrc_axis_out.sv``. Run with the held event
+alone, both reset runs fail at that reset on both levels (with seed 8 at cycle
+630 on ASAP7 and 558 on IHP) with ``m_axis_tvalid high in the first cycle
+after the logic left reset`` and ``C3: after the one-cycle reset under
+backpressure m_axis_tvalid may rise only with beat 0 of packet 3``. The full
+``reset`` run fails on that copy as well, but first at its one-cycle reset in
+the search, which there meets held beats of the packet before, and the
+testbench without C3 failed on it in the same way. The other ten runs pass on
+the copy.
+
+Decision sweep
+~~~~~~~~~~~~~~
+
+The reset case begins with a loud 16-QAM packet (L = 32, N = 16, amplitude
+300) and a quiet QPSK packet (L = 8, amplitude 30) whose THRESHOLD is 32. Every
+timing metric of the loud packet is at least 32 after the shift by 16, none of
+the quiet packet reaches it, and ``gen_vectors.py`` fails if that no longer
+holds (seen with a threshold of 100). The last events of the ``reset`` run cut
+the loud packet with a one-cycle reset at each of the 4 N_HYP + 8 cycles that
+follow the transfer of its last search sample, restart the case after each
+cut, and require the quiet packet in full after every one. The loud packet has
+enough payload samples that its input cannot end within the sweep. A metric
+that the reset leaves in the correlator's pipeline would beat every metric of
+the quiet packet and change its hypothesis, its estimates or its LOCK. On a
+copy of ``mrc_correlator.sv`` whose ``s4_valid`` is not reset, both reset runs
+fail at the seventh offset on both levels, where LLR beat 0 of the quiet
+packet differs.
+
+A restart waits until the packet after the previous cut has been received,
+because its reset would clear what a one-cycle reset just before it left
+behind. Without the wait the last offset of the payload sweep went unseen, and
+on IHP a lost reset of ``square_last`` in the LMS survived.
+
 Results
 -------
 
-On commit 6946687, ``signoff run --only lock,design,bench,coverage,mutants``
-passes on both levels, run as ``make ci`` runs it (reports in
-``build/signoff-ci/LEVEL``):
+With this testbench, ``signoff run --only design,bench,coverage,mutants``
+passes on both levels, on the RTL with the registered compares of the sample
+count (R9 in the design review). The lock check was not run.
 
 =============================  ==============  ==============
 Figure                         mrc_asap7       mrc_ihp
 =============================  ==============  ==============
 cycles per 1000 symbols        8000            6000
-lines covered                  99.3%           99.3%
-branches covered               97.9%           97.9%
-mutants caught, all            27 of 30        27 of 30
-mutants caught, control        18 of 20        18 of 20
+lines covered                  99.2%           99.2%
+branches covered               97.8%           97.8%
+mutants caught, all            28 of 30        28 of 30
+mutants caught, control        19 of 20        19 of 20
 =============================  ==============  ==============
 
-Five mutants survive on both levels, and no test reaches them (numbers as in
-that run's draw):
+The decision sweep now catches the correlator's ``s4_valid`` without its reset
+(96), which survived before. A lost reset of ``square_last`` in the LMS (109)
+is still caught by the payload sweep, because the extra error term that it
+leaves hangs the packet after the cut.
 
-* 25, ``searching`` reset to 1 in the correlator: the correlator sees samples
-  only in the search phase, which always follows the clear that sets it.
-* 31, a changed saturation threshold of h at MU = 5 or 6: the estimate cannot
-  grow past about 2,048 at those steps, because the derotated samples have 12
-  bits, so the 14-bit saturation is never reached there.
-* 32, ``last_needed`` never written: from the all-ones start that signoff uses
-  it is above the last sample of any packet, so the packet still ends on
-  tlast. From a zero start the same mutant hangs the workload run.
-* 96, the correlator's ``s4_valid`` not reset: after a reset the correlator's
-  clock stays gated until the next packet's clear, which overrides it. A
-  sweep of one-cycle resets over the decision did not show it.
-* 98, the loop clock-gate enable held high: it changes only power.
+Three mutants survive on both levels (numbers as in that run's draw). We
+consider all three equivalent for every legal input:
 
-An earlier note stated that no case exercises the derotator's previous-phase
-select. That does not hold for the current RTL and testbench. With the select
-forced to 0 in a copy of ``mrc_derotator.sv``, 7 of the 12 runs already failed
-on both levels, because the random input gaps sometimes starve the loop. Only
-the ``workload``, ``qpsk``, ``signals`` and ``pattern_worst`` runs and the
-reset run with seed 8 passed. Before the spacing was added, the monitor counted
-39 derotations of branch 0 in the ``qam16`` run on ASAP7 (61 on IHP) that took
-the previous phase at a different table index. The spacing now makes the select
-matter at about half of the symbols, and the forced copy fails the ``qam16``
-run for every seed from 1 to 20 on both levels.
+* 25, ``searching`` reset to 1 in the correlator. The correlator reads it only
+  together with ``corr_valid``, which is high only in the search, and every
+  path from reset into the search passes the setup cycle, whose
+  ``corr_start`` sets it to 1 anyway.
+* 32, bit 19 left out of the overflow mask of the h update at MU = 5 and 6.
+  That bit matters only once the unsaturated estimate reaches 2^13, while a
+  derotated sample is at most 1,446 in magnitude and the greedy search of the
+  model tests found no component above 1,022 at either step.
+* 97, the loop clock-gate enable held high. The payload ends only after the
+  error energy of its last symbol, the last stage of the loop, so outside the
+  payload every valid bit of the loop is low, and the extra edges change only
+  data registers that are read under a valid bit after the next decision.
+
+The earlier survivor ``last_needed`` never written is not in the current draw.
+From the all-ones start of the mutant runs it moves only the cycle at which
+the samples after the last on-time sample are accepted, which the interface
+leaves free, and from a zero start it hangs the workload run.
+
+The derotator's previous-phase select is reached. With this testbench a
+monitor in a copy of the RTL counted, in the ``qam16`` run, 427 of the 431
+derotations of each branch on the previous phase on both levels, 220 (branch
+0) and 216 (branch 1) of them at another sine table index than the current
+phase. With the select forced to 0 in a copy of ``mrc_derotator.sv``, 7 of the
+12 runs fail on both levels, the ``qam16`` run first at LLR beat 2 of its
+third packet. Only the ``workload``, ``qpsk``, ``signals`` and
+``pattern_worst`` runs and the reset run with seed 8 pass. The random input
+gaps of the other runs starve the loop at times, so the select matters there
+as well. The ``qam16`` run fails on the forced copy for every seed from 1 to 20
+on both levels.
 
 The check after reset was tried on a copy of ``mrc_axis_in.sv`` whose
 ``s_axis_tready`` ignores the registered reset and so rises one edge early.
@@ -128,7 +205,10 @@ Gate level and scan shift
 The full signoff run of commit 4003245 runs every testbench run on the
 synthesized and on the final netlist of each level, from three random starts
 and from all ones (the gatesim check), with cells from Liberty and no delays.
-Its results are in the table of targets in the README.
+Its results are in the table of targets in the README. With the present
+testbench the gatesim check passes on both levels (24 of 24 items, C3 and the
+decision sweep included), on the netlists of the current sign-off databases,
+which were built before R9.
 
 ``scripts/scan_shift.py`` shifts every chain of the final netlist in Icarus,
 with every cell of the netlist and the kits' cell models: all zeros, a walking

@@ -162,9 +162,18 @@ def case_idle_drop():
 
 
 def case_reset():
+    # A loud packet for the decision sweep to cut, then a quiet one under its threshold
+    built = [
+        ch.build_packet(spec(modulation=mrc.QAM16, length=32, nsym=16, timing=1,
+                             gains=(polar(0.9, 0.1), polar(0.8, -0.2)), snr_db=30, amplitude=300,
+                             seed=640)),
+        ch.build_packet(spec(modulation=mrc.QPSK, length=8, nsym=6, timing=2,
+                             gains=(polar(0.9, 0.1), polar(0.8, -0.2)), snr_db=30, amplitude=30,
+                             threshold=QUIET_THRESHOLD, seed=641)),
+    ]
+
     rows = [(mrc.QAM16, 32, 40, 4), (mrc.QPSK, 8, 24, 0), (mrc.QAM64, 16, 56, LAST_HYP),
             (mrc.QPSK, 16, 30, 5)]
-    built = []
     for k, (modulation, length, nsym, timing) in enumerate(rows):
         built.append(ch.build_packet(spec(
             modulation=modulation, length=length, nsym=nsym, timing=timing,
@@ -282,6 +291,23 @@ def case_beats(name):
     return result
 
 
+# DECISION PAIR
+# The reset run cuts packet 0 at every cycle of its decision. A metric of packet 0 left in the
+# correlator would then beat every metric of packet 1 and set its LOCK, so each metric of packet 0
+# must reach the threshold of packet 1, and none of packet 1 may.
+QUIET_THRESHOLD = 32
+
+
+def check_pair(name, packets):
+    if name != "reset":
+        return None
+    loud, quiet = packets[0], packets[1]
+    if min(loud.metrics) >> 16 < quiet.registers.threshold or quiet.lock:
+        return "reset: metrics %s of packet 0 and %s of packet 1 against threshold %d" % (
+            [m >> 16 for m in loud.metrics], [m >> 16 for m in quiet.metrics], quiet.registers.threshold)
+    return None
+
+
 # PHASE STEPS
 # The qam16 run starves the loop, so that its derotations take the previous phase. A wrong
 # phase select shows only where the next oscillator update moves the sine table index.
@@ -327,7 +353,8 @@ def write_case(name, folder):
                 [last << 37 | user << 36 | data for data, user, last in outputs])
     payload = sum(packet.registers.nsym for packet in packets)
     cycles = len(beats) + 8 * payload + 40 * len(packets)
-    return len(beats), len(outputs), len(packets), cycles, check_steps(name, packets)
+    failure = check_steps(name, packets) or check_pair(name, packets)
+    return len(beats), len(outputs), len(packets), cycles, failure
 
 
 def dump(name):

@@ -12,8 +12,6 @@ module chiavari_mrc_tb;
   localparam int SymCycles = 0;
 `endif
 
-  localparam int MaxPasses  = 10 + SymCycles;   // the payload sweep takes a pass per offset
-
   // PORTS AND DUT
   logic        clk           = 1'b0;
   logic        rst_n         = 1'b0;
@@ -93,6 +91,7 @@ module chiavari_mrc_tb;
   int          reset_pattern [$];       // rst_n for the coming cycles
   bit          steady          = 1'b0;  // no input gaps or output stalls
   int          sweep_wait      = 0;
+  int          max_passes      = 0;     // the sweeps take a pass per offset
 
   // INPUT SIDE
   int          vector_next     = 1;
@@ -104,10 +103,12 @@ module chiavari_mrc_tb;
   bit          drop_seen       = 1'b0;
   bit          extra_dropped   [0:MaxPackets];
   bit          restart_pending = 1'b0;
+  bit          force_offer     = 1'b0;  // no input gaps
 
   // OUTPUT SIDE
   int          out_next        = 1;
   int          dropped_checked = 0;
+  int          wrong_beat      = 0;     // last beat reported while waiting on the port
   int          stall_left      = 0;
   bit          force_stall     = 1'b0;
   int          stall_edges     = 0;
@@ -127,16 +128,40 @@ module chiavari_mrc_tb;
   localparam int EventStatus     = 3;
   localparam int EventBackToBack = 4;
   localparam int EventOneCycle   = 5;
-  localparam int EventIdle       = 6;
-  localparam int EventSweep      = 7;
-  localparam int EventCount      = EventSweep + SymCycles;
+  localparam int EventHeld       = 6;
+  localparam int EventIdle       = 7;
+  localparam int EventSweep      = 8;
+  localparam int EventDecision   = EventSweep + SymCycles;
   localparam int SweepAnchor     = 2;    // LLR beat that starts the sweep count
+  localparam int HeldSymbols     = 16;   // LLR beats that the held packet has at least
+  localparam int HeldEdges       = 6 * SymCycles + 16;   // input refused before the held reset
+  localparam int HeldRelease     = 4 * SymCycles + 24;   // m_axis_tready low after it
+  localparam int DecisionPacket  = 0;    // loud packet, followed by a quiet one
 
   int event_index  = 0;
+  int event_count  = 0;
   int event_packet = -1;
   int min_packet   = 1;    // first packet that an event may cut
 
+  // HELD OUTPUT AND DECISION SWEEP
+  int held_edges       = 0;
+  int held_release     = 0;
+  int held_packet      = -1;   // packet that must follow the held reset
+  bit held_active      = 1'b0;
+  bit held_window      = 1'b0;
+  int held_resets      = 0;
+  int held_checked     = 0;
+  int decision_samples = 0;    // search samples of the decision packet
+  int decision_wait    = -1;
+  bit decision_active  = 1'b0;
+  bit quiet_pending    = 1'b0;
+  int decision_resets  = 0;
+  int decision_checked = 0;
+
   function automatic string event_name(int index);
+    if (index >= event_count) return "restart";
+    if (index >= EventDecision) return $sformatf("decision sweep %0d", index - EventDecision);
+    if (index >= EventSweep) return $sformatf("payload sweep %0d", index - EventSweep);
     case (index)
       EventConfig:     return "configuration";
       EventSearch:     return "search";
@@ -144,9 +169,8 @@ module chiavari_mrc_tb;
       EventStatus:     return "status";
       EventBackToBack: return "back-to-back";
       EventOneCycle:   return "one cycle";
-      EventIdle:       return "idle";
-      EventCount:      return "restart";
-      default:         return $sformatf("payload sweep %0d", index - EventSweep);
+      EventHeld:       return "held output, one cycle";
+      default:         return "idle";
     endcase
   endfunction
 
@@ -168,6 +192,15 @@ module chiavari_mrc_tb;
     for (int lane = 0; lane < 6; lane++)
       text = {text, $sformatf(" %0d", $signed(data[6*lane +: 6]))};
     return text;
+  endfunction
+
+  function automatic logic [37:0] expected_beat(input int index);
+    int          packet   = out_packet_of[index];
+    int          position = index - out_first[packet];
+    logic [37:0] beat     = out_words[index][37:0];
+
+    if (reset_run && position == out_symbols[packet] + 1 && extra_dropped[packet]) beat[33] = 1'b1;
+    return beat;
   endfunction
 
   function automatic string beat_name(input int packet, input int position);
@@ -391,6 +424,12 @@ module chiavari_mrc_tb;
       if (!flag_union[5]) fail("vectors: DROPPED never set");
     end else if (test_name == "reset") begin
       if (in_packets != out_packets) fail("vectors: reset case has packets without a header");
+      if (in_packets < DecisionPacket + 3) fail("vectors: reset case has no packets after the decision pair");
+      else if (out_words[out_first[DecisionPacket + 1] + out_symbols[DecisionPacket + 1]][32])
+        fail("vectors: the packet after the decision packet is locked");
+      else
+        decision_samples = hypotheses - 2
+                           + 2 * preamble_length(in_words[in_first[DecisionPacket]][3:2]);
     end
   endtask
 
@@ -430,6 +469,8 @@ module chiavari_mrc_tb;
     if (!loaded) finish_run();
     check_content();
     if (errors != 0) finish_run();
+    event_count = EventDecision + 4 * hypotheses + 8;
+    max_passes  = 12 + SymCycles + 4 * hypotheses + 8;
     for (int packet = 0; packet <= MaxPackets; packet++) extra_dropped[packet] = 1'b0;
     $display("RUN test=%s seed=%0d in_gap=%0d in_spacing=%0d out_stall=%0d period %.3f ns, %0d input beats, %0d output packets",
              test_name, seed, in_gap, in_spacing, out_stall, period_ns, in_count, out_packets);
@@ -474,6 +515,22 @@ module chiavari_mrc_tb;
           fail($sformatf("vectors: packet %0d relies on register %0d from an earlier packet", next_packet, address));
 
     $display("reset at cycle %0d: output resumes at packet %0d after a tail of %0d beats", cycle, next_packet, tail);
+
+    // The held reset leaves the output stalled, so that a stale beat would stand on the port
+    held_window  = held_active;
+    held_packet  = held_active ? next_packet : -1;
+    held_release = held_active ? HeldRelease : 0;
+    if (held_active) held_resets++;
+    held_active = 1'b0;
+    held_edges  = 0;
+    force_offer = 1'b0;
+    if (decision_active && next_packet != DecisionPacket + 1)
+      fail($sformatf("decision sweep: the reset did not cut packet %0d", DecisionPacket));
+    quiet_pending = decision_active && next_packet == DecisionPacket + 1;
+    if (decision_active) decision_resets++;
+    decision_active = 1'b0;
+    decision_wait = -1;
+
     drop_seen = 1'b0;
     out_next = out_first[next_packet];
     in_samples = 0;
@@ -489,7 +546,7 @@ module chiavari_mrc_tb;
     for (int i = 0; i < low_first; i++) reset_pattern.push_back(0);
     for (int i = 0; i < high_gap; i++) reset_pattern.push_back(1);
     for (int i = 0; i < low_second; i++) reset_pattern.push_back(0);
-    $display("reset event %s at cycle %0d", event_name(is_event ? event_index : EventCount), cycle);
+    $display("reset event %s at cycle %0d", event_name(is_event ? event_index : event_count), cycle);
     if (is_event) event_index++;
   endtask
 
@@ -509,6 +566,9 @@ module chiavari_mrc_tb;
       drop_seen = 1'b0;
     end else if (vector_next - in_first[packet] >= in_config[packet]) begin
       in_samples++;
+      if (reset_run && packet == DecisionPacket && in_samples == decision_samples
+          && event_index >= EventDecision && event_index < event_count)
+        decision_wait = event_index - EventDecision;
     end
     vector_next++;
   endtask
@@ -526,11 +586,8 @@ module chiavari_mrc_tb;
 
     packet   = out_packet_of[out_next];
     position = out_next - out_first[packet];
-    expected = out_words[out_next][37:0];
-    if (reset_run && position == out_symbols[packet] + 1 && extra_dropped[packet]) begin
-      expected[33] = 1'b1;
-      dropped_checked++;
-    end
+    expected = expected_beat(out_next);
+    if (reset_run && position == out_symbols[packet] + 1 && extra_dropped[packet]) dropped_checked++;
 
     if (received !== expected) begin
       fail($sformatf("%s %s: expected tlast %0b tuser %0b tdata %09h, received tlast %0b tuser %0b tdata %09h",
@@ -555,6 +612,26 @@ module chiavari_mrc_tb;
       end
     end
     out_next++;
+
+    if (held_window && out_next > out_first[held_packet]) held_window = 1'b0;
+    if (held_packet >= 0 && out_next == out_first[held_packet + 1]) begin
+      held_checked++;
+      held_packet = -1;
+    end
+    if (quiet_pending && out_next == out_first[DecisionPacket + 2]) begin
+      decision_checked++;
+      quiet_pending = 1'b0;
+    end
+  endtask
+
+  task automatic restart_case();
+    passes++;
+    if (passes > max_passes) begin
+      fail($sformatf("reset case too short: the %s event never found its place", event_name(event_index)));
+      finish_run();
+    end
+    restart_pending = 1'b1;
+    start_reset(3, 0, 0, 1'b0);
   endtask
 
   // RESET SEQUENCER
@@ -567,16 +644,25 @@ module chiavari_mrc_tb;
     int out_position = out_next - out_first[out_packet];
     bit in_llrs      = out_packet < out_packets && out_position < out_symbols[out_packet];
 
-    if (event_index >= EventCount) return;
+    if (event_index >= event_count) return;
 
     if (vector_next > in_count && out_next > out_count) begin
-      passes++;
-      if (passes > MaxPasses) begin
-        fail($sformatf("reset case too short: the %s event never found its place", event_name(event_index)));
-        finish_run();
+      restart_case();
+      return;
+    end
+
+    // One-cycle reset at each cycle after the last search sample of the loud packet. A metric
+    // left in the correlator pipeline would then beat every metric of the quiet packet that follows.
+    // The restart waits for the packet after the last cut, so that the reset cannot hide its effect.
+    if (event_index >= EventDecision) begin
+      if (decision_wait == 0) begin
+        decision_active = 1'b1;
+        start_reset(1, 0, 0, 1'b1);
+      end else if (decision_wait > 0) begin
+        decision_wait--;
+      end else if (out_next >= out_first[DecisionPacket + 2] && out_next >= out_first[min_packet]) begin
+        restart_case();
       end
-      restart_pending = 1'b1;
-      start_reset(3, 0, 0, 1'b0);
       return;
     end
 
@@ -621,6 +707,22 @@ module chiavari_mrc_tb;
       EventOneCycle:
         if (!in_tail && accepted > 0 && current >= min_packet && current + 1 < in_packets && in_samples == 3)
           start_reset(1, 0, 0, 1'b1);
+
+      // Case C3: the output is stalled until the input is refused, so that the output stage is
+      // full of LLR beats, and rst_n then falls for one cycle with m_axis_tready still low.
+      EventHeld: begin
+        if (!force_offer && out_packet >= min_packet && out_packet + 1 < in_packets && in_llrs
+            && out_symbols[out_packet] >= HeldSymbols && out_position >= 1
+            && out_position + HeldSymbols / 2 <= out_symbols[out_packet]) begin
+          force_stall = 1'b1;
+          force_offer = 1'b1;
+          held_edges  = 0;
+        end
+        if (force_offer && held_edges >= HeldEdges && m_axis_tvalid && !m_axis_tready && !m_axis_tuser) begin
+          held_active = 1'b1;
+          start_reset(1, 0, 0, 1'b1);
+        end
+      end
 
       // One-cycle reset at each phase of the symbol schedule. The packet starts from an idle
       // block and runs without gaps or stalls, so that offset k always lands on the same cycle
@@ -678,6 +780,25 @@ module chiavari_mrc_tb;
         fail("X on a control output");
       if (m_axis_tvalid === 1'b1 && (^m_axis_tdata) === 1'bx) fail("X on m_axis_tdata while valid");
     end
+    // A beat on the port is checked while it waits, so that a stale one cannot hide behind
+    // m_axis_tready low
+    if (armed && m_axis_tvalid === 1'b1 && out_next != wrong_beat) begin
+      wrong_beat = out_next;
+      if (held_window && (out_next != out_first[held_packet]
+                          || {m_axis_tlast, m_axis_tuser, m_axis_tdata} !== expected_beat(out_next)))
+        fail($sformatf("C3: after the one-cycle reset under backpressure m_axis_tvalid may rise only with beat 0 of packet %0d; it shows tlast %0b tuser %0b tdata %09h",
+                       held_packet, m_axis_tlast, m_axis_tuser, m_axis_tdata));
+      else if (out_next > out_count)
+        fail($sformatf("m_axis_tvalid high after the last expected beat: tlast %0b tuser %0b tdata %09h",
+                       m_axis_tlast, m_axis_tuser, m_axis_tdata));
+      else if ({m_axis_tlast, m_axis_tuser, m_axis_tdata} !== expected_beat(out_next))
+        fail($sformatf("%s %s waits on the port as tlast %0b tuser %0b tdata %09h, expected %09h",
+                       test_name, beat_name(out_packet_of[out_next], out_next - out_first[out_packet_of[out_next]]),
+                       m_axis_tlast, m_axis_tuser, m_axis_tdata, expected_beat(out_next)));
+      else
+        wrong_beat = 0;
+    end
+
     check_stable = armed && rst_now && m_axis_tvalid && !m_axis_tready;
     held_output  = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
 
@@ -688,6 +809,7 @@ module chiavari_mrc_tb;
     end
     if (out_transfer) take_output();
     if (in_transfer || out_transfer) quiet_cycles = 0;
+    if (force_offer) held_edges = (in_transfer || !(m_axis_tvalid && !m_axis_tready)) ? 0 : held_edges + 1;
     if (armed && m_axis_tvalid && !m_axis_tready && rst_now) begin
       if (m_axis_tuser) status_stalls++;
       else llr_stalls++;
@@ -709,7 +831,7 @@ module chiavari_mrc_tb;
     if (armed && rst_now && reset_pattern.size() == 0 && !draining) begin
       if (reset_run) schedule_resets();
       if (reset_pattern.size() == 0 && vector_next > in_count && out_next > out_count
-          && (!reset_run || event_index >= EventCount)) begin
+          && (!reset_run || event_index >= event_count)) begin
         draining = 1'b1;
         drain_left = 64;
       end
@@ -722,13 +844,19 @@ module chiavari_mrc_tb;
                          llr_stalls, status_stalls));
         if (reset_run && dropped_checked == 0) fail("no status was checked for DROPPED after a reset");
         if (reset_run && release_offers == 0) fail("no transfer was offered in the first cycle after a reset");
+        if (reset_run && (held_resets == 0 || held_checked != held_resets))
+          fail($sformatf("C3: %0d held resets, %0d following packets checked in full", held_resets, held_checked));
+        if (reset_run && (decision_resets != event_count - EventDecision || decision_checked != decision_resets))
+          fail($sformatf("decision sweep: %0d of %0d resets, %0d quiet packets checked in full", decision_resets,
+                         event_count - EventDecision, decision_checked));
         if (release_checks == 0) fail("the ports were never checked in the first cycle after a reset");
         if (figure_run) begin
           if (worst_packet < 0) fail("workload has no packet with two or more symbols");
           else $display("FIGURE cycles_per_ksym %0d", worst_ratio);   // worst packet of the case
         end
-        $display("SUMMARY test=%s cycles %0d resets %0d passes %0d dropped checks %0d release checks %0d stalls %0d/%0d",
-                 test_name, cycle, resets, passes, dropped_checked, release_checks, llr_stalls, status_stalls);
+        $display("SUMMARY test=%s cycles %0d resets %0d passes %0d dropped checks %0d release checks %0d stalls %0d/%0d held %0d decision %0d",
+                 test_name, cycle, resets, passes, dropped_checked, release_checks, llr_stalls, status_stalls,
+                 held_checked, decision_checked);
         finish_run();
       end
     end
@@ -750,7 +878,7 @@ module chiavari_mrc_tb;
       want_offer = 1'b0;
       if (armed && rst_next) begin
         if (!rst_now) want_offer = 1'b1;
-        else if (steady) want_offer = 1'b1;
+        else if (steady || force_offer) want_offer = 1'b1;
         else if (gap_left > 0) gap_left--;
         else if (in_gap > 0 && $urandom_range(99) < in_gap) gap_left = $urandom_range(23);
         else want_offer = 1'b1;
@@ -780,7 +908,8 @@ module chiavari_mrc_tb;
     phase_gate = out_stall > 0 && out_next <= out_count && gate_edges < 2 && !steady
                  && (out_position == 0 || out_position == out_symbols[out_packet]);
 
-    if (!armed || force_stall || phase_gate) begin
+    if (held_release > 0) held_release--;
+    if (!armed || force_stall || phase_gate || held_release > 0) begin
       m_axis_tready <= 1'b0;
     end else if (steady) begin
       stall_left = 0;
