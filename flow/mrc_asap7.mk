@@ -47,7 +47,7 @@ export PIN_LAYER_VERTICAL = M5
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export PDN_TCL = flow/pdn_asap7.tcl
-export PDN_STRAP_LAYERS = M9
+export PDN_STRAP_LAYERS = M8 M9
 export PDN_PIN_LAYER = M9
 
 # SCAN

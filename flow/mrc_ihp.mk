@@ -38,7 +38,7 @@ export PIN_LAYER_HORIZONTAL = Metal3
 export PIN_LAYER_VERTICAL = Metal2
 export TAP_CELL =
 export PDN_TCL = flow/pdn_ihp.tcl
-export PDN_STRAP_LAYERS = TopMetal1
+export PDN_STRAP_LAYERS = Metal5 TopMetal1
 export PDN_PIN_LAYER = TopMetal1
 
 # SCAN

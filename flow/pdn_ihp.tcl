@@ -4,12 +4,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# RAILS TO TOPMETAL1
+# RAILS, METAL5 AND TOPMETAL1
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+# A Metal5 strap over a rail cuts that rail and its neighbours of the other net off from their stacks,
+# and pdngen stops on the channel (PDN-0179). So the Metal5 straps lie midway between two rails, half
+# a row off them, at the TopMetal1 pitch of 20 rows.
+add_pdn_stripe -grid core -layer Metal5 -width 1.46 -spacing 36.34 -pitch 75.6 -offset 9.45
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# No Metal5 mesh: built as a second pdngen grid its straps crossed the rail stacks of the other net
-# and shorted to them, in one grid with the rails pdngen stops on channels it cannot repair (PDN-0179),
-# and the rails and TopMetal1 straps alone keep the static drop near 0.5%.
+# VIAS
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}

@@ -16,7 +16,7 @@ OUTLINE_RATIO = 1.2          # die width to height
 OUTLINE_TOLERANCE = 0.01
 CHAINS = 8
 RAILS = {"mrc_asap7": {"M1", "M2"}, "mrc_ihp": {"Metal1"}}
-STRAPS = {"mrc_asap7": {"M9"}, "mrc_ihp": {"TopMetal1"}}
+STRAPS = {"mrc_asap7": {"M8", "M9"}, "mrc_ihp": {"Metal5", "TopMetal1"}}
 
 level, database = sys.argv[1], sys.argv[2]
 root = pathlib.Path(__file__).resolve().parent.parent
@@ -93,23 +93,25 @@ verdict(all(layers.findLayer(name).getRoutingLevel() <= top_layer.getRoutingLeve
 verdict(set(setting("PDN_STRAP_LAYERS").split()) == STRAPS[level],
         f"straps in the settings on {setting('PDN_STRAP_LAYERS')} (expected {sorted(STRAPS[level])})")
 
-rails, straps, supply_pins = set(), set(), set()
+straps, supply_pins = set(), set()
 for name in ("VDD", "VSS"):
     net = block.findNet(name)
     if net is None:
         verdict(False, f"supply net {name} is missing")
         continue
+    net_rails, net_straps = set(), set()
     for wire in net.getSWires():
         for box in wire.getWires():
             kind = str(box.getWireShapeType())
             if box.isVia() or kind == "DRCFILL":
                 continue
-            (rails if kind == "FOLLOWPIN" else straps).add(box.getTechLayer().getName())
+            (net_rails if kind == "FOLLOWPIN" else net_straps).add(box.getTechLayer().getName())
     for bterm in net.getBTerms():
         for pin in bterm.getBPins():
             supply_pins.update(box.getTechLayer().getName() for box in pin.getBoxes())
-verdict(rails == RAILS[level] and setting("PDN_PIN_LAYER") in straps and straps == STRAPS[level],
-        f"grid rails on {sorted(rails)}, straps on {sorted(straps)}")
+    straps |= net_straps
+    verdict(net_rails == RAILS[level] and net_straps == STRAPS[level] and setting("PDN_PIN_LAYER") in net_straps,
+            f"{name} rails on {sorted(net_rails)}, straps on {sorted(net_straps)} (expected {sorted(RAILS[level])} and {sorted(STRAPS[level])})")
 verdict(supply_pins == {setting("PDN_PIN_LAYER")} and all(layers.findLayer(name).getRoutingLevel() <= top_supply.getRoutingLevel() for name in straps),
         f"grid pins on {sorted(supply_pins)}, nothing above {top_supply.getName()}")
 
