@@ -37,7 +37,7 @@ export PLACE_SITE = asap7sc7p5t
 export CORE_UTILIZATION = 62
 export DIE_ASPECT_RATIO = 1.2
 # The outline frozen at 62% of the final standard cells (specification, Floorplan).
-export DIE_SIZE ?= 116.04 97.06
+export DIE_SIZE = 116.04 97.06
 # Scan is added exactly; this covers the clock tree, repair and taps on top of it.
 export AREA_GROWTH = 1.15
 export CORE_MARGIN = 1.08

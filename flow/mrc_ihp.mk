@@ -28,7 +28,7 @@ export PLACE_SITE = CoreSite
 export CORE_UTILIZATION = 62
 export DIE_ASPECT_RATIO = 1.2
 # The outline frozen at 62% of the final standard cells (specification, Floorplan).
-export DIE_SIZE ?= 1314.82 1098.20
+export DIE_SIZE = 1314.82 1098.20
 # Scan is added exactly; this covers the clock tree and repair on top of it.
 export AREA_GROWTH = 1.18
 export CORE_MARGIN = 7.56
