@@ -28,7 +28,7 @@ export PLACE_SITE = CoreSite
 export CORE_UTILIZATION = 62
 export DIE_ASPECT_RATIO = 1.2
 # The outline frozen at 62% of the final standard cells (specification, Floorplan).
-export DIE_SIZE = 1314.82 1098.20
+export DIE_SIZE = 1298.20 1081.10
 # Scan is added exactly; this covers the clock tree and repair on top of it.
 export AREA_GROWTH = 1.18
 export CORE_MARGIN = 7.56
@@ -52,7 +52,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.64
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 # Placement window from the measured growth to the final cells (specification, Floorplan).
-export CHECK_UTILIZATION = 57 59
+export CHECK_UTILIZATION = 58 60
 export FINAL_UTILIZATION = 61 63
 
 # CLOCK TREE AND HOLD

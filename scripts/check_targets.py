@@ -64,6 +64,7 @@ verdict(low <= utilization <= high, f"utilization {utilization:.1f}% (window {lo
 # PINS
 wrong = []
 pins = 0
+by_edge = {"west": 0, "east": 0, "south": 0, "north": 0}
 for port in interface.ports():
     for name in interface.bits(port):
         pins += 1
@@ -78,7 +79,10 @@ for port in interface.ports():
         touching = [edge for edge, hit in edges.items() if hit]
         if touching != [port["edge"]]:
             wrong.append(f"{name} is on {touching or 'no edge'} instead of {port['edge']}")
-verdict(not wrong, f"{pins - len(wrong)} of {pins} pins on the edges of the interface page" + "".join(f"; {text}" for text in wrong[:5]))
+        else:
+            by_edge[port["edge"]] += 1
+verdict(not wrong, f"{pins - len(wrong)} of {pins} pins on the edges of the interface page ("
+        + ", ".join(f"{edge} {count}" for edge, count in by_edge.items()) + ")" + "".join(f"; {text}" for text in wrong[:5]))
 
 # ROUTING LAYERS
 top_layer = layers.findLayer(limits["routing"]["top_layer"])
