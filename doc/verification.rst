@@ -39,7 +39,8 @@ Run                                                 Content
                                                     every payload derotation waiting for its
                                                     sample
 ``+test=qam64 +in_gap=25 +out_stall=25``            64-QAM packets under both
-``+test=timing``                                    true timing at every hypothesis
+``+test=timing``                                    true timing at every hypothesis, then
+                                                    N = 1 and 2 with H + 2N = N_HYP
 ``+test=framing``                                   every row of the interface's outcome table
 ``+test=idle_drop``                                 beats without a header before packets
 ``+test=reset`` (two seeds)                         reset in every phase, a tail after reset, a

@@ -80,6 +80,18 @@ def case_timing():
     return built
 
 
+def boundary_packets():
+    # Shortest payloads on the history write boundary
+    built = []
+    for nsym, modulation in ((1, mrc.QAM16), (2, mrc.QAM64)):
+        timing = mrc.N_HYP - 2 * nsym
+        built.append(ch.build_packet(spec(
+            modulation=modulation, length=16, nsym=nsym, timing=timing,
+            gains=(polar(0.9, 0.3), polar(0.7, -0.2)),
+            cfo=0.0005, snr_db=30, amplitude=120, seed=310 + nsym)))
+    return built
+
+
 def case_framing():
     beats = []
     base = dict(length=8, nsym=10, timing=3, gains=(polar(0.8, 0.2), polar(0.6, -0.1)),
@@ -274,7 +286,7 @@ CASES = {
     "qpsk": lambda: modulation_case(mrc.QPSK, 110),
     "qam16": lambda: modulation_case(mrc.QAM16, 120),
     "qam64": lambda: modulation_case(mrc.QAM64, 130),
-    "timing": case_timing,
+    "timing": lambda: case_timing() + boundary_packets(),
     "framing": case_framing,
     "idle_drop": case_idle_drop,
     "reset": case_reset,
@@ -305,6 +317,19 @@ def check_pair(name, packets):
     if min(loud.metrics) >> 16 < quiet.registers.threshold or quiet.lock:
         return "reset: metrics %s of packet 0 and %s of packet 1 against threshold %d" % (
             [m >> 16 for m in loud.metrics], [m >> 16 for m in quiet.metrics], quiet.registers.threshold)
+    return None
+
+
+# HISTORY WRITE BOUNDARY
+# At the end of the search the configuration unit compares H + 2N with N_HYP to decide whether
+# the first payload sample goes to the sample history. Only a packet with H + 2N = N_HYP tells
+# >= from > there, so the timing case must keep two of them with the hypothesis the model picks.
+def check_boundary(name, packets):
+    if name != "timing":
+        return None
+    rows = [(packet.hypothesis, packet.registers.nsym) for packet in packets]
+    if sum(h + 2 * n == mrc.N_HYP for h, n in rows) < 2:
+        return "timing: fewer than two packets with H + 2N = %d, (H, N) %s" % (mrc.N_HYP, rows)
     return None
 
 
@@ -353,7 +378,7 @@ def write_case(name, folder):
                 [last << 37 | user << 36 | data for data, user, last in outputs])
     payload = sum(packet.registers.nsym for packet in packets)
     cycles = len(beats) + 8 * payload + 40 * len(packets)
-    failure = check_steps(name, packets) or check_pair(name, packets)
+    failure = check_steps(name, packets) or check_pair(name, packets) or check_boundary(name, packets)
     return len(beats), len(outputs), len(packets), cycles, failure
 
 
