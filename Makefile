@@ -321,7 +321,7 @@ ci-flow: ci-mrc_asap7 ci-mrc_ihp
 ci-mrc_asap7 ci-mrc_ihp:
 	$(MAKE) --no-print-directory LEVEL=$(@:ci-%=%) ci-level
 
-ci-level: $(OUT)/3_2_gpl.odb
+ci-level: $(OUT)/3_4_dpl.odb
 	@start=$$(date +%s); \
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_OUT) -j $(THREADS) > $(LOGS)/early.log 2>&1 \
 	  || { tail -n 40 $(LOGS)/early.log; exit 1; }; \
