@@ -8,8 +8,18 @@ read_sdc $::env(SDC)
 
 # EXTRACTED TIMING
 read_parasitics $::env(SPEF)
+# IHP's rules are nominal, and sign-off's slow corner takes their capacitance times 1.12. The slow scene
+# is timed on an extraction scaled the same way, so that setup is repaired against sign-off's view.
+if {$::env(ECO_SLOW_CAP_SCALE) ne ""} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -gndc_factor $::env(ECO_SLOW_CAP_SCALE) -cc_factor $::env(ECO_SLOW_CAP_SCALE)
+  set slow_spef [file rootname $::env(OUTPUT)]_slow.spef
+  write_spef $slow_spef
+  read_spef -corner slow $slow_spef
+}
 set handle [open $::env(REPORTS)/5_3_eco_timing.rpt w]
-puts $handle "extracted parasitics, before the ECO, slack in ns"
+puts $handle "extracted parasitics[expr {$::env(ECO_SLOW_CAP_SCALE) ne {} ? \", slow scene with the capacitance times $::env(ECO_SLOW_CAP_SCALE)\" : {}}], before the ECO, slack in ns"
 report_corners $handle func
 set setup [sta::worst_slack_scene [get_scenes slow] max]
 read_mode flow
@@ -41,6 +51,44 @@ proc net_pins {} {
 set before [net_pins]
 remove_fillers
 global_route -start_incremental
+
+# CLOCK FANOUT
+# The top buffer of a small gated branch can drive more leaf buffers than the Liberty fanout limit
+# allows. Such a buffer gets a twin on the same input net, which takes the loads on the far side of
+# their median, so that both halves keep the depth and nearly the delay of the branch.
+set twins 0
+if {$::env(ECO_CLOCK_FANOUT) ne ""} {
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $::env(ECO_CLOCK_FANOUT)} continue
+    set buffer [$driver getInst]
+    set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] 0]}]]
+    set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set twin [odb::dbInst_create [ord::get_db_block] [$buffer getMaster] "[$buffer getName]_twin"]
+    set twin_net [odb::dbNet_create [ord::get_db_block] "[$net getName]_twin"]
+    $twin_net setSigType [$net getSigType]
+    [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      set iterm [lindex $entry 0]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    puts "clock net [$net getName]: [llength $loads] loads, [llength $far] moved to [$twin getName]"
+    incr twins
+  }
+}
+
 if {$::env(ECO_SLEW_MARGIN) ne ""} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 }

@@ -102,3 +102,5 @@ export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 # One set of extraction rules serves both flow and sign-off, so a small setup margin is enough.
 export ECO_SETUP_MARGIN = 5
 export ECO_SLEW_MARGIN = 5
+export ECO_SLOW_CAP_SCALE =
+export ECO_CLOCK_FANOUT =

@@ -93,8 +93,12 @@ export KLAYOUT_MAP = $(PLATFORM_DIR)/sg13g2.map
 export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
 # ECO
-# Hold only. Setup repair by sizing with 0.35 ns over the nominal extraction estimated -0.195 ns to
-# -0.149 ns on the layout of commit e4038eb, but the rerouted layout read -0.278 ns (runs/closure.rst).
-# Design rules are not repaired here, because rebuffering from the routed guides stops with RSZ-0074.
-export ECO_SETUP_MARGIN =
+# Sizing alone repairs setup, on the slow scene extracted with the capacitance times 1.12 as sign-off's
+# slow corner takes it, with a margin for the rest of the gap. The rerouted layout of commit e4038eb
+# read worse after a repair on the nominal extraction with 0.35 ns of margin, which resized far more
+# cells (runs/closure.rst). Design rules are not repaired here, because rebuffering from the routed
+# guides stops with RSZ-0074, but a clock buffer above the Liberty fanout limit of 8 gets a twin.
+export ECO_SETUP_MARGIN = 0.05
 export ECO_SLEW_MARGIN =
+export ECO_SLOW_CAP_SCALE = 1.12
+export ECO_CLOCK_FANOUT = 8
