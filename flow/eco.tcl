@@ -19,7 +19,11 @@ if {$::env(ECO_SLOW_CAP_SCALE) ne ""} {
   read_spef -corner slow $slow_spef
 }
 set handle [open $::env(REPORTS)/5_3_eco_timing.rpt w]
-puts $handle "extracted parasitics[expr {$::env(ECO_SLOW_CAP_SCALE) ne {} ? \", slow scene with the capacitance times $::env(ECO_SLOW_CAP_SCALE)\" : {}}], before the ECO, slack in ns"
+if {$::env(ECO_SLOW_CAP_SCALE) ne ""} {
+  puts $handle "extracted parasitics, slow scene with the capacitance times $::env(ECO_SLOW_CAP_SCALE), before the ECO, slack in ns"
+} else {
+  puts $handle "extracted parasitics, before the ECO, slack in ns"
+}
 report_corners $handle func
 set setup [sta::worst_slack_scene [get_scenes slow] max]
 read_mode flow
