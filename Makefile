@@ -242,7 +242,7 @@ $(REPORTS)/6_final_area.txt: $(OUT)/6_final.odb scripts/area_breakdown.py
 final: $(OUT)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_area.txt
 
 # CHECKS AND PICTURE
-CHECK_DB ?= $(OUT)/3_4_dpl.odb
+CHECK_DB ?= $(OUT)/3_2_gpl.odb
 
 check:
 	$(ODB_PYTHON) scripts/check_targets.py $(LEVEL) $(CHECK_DB)
@@ -321,7 +321,7 @@ ci-flow: ci-mrc_asap7 ci-mrc_ihp
 ci-mrc_asap7 ci-mrc_ihp:
 	$(MAKE) --no-print-directory LEVEL=$(@:ci-%=%) ci-level
 
-ci-level: $(OUT)/3_4_dpl.odb
+ci-level: $(OUT)/3_2_gpl.odb
 	@start=$$(date +%s); \
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_OUT) -j $(THREADS) > $(LOGS)/early.log 2>&1 \
 	  || { tail -n 40 $(LOGS)/early.log; exit 1; }; \

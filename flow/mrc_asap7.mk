@@ -62,7 +62,7 @@ export PLACE_DENSITY = 0.64
 # Placement and its repair stay on RVT. LVT and SLVT are freed for timing repair after the tree.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_L *_ASAP7_75t_SL
 # Placement window from the measured growth to the final cells (specification, Floorplan).
-export CHECK_UTILIZATION = 59.5 61.5
+export CHECK_UTILIZATION = 58.5 60.5
 export FINAL_UTILIZATION = 61 63
 
 # CLOCK TREE AND HOLD

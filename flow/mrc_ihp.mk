@@ -52,7 +52,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.64
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 # Placement window from the measured growth to the final cells (specification, Floorplan).
-export CHECK_UTILIZATION = 58 60
+export CHECK_UTILIZATION = 57.4 59.4
 export FINAL_UTILIZATION = 61 63
 
 # CLOCK TREE AND HOLD

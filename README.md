@@ -135,7 +135,7 @@ command, which is the project's sign-off.
 
 ```sh
 make ci                         # the test command: model, function checks, four-state check,
-                                # flow through detailed placement and early signoff, both levels
+                                # flow through global placement and early signoff, both levels
 make -j2 signoff THREADS=8      # both levels to GDS side by side, the signoff command and the
                                 # project's own checks; verdicts and build/signoff/summary.txt
                                 # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
