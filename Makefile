@@ -194,19 +194,19 @@ route: $(OUT)/5_2_route.odb
 
 # ECO ON THE ROUTED DATABASE
 $(STAMPS)/5_2_route_rc: FORCE $(OUT)/5_2_route.odb flow/extract.tcl flow/load.tcl
-	$(call stamp,RCX_RULES)
+	$(call stamp,RCX_RULES ECO_SLOW_CAP_SCALE)
 
 $(OUT)/5_2_route_rc.spef: $(STAMPS)/5_2_route_rc
 	$(call run_stage,$(OPENROAD) flow/extract.tcl,$(OUT)/5_2_route.odb)
 
-ECO_VARS = $(ROUTE_VARS) ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_SLOW_CAP_SCALE ECO_CLOCK_FANOUT RCX_RULES HOLD_MARGIN CTS_VT_RELEASE CTS_DONT_USE_CELLS
+ECO_VARS = $(ROUTE_VARS) ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_SLOW_CAP_SCALE ECO_CLOCK_FANOUT HOLD_MARGIN CTS_VT_RELEASE CTS_DONT_USE_CELLS
 
 $(STAMPS)/5_3_eco: FORCE $(OUT)/5_2_route.odb $(OUT)/5_2_route_rc.spef $(SDC) flow/eco.tcl flow/load.tcl flow/timing_report.tcl \
   flow/parasitics.tcl flow/check_supply.tcl
 	$(call stamp,$(ECO_VARS))
 
 $(OUT)/5_3_eco.odb: $(STAMPS)/5_3_eco
-	$(call run_stage,SPEF=$(OUT)/5_2_route_rc.spef $(OPENROAD) flow/eco.tcl,$(OUT)/5_2_route.odb)
+	$(call run_stage,SPEF=$(OUT)/5_2_route_rc.spef SLOW_SPEF=$(OUT)/5_2_route_rc_slow.spef $(OPENROAD) flow/eco.tcl,$(OUT)/5_2_route.odb)
 	$(call vt_mix,$@)
 
 eco: $(OUT)/5_3_eco.odb

@@ -9,14 +9,9 @@ read_sdc $::env(SDC)
 # EXTRACTED TIMING
 read_parasitics $::env(SPEF)
 # IHP's rules are nominal, and sign-off's slow corner takes their capacitance times 1.12. The slow scene
-# is timed on an extraction scaled the same way, so that setup is repaired against sign-off's view.
+# is timed on the extraction scaled the same way, so that setup is repaired against sign-off's view.
 if {$::env(ECO_SLOW_CAP_SCALE) ne ""} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -gndc_factor $::env(ECO_SLOW_CAP_SCALE) -cc_factor $::env(ECO_SLOW_CAP_SCALE)
-  set slow_spef [file rootname $::env(OUTPUT)]_slow.spef
-  write_spef $slow_spef
-  read_spef -corner slow $slow_spef
+  read_spef -corner slow $::env(SLOW_SPEF)
 }
 set handle [open $::env(REPORTS)/5_3_eco_timing.rpt w]
 if {$::env(ECO_SLOW_CAP_SCALE) ne ""} {
