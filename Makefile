@@ -259,9 +259,11 @@ $(REPORTS)/3_4_dpl.png: $(OUT)/3_4_dpl.def scripts/layout_image.py
 	DEF=$< OUTPUT=$@ LEFS="$(TECH_LEF) $(CELL_LEFS)" klayout -zz -r scripts/layout_image.py > $(LOGS)/layout_image.log 2>&1
 
 # SIGN-OFF
-# Every level is built to GDS and judged. The command's verdict and the project's own checks are kept
-# side by side, and a failing one fails the target only after every level has run. Each level is a make
-# of its own, so that make -j2 signoff builds both levels side by side, each with THREADS threads.
+# Every level is built to GDS and judged. ASAP7 then builds its leakage ECO, judges it and checks its
+# Vt mix, and each level writes its hand-off views from the judged database. The command's verdicts and
+# the project's own checks are kept side by side, and a failing one fails the target only after every
+# level has run. Each level is a make of its own, so that make -j2 signoff builds both levels side by
+# side, each with THREADS threads.
 OWN = build/signoff/own
 
 signoff: $(LEVELS:%=signoff-build-%)
@@ -269,7 +271,7 @@ signoff: $(LEVELS:%=signoff-build-%)
 
 # A level's earlier verdicts are removed first, so a build that stops leaves none behind.
 $(LEVELS:%=signoff-build-%): signoff-build-%:
-	@mkdir -p $(OWN); rm -f build/signoff/$*/report.json $(OWN)/$*.*
+	@mkdir -p $(OWN); rm -f build/signoff/$*/report.json build/signoff/$*_leakage/report.json $(OWN)/$*.*
 	@echo "$*: building and judging, log in $(OWN)/$*.make.log"
 	-@$(MAKE) --no-print-directory LEVEL=$* signoff-level > $(OWN)/$*.make.log 2>&1; \
 	  status=$$?; echo $$status > $(OWN)/$*.make.rc; echo "$*: make exit status $$status"
@@ -283,6 +285,10 @@ signoff-level: $(OUT)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_area
 	-scripts/xcheck.sh $(LEVEL) > $(OWN)/$(LEVEL).xcheck.log 2>&1; echo $$? > $(OWN)/$(LEVEL).xcheck.rc
 	-CHECK_UTILIZATION="$(FINAL_UTILIZATION)" $(ODB_PYTHON) scripts/check_targets.py $(LEVEL) $(OUT)/6_final.odb > $(OWN)/$(LEVEL).targets.log 2>&1; \
 	  echo $$? > $(OWN)/$(LEVEL).targets.rc
+	$(if $(VT_SUFFIXES),-$(MAKE) --no-print-directory leakage > $(OWN)/$(LEVEL).leakage.log 2>&1; echo $$? > $(OWN)/$(LEVEL).leakage.rc)
+	$(if $(VT_SUFFIXES),-$(MAKE) --no-print-directory signoff-leakage > $(OWN)/$(LEVEL).leakage_signoff.log 2>&1; \
+	  echo $$? > $(OWN)/$(LEVEL).leakage_signoff.rc)
+	-$(MAKE) --no-print-directory handoff > $(OWN)/$(LEVEL).handoff.log 2>&1; echo $$? > $(OWN)/$(LEVEL).handoff.rc
 
 # ENGINEERING SESSION
 # Runs a Tcl script on a database with the level's settings: make session SCRIPT=x.tcl DB=build/...odb
@@ -332,3 +338,5 @@ ci-level: $(OUT)/3_2_gpl.odb
 
 clean-level:
 	rm -rf $(OUT)
+
+include flow/handoff.mk
