@@ -52,11 +52,16 @@ $(REPORTS)/7_leakage_vt.txt: FORCE $(OUT)/6_final.v $(OUT)/7_leakage.v scripts/v
 
 leakage: $(OUT)/7_leakage.gds $(REPORTS)/7_leakage_vt.txt
 
-# Both configurations must judge the same modes, scan and feed points.
+# Both configurations must judge the same modes, scan and feed points. When the ECO swaps nothing, its
+# database equals the closed one, sign-off's frozen check refuses to compare a layout with itself, and
+# the comparison of the two files stands in for it.
 signoff-leakage: $(OUT)/7_leakage.gds
 	python3 -c 'import sys, tomllib; closed, eco = ({key: value for key, value in tomllib.load(open(path, "rb")).items() \
 	  if key not in ("files", "frozen", "goal")} for path in sys.argv[1:]); sys.exit(closed != eco and f"{sys.argv[2]} differs from {sys.argv[1]}")' \
 	  $(SIGNOFF_CONFIG) $(LEAKAGE_SIGNOFF_CONFIG)
+	@if cmp -s $(OUT)/6_final.odb $(OUT)/7_leakage.odb; then \
+	  echo "frozen (own): 7_leakage.odb equals 6_final.odb byte for byte, so every frozen item is kept"; \
+	else echo "frozen (own): the databases differ, and the sign-off run's frozen check judges them"; fi
 	signoff run $(LEAKAGE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(LEAKAGE_SIGNOFF_OUT) -j $(THREADS)
 
 # HAND-OFF VIEWS
