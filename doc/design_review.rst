@@ -71,11 +71,12 @@ or the run record under ``runs/``.
      - Loop-alone synthesis at IHP slow (runs/loop_timing.rst: worst loop
        stage from -1.43 ns to +0.15 ns) and the routed block at sign-off
        (runs/signoff.rst). The first routed layout missed by 0.197 ns inside
-       the loop; on the rebuilt layout the worst path is no longer in the
-       loop but runs from the configuration counters into the correlator's
-       read sequence (-0.305 ns at the slow corner, 5.6% of the period),
-       and none of the five worst paths that sign-off reports lies in the
-       loop; how far the loop's own paths miss was not read. Still open.
+       the loop, and a later one by 0.305 ns on a path from the
+       configuration counters into the correlator (R9). In the clean run of
+       commit c031528 at the frozen outline the worst setup path of IHP lies
+       in the loop, inside the combiner, and meets timing by +0.154 ns at
+       the slow corner (2.8% of the period); ASAP7's worst path also lies in
+       the loop (+0.007 ns at SS). Closed.
    * - R6
      - Neither starting outline held its cells at 62% utilization, and IHP maps
        the same RTL to more cells since it has no adder cells.
@@ -101,9 +102,9 @@ or the run record under ``runs/``.
      - No change to the logic. The scan ports are listed as inserted.
      - The full signoff runs with the scan ports listed as inserted: equiv
        and rtl pass on both levels (runs/signoff.rst). The rtl check first
-       failed on the register names of synthesis; synthesis now keeps them,
-       and two register bits that synthesis ties to a constant are listed
-       under ``[[retimed]]`` (runs/closure.rst).
+       failed on the register names of synthesis; synthesis now keeps them
+       (runs/closure.rst), and bit 0 of ``total`` and ``last_search``, which
+       synthesis tied, is written as a constant (R9).
    * - R9
      - At the IHP slow corner the worst setup path (-0.305 ns, 131 endpoints)
        ran from ``u_config.sample_index[4]`` through the 14-bit compare of
@@ -121,8 +122,10 @@ or the run record under ``runs/``.
        runs on both levels. Timed at the IHP slow corner with an ideal clock,
        the worst path of the synthesized netlist from the configuration unit
        into the correlator went from 25 cells and 4.95 ns to 13 cells and
-       2.38 ns, and the worst path overall moved into the LMS (+0.77 ns). The
-       routed layout has not been rebuilt with the change. The change was
+       2.38 ns, and the worst path overall moved into the LMS (+0.77 ns). In
+       the clean runs of commits f613a39 and c031528 no path from the configuration
+       unit into the correlator is among the worst (runs/outline_closure.rst).
+       The change was
        read against the specification and the interface, and the old and new
        configuration units, simulated side by side for N_HYP 4 to 12 at both
        values of ``SYM_CYCLES``, matched at every port through early and late

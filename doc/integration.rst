@@ -41,3 +41,173 @@ Clock, reset and test
   from the mean clock arrival at the block's registers.
 * ``scan_en`` high opens every clock gate and selects scan shift. The eight
   chains run from ``scan_in[i]`` to ``scan_out[i]``.
+
+Hand-off views
+--------------
+
+Each level is handed off as one set of views, written by ``make LEVEL=mrc_asap7
+handoff`` or ``make LEVEL=mrc_ihp handoff`` into ``handoff/`` of the level's
+build folder. On ASAP7 they come from the leakage ECO's database
+(``7_leakage.odb``), and on IHP from the final stage (``6_final.odb``), which
+has no Vt choice and therefore no ECO.
+
+=================  ============================  ==========================================================
+View               File                          Written by
+=================  ============================  ==========================================================
+Layout             ``chiavari_mrc.gds``          KLayout, from the stage's DEF and the kit's cell GDS
+Abstract           ``chiavari_mrc.lef``          ``write_abstract_lef`` on the hand-off database
+Timing model       ``chiavari_mrc_CORNER.lib``   ``write_timing_model``, one session per sign-off corner
+Netlist            ``chiavari_mrc.v``            the stage's netlist, without taps, fill and decap cells
+Parasitics         ``chiavari_mrc_CORNER.spef``  sign-off's extraction of the hand-off database
+Constraints        ``chiavari_mrc_MODE.sdc``     ``write_sdc`` after reading each mode of the level's SDC
+Vt mix (ASAP7)     ``chiavari_mrc_vt_mix.txt``   ``scripts/vt_report.py``, before and after the ECO
+Sign-off report    ``signoff_report.json``       the sign-off run of the hand-off database
+Checksums          ``SHA256SUMS``                ``sha256sum`` over every file above
+=================  ============================  ==========================================================
+
+The corners are sign-off's own: SS, TT and FF on ASAP7, and slow_1p08V_125C,
+typ_1p20V_25C and fast_1p32V_m40C on IHP.
+
+* Views are written only from the very database that sign-off copied into
+  its own folder and judged, so a rebuilt layout must be signed off again
+  first. ASAP7 takes the run of ``make signoff-leakage``, and IHP that of
+  ``make signoff``. The sign-off report goes with the views, whatever its
+  verdict.
+* The SDC and the timing models are in the units of the kit's Liberty files
+  (ps on ASAP7, ns on IHP).
+* The timing models describe the ``func`` mode. Each is written in a session
+  that has only its own corner loaded, from the ``func`` constraints without
+  the driving cell on ``clk``, because ``write_timing_model`` would otherwise
+  add that cell's delay to every arc. Scan shift is timed from the netlist,
+  the SPEF and the ``shift`` constraints.
+* The abstract LEF is held to the Ports table of the interface page by
+  ``scripts/check_lef_pins.py`` (name, direction, edge and layer), and the
+  target fails on any difference.
+
+Pins
+----
+
+Every signal pin lies on the edge that the interface page gives. The west and
+east edges use the horizontal pin layer, and the south edge the vertical one.
+The north edge has no signal pin.
+
+=====  ===================================================  =====  ======
+Edge   Ports                                                ASAP7  IHP
+=====  ===================================================  =====  ======
+south  ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        M5     Metal2
+       ``scan_out``
+west   ``s_axis_*``                                         M4     Metal3
+east   ``m_axis_*``                                         M4     Metal3
+=====  ===================================================  =====  ======
+
+Power
+-----
+
+The block has one supply, with the pins ``VDD`` and ``VSS`` on its top straps
+(M9 on ASAP7, TopMetal1 on IHP), which run north to south across the die to
+both edges. The chip's straps of the same layer and pitch must continue
+across the north and south edges and join the block's there, so that each
+strap is fed at both ends. The specification's Power grid section gives the
+straps and the feed points, which the sign-off configuration of each level
+lists under ``[power]``.
+
+* Signals use M2 to M7 on ASAP7. M8 carries the block's lower supply straps
+  (0.1 um, two per 2.16 um) and M9 its top straps, and the abstract LEF
+  obstructs both. On IHP signals use Metal2 to Metal5, Metal5 also carries
+  the lower supply straps (1.46 um, two per 75.6 um), TopMetal1 the top
+  straps, and TopMetal2 is left to the chip.
+* The feed points that sign-off uses lie 1 um inside each end of every top
+  strap: 22 on each rail on ASAP7 (M9) and 34 on each rail on IHP
+  (TopMetal1).
+* The block takes 3% of the supply per rail of the chip's static IR-drop
+  budget, measured from its feed points. The chip's grid must deliver the
+  supply to those points within the rest of the budget.
+
+=====  ===================  ===================  ==============================================
+Level  Static drop, VDD     Static drop, VSS     Run
+=====  ===================  ===================  ==============================================
+ASAP7  1.780% (12.5 mV)     1.789% (12.5 mV)     clean ``make -j2 signoff`` of commit c031528
+IHP    0.438% (5.25 mV)     0.430% (5.16 mV)     clean ``make -j2 signoff`` of commit c031528
+=====  ===================  ===================  ==============================================
+
+Modes
+-----
+
+=====  ===========  ===========  ==============  ==============================
+Mode   ASAP7 clock  IHP clock    ``scan_en``     Use
+=====  ===========  ===========  ==============  ==============================
+func   1.111 ns     5.464 ns     held at 0       normal operation
+shift  10 ns        40 ns        free            scan shift through the chains
+=====  ===========  ===========  ==============  ==============================
+
+Each mode has its own SDC among the views. The port budgets of both modes are
+counted from the mean clock arrival at the block's registers, and the SDC
+names the register closest to that mean as the reference pin of every input
+and output delay. The level's SDC also has a ``flow`` mode, which only the
+implementation uses and which is not handed off.
+
+The chip's clock tree must treat ``clk`` as a sink whose registers lie behind
+the block's own tree. Its insertion delay from the port to the mean register
+is given below.
+
+=====  ========  ========  ========  ====================================================
+Level  slow      typical   fast      Run
+=====  ========  ========  ========  ====================================================
+ASAP7  0.344 ns  0.240 ns  0.181 ns  clean ``make -j2 signoff`` of commit c031528
+IHP    1.644 ns  1.045 ns  0.702 ns  clean ``make -j2 signoff`` of commit c031528
+=====  ========  ========  ========  ====================================================
+
+``rst_n`` is timed like any other input in both modes and is registered once
+inside the block before it resets the logic, so the chip's reset controller
+needs no release timing of its own beyond the input budget.
+
+Vt mix (ASAP7)
+--------------
+
+ASAP7 is built from RVT cells, and LVT and SLVT are released only to setup
+repair after the clock tree. The leakage ECO (``make LEVEL=mrc_asap7
+leakage``) then takes the closed layout and moves every cell that the slack
+allows one Vt step slower, SLVT to LVT and LVT to RVT, to a master of the same
+footprint and pins. Cells are swapped in batches, most slack first. After
+each batch both modes are timed with sign-off's extraction at every corner
+(setup and hold), and a swap that lies on a path that now fails is undone.
+Clock tree cells and physical cells keep their masters, and no wire is
+changed.
+
+* The Vt mix must hold RVT at 35% of cells or more and SLVT at 25% or less.
+  ``scripts/vt_report.py`` reports the mix before and after the ECO (cells,
+  cell area and Liberty leakage at SS and TT), and the make target fails when
+  the ECO's netlist misses either limit.
+* The ECO reads sign-off's SPEF only when sign-off's copy of the closed
+  layout is that very database. Otherwise it falls back to the final stage's
+  own extraction, and its timing report says so.
+* ``signoff/mrc_asap7_leakage.toml`` signs off the ECO's database with the
+  limits of the closed layout, a ``[frozen]`` table against
+  ``6_final.odb`` (ports, logic, pins, pin order, outline, placement, clock
+  tree and every routing and cut layer) and a leakage goal at the closed
+  layout's figure.
+
+The closed ASAP7 layout holds RVT cells only, although LVT and SLVT are
+released to setup repair after the tree. The ECO therefore swapped no cell, and
+its database equals the closed one byte for byte. The Vt-mix report of the
+clean ``make -j2 signoff`` of commit c031528 (``chiavari_mrc_vt_mix.txt``
+among the views) reads:
+
+==============  =====  ======  ======  =========  ============  ==========
+Netlist         Vt     Cells   Share   Area um2   Leakage SS    Leakage TT
+==============  =====  ======  ======  =========  ============  ==========
+closed layout   RVT    49,830  100%    6,647.2    118,286.5 nW  8,560.0 nW
+closed layout   LVT    0       0%      0          0             0
+closed layout   SLVT   0       0%      0          0             0
+after the ECO   RVT    49,830  100%    6,647.2    118,286.5 nW  8,560.0 nW
+after the ECO   LVT    0       0%      0          0             0
+after the ECO   SLVT   0       0%      0          0             0
+==============  =====  ======  ======  =========  ============  ==========
+
+Leakage there is the Liberty average of each cell, so it differs from
+sign-off's ``leakage_power_mw`` (0.0063189 mW for both databases), which
+weighs the states by the workload. The ECO's sign-off passed every check
+except the frozen one, which refuses to compare a layout with itself; that
+row stands in the pending list as a fault of the command, and ``make
+signoff-leakage`` compares the two databases instead. The ECO's leakage goal
+is the closed layout's figure, since no cell is faster than RVT.

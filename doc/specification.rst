@@ -343,6 +343,18 @@ The modes are ``func`` and ``shift``. In ``func`` the SDC holds ``scan_en`` at
 runs at the shift period. The flow's own SDC leaves ``scan_en`` free, so that
 hold repair sees the paths from Q to scan input.
 
+The clock tree is built by TritonCTS from the clock pin at the south edge,
+with each clock gate as the root of its branch and the branches balanced
+against the ungated one. ASAP7 uses the tool's defaults for cluster size and
+buffer distance, with BUFx4 to BUFx12 and dummy loads. IHP's die is eleven
+times wider than ASAP7's and its branches spread over it, so its tree puts a
+buffer every 300 um, buf_8 at the leaves, clusters of 8 sinks (the Liberty
+fanout limit of its clock buffers) and no dummy loads; buffers every 100 um
+with buf_16 leaves and dummy loads took 2.2 ns of insertion and half of the
+block's power (the record of the closure at the frozen outline). The IHP ECO
+splits a clock buffer that drives more than 8 loads into two of the same
+cell on the same input net, so that both halves keep the branch's depth.
+
 Full scan uses 8 chains balanced to within one flop, stitched in placement
 order. The chains of ASAP7's scan flops invert, and the scan shift simulation
 accounts for it.
@@ -358,54 +370,44 @@ with the handshake at mid-height. The LLR pins are on the east edge with lane
 places the pins from the port table of the interface page, so the two stay in
 step.
 
-The core is sized from the synthesized cell area A, the exact area that the
-scan swap adds (S) and a growth factor g for the clock tree, the repair
-buffers and the taps, at the final utilization of 62%::
-
-    core area = (A + S) g / 0.62,    width / height = 1.2
-
-======================  ==================  =====================
-Quantity                mrc_asap7           mrc_ihp
-======================  ==================  =====================
-A (synthesis)           6,178 um2           704,045 um2
-S (scan swap)           331 um2             63,635 um2
-g (tree, repair, taps)  1.15                1.18
-Core                    120.6 x 100.2 um    1,327.7 x 1,103.8 um
-Core margin             1.08 um             7.56 um
-Die                     122.8 x 102.3 um    1,342.8 x 1,118.9 um
-Utilization after scan  53.9%               52.4%
-======================  ==================  =====================
-
-The figures come from the placement run on commit 1e5b2e0 and are recomputed
-by the floorplan stage from each synthesis.
-
-The routed layouts of the sign-off runs (ASAP7 on commit daee6bc, IHP on
-commit e5b2a06, built from a clean ``make signoff`` of commit e4038eb) give
-the final standard-cell area, fill and decap aside
-(``scripts/area_breakdown.py``, ``build/LEVEL/reports/6_final_area.txt``),
-and the 1.2:1 outline that holds it at 62%. These outlines are the ones to
-freeze, since the present cores hold the cells at 55.7% and 60.0%, and the
-die of an unfrozen outline moves with each synthesis.
+The outline is frozen at 62% of the final standard cells, fill and decap
+aside, with a 1.2:1 die. It was taken from the routed layouts of the clean
+``make signoff`` of commit e4038eb (``scripts/area_breakdown.py``), whose
+cores held the cells at 55.7% and 60.0%. IHP's outline was taken again once
+the clock tree had been rebuilt with buffers every 300 um and buf_8 leaves,
+which removed about 27,000 um2 of clock cells, from the cell area that global
+route reached on that tree (about 848,000 um2). The level settings give the die
+as ``DIE_SIZE``.
 
 =========================  ====================  =========================
 Quantity                   mrc_asap7             mrc_ihp
 =========================  ====================  =========================
-Logic                      6,282.6 um2           757,564.6 um2
-Clock tree                 170.0 um2             55,477.1 um2
-Repair buffers             200.5 um2             53,265.3 um2
-Scan port buffers, ties    4.3 um2               6,248.8 um2
-Taps, antenna diodes       43.3 um2              206.8 um2
-Standard cells             6,700.6 um2           872,762.7 um2
-Core at 62%                113.88 x 94.90 um     1,299.70 x 1,083.08 um
-Die at 62%                 116.04 x 97.06 um     1,314.82 x 1,098.20 um
-Die area at 62%            11,263.1 um2          1,443,938.0 um2
+Cells taken for 62%        6,700.6 um2           about 848,000 um2
+Core                       113.83 x 94.77 um     1,283.04 x 1,065.96 um
+Core margin                1.08 um               7.56 um
+Die                        116.04 x 97.06 um     1,298.20 x 1,081.10 um
+Die area                   11,262.8 um2          1,403,484.0 um2
+Locked die area, at most   11,264 um2            1,443,940 um2
 =========================  ====================  =========================
+
+The targets script holds the final utilization to 61 to 63%. The clean
+rebuild of commit f613a39 grew the cells from global placement to the final
+database by 4.2% on ASAP7 (59.5% to 62.0%) and by 6.2% on IHP (58.2% to
+61.8%), the tree, its repair and the repair at global route making up most of
+it. The placement window of the script, which CI applies to the global
+placement, is 62% divided by that growth, 1% either way: 58.5 to 60.5% on
+ASAP7 and 57.4 to 59.4% on IHP. The clean run of commit c031528 gave the
+same figures at global placement and on the final databases.
 
 The placer puts the correlator beside the west sample pins and the decision
 loop (combiner, demapper and LMS) in the centre and east, with the output
-stage at the east edge. No region guide is used yet. The configuration unit
-spreads across the block, because its control signals reach every unit, so
-signals from it are registered next to their loads.
+stage at the east edge. Each derotator is placed as two parts: its phase
+tracking sits by the LMS, which updates it, and its rotation by the sample
+history, which it reads. Fences that held each derotator in one piece
+between the history and the combiner cost 0.7 ns of WNS and 4.5% of wire
+length at global placement, so no region guide is used. The configuration
+unit lies mostly along the south edge, by the clock pin and the clock gates.
+Its control signals reach every unit, so they leave it from registers.
 
 The compares of the sample count are registered as flags one cycle ahead,
 from the next count (``sample_following``). The flags mark the last search
@@ -420,27 +422,60 @@ H + 2N >= N_HYP.
 Power grid
 ~~~~~~~~~~
 
-On ASAP7 the cell rails on M1 and M2 are joined by via stacks of two cuts a
-level to straps on M9 of 0.8 um at a 10.8 um pitch, which run to the die edge
-and carry the block pins. Signals are routed on M2 to M7. An M8 mesh was tried
-and dropped, because its via arrays collided with the stacks (V8 spacing) and
-it lowered the drop only from 2.26% to 2.05% on the first routed layout.
+Each level has a single pdngen grid: the cell rails, straps on two layers, and
+via stacks from the rails to the top straps. TopMetal2 is left to the chip on
+IHP.
 
-On IHP the Metal1 rails are joined by via stacks to TopMetal1 straps of 2.2 um
-at a 75.6 um pitch, with the block pins on TopMetal1. Signals are routed on
-Metal2 to Metal5, and TopMetal2 is left to the chip. The plan's Metal5 straps
-are left out: built as a second pdngen grid they crossed the rail stacks of
-the other net and shorted to them, in one grid with the rails pdngen stops on
-channels it cannot repair, and without them the first routed layout's static
-drop was 0.53% of the 3% allowed.
+=======================  ==============================  ================================
+Layer                    mrc_asap7                       mrc_ihp
+=======================  ==============================  ================================
+Rails (row height)       M1 and M2, 0.018 um (0.27 um)   Metal1, 0.44 um (3.78 um)
+Lower straps             M8, 0.1 um, pitch 2.16 um       Metal5, 1.46 um, pitch 75.6 um
+Top straps, block pins   M9, 0.8 um, pitch 10.8 um       TopMetal1, 2.2 um, pitch 75.6 um
+Signal layers            M2 to M7                        Metal2 to Metal5
+=======================  ==============================  ================================
 
-The chip's grid meets the block on the top supply straps. The chip's straps of
-the same layer and pitch continue across the north and south edges and join
-the block's straps there, so each strap is fed at both ends. Sign-off is given
-one feed point 1 um inside each end of every top strap, on M9 for ASAP7 (22 a
-rail) and on TopMetal1 for IHP (36 a rail), and judges the static drop of each
-rail against 3%. The points are written into the sign-off configuration by a
-script from the floorplan database.
+A pitch holds one VDD and one VSS strap. Every rail is joined to each top strap
+of its net by a via stack at the crossing. The lower straps run parallel to
+the rails and cross the top straps, and each crossing of one net gets a via
+array. On ASAP7 the stacks hold two cuts a level at a 0.114 um cut pitch, so
+that they block few M3 to M7 tracks, and the M8 arrays (seven V8 cuts) keep
+the same cut pitch. On IHP a Metal5 crossing has two TopVia1 cuts. The M9
+straps run to the die edge, and the M8 straps end at the outermost M9 strap of
+their net.
+
+The lower straps are joined to the top straps only. pdngen makes no via
+between parallel shapes, so the rails reach the grid through the stacks to
+the top straps, and the lower straps add paths between the crossings of the
+top straps rather than feeding the rails.
+
+The lower straps lie midway between two rails, half a row off both. A strap
+laid over a rail leaves that rail and the rails of the other net next to it
+without stacks, and pdngen then stops on a channel that it cannot repair
+(PDN-0179). We saw this on both levels. The widths follow from the gap between
+the stack pads on the strap layer:
+
+* ASAP7: the M8 pads of the stacks are 0.04 um tall on rails 0.27 um apart,
+  which leaves 0.23 um. A 0.1 um strap keeps 65 nm to the pads on either side,
+  above the 40 to 60 nm M8 spacings of the deck. The V8 cuts of an array sit
+  0.135 um from the nearest row of stack cuts, so V8 keeps 95 nm where the
+  deck asks for 57 nm. VDD and VSS straps alternate every four rows (1.08 um)
+  and take 9% of M8.
+* IHP: the Metal5 pads are 0.62 um tall on rails 3.78 um apart, which leaves
+  3.16 um. A 1.46 um strap keeps 0.85 um to the pads. One VDD and one VSS
+  strap, 37.8 um apart, sit in each 75.6 um (20 rows, the TopMetal1 pitch).
+
+Metal5 also carries signals. Its straps take 2.92 um of every 75.6 um, which
+is 3.9% of the layer, and global route finds 4.0% less Metal5 capacity than
+without them. M8 and M9 carry no signals.
+
+The chip's grid meets the block on the top straps. The chip's straps of the
+same layer and pitch continue across the north and south edges and join the
+block's straps there, so each strap is fed at both ends. Sign-off is given one
+feed point 1 um inside each end of every top strap, on M9 for ASAP7 (22 on
+each rail) and on TopMetal1 for IHP (34 on each rail), and judges the static
+drop of each rail against 3%. The points are written into the sign-off
+configuration by a script from the floorplan database.
 
 Timing sign-off
 ~~~~~~~~~~~~~~~

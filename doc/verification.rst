@@ -162,8 +162,11 @@ The decision sweep now catches the correlator's ``s4_valid`` without its reset
 is still caught by the payload sweep, because the extra error term that it
 leaves hangs the packet after the cut.
 
-Three mutants survive on both levels (numbers as in that run's draw). We
-consider all three equivalent for every legal input:
+Three mutants survive on both levels (numbers as in that run's draw). The
+clean run of commit c031528, on the final RTL, drew the same mutants, caught
+28 of 30 and 19 of 20 control mutants on both levels, and left the same three
+survivors, with 99.2% of lines and 97.8% of branches covered. We consider all
+three equivalent for every legal input:
 
 * 25, ``searching`` reset to 1 in the correlator. The correlator reads it only
   together with ``corr_valid``, which is high only in the search, and every
@@ -203,13 +206,12 @@ run fails at the first reset.
 Gate level and scan shift
 -------------------------
 
-The full signoff run of commit 4003245 runs every testbench run on the
-synthesized and on the final netlist of each level, from three random starts
-and from all ones (the gatesim check), with cells from Liberty and no delays.
-Its results are in the table of targets in the README. With the present
-testbench the gatesim check passes on both levels (24 of 24 items, C3 and the
-decision sweep included), on the netlists of the current sign-off databases,
-which were built before R9.
+Every full signoff run runs each testbench run on the synthesized and on the
+final netlist of each level, from three random starts and from all ones (the
+gatesim check), with cells from Liberty and no delays. In the clean run of
+commit c031528 the gatesim check passed on both levels (24 of 24 items, C3
+and the decision sweep included), on the netlists of the layouts that were
+signed off.
 
 ``scripts/scan_shift.py`` shifts every chain of the final netlist in Icarus,
 with every cell of the netlist and the kits' cell models: all zeros, a walking
@@ -220,13 +222,31 @@ chain count or length that disagrees with the report. It was seen to fail on a
 netlist with one flop skipped in a chain, with a chain link left open, with two
 ``scan_out`` bits swapped, and on a wrong report.
 
-=========  ===========  ==========  ================  ========
-Level      Chains       Flops       Cycles compared   Result
-=========  ===========  ==========  ================  ========
-mrc_asap7  8 x 568      4,544       2,937 a chain     pass
-mrc_ihp    8 x 548      4,384       2,837 a chain     pass
-=========  ===========  ==========  ================  ========
+=========  ==============  ==========  ================  ========
+Level      Chains          Flops       Cycles compared   Result
+=========  ==============  ==========  ================  ========
+mrc_asap7  8 of 565, 566   4,523       2,927 to 2,928    pass
+mrc_ihp    8 of 545, 546   4,363       2,827 to 2,828    pass
+=========  ==============  ==========  ================  ========
 
-The simulation has no delays, so it checks the chains' logic and wiring, and
-shift timing is left to the signoff run's shift mode. The ASAP7 chains hold
-568 inversions each (every SDFH flop has only QN), an even count.
+The figures are from the clean run of commit c031528. The simulation has no
+delays, so it checks the chains' logic and wiring, and shift timing is left to
+the signoff run's shift mode. Every ASAP7 scan flop (SDFH) has only QN, so a
+chain of 565 flops inverts its data and one of 566 does not, as the chain
+report's inversion count says.
+
+Checks of the hand-off views
+----------------------------
+
+``scripts/check_lef_pins.py`` holds the abstract LEF's signal pins to the
+Ports table of the interface page: name, direction, edge and layer. It passed
+on both levels' LEFs in the clean run of commit c031528 (103 of 103 pins).
+On copies of IHP's LEF it failed, exit status 1, on each of four faults: a
+pin turned from INPUT to OUTPUT, a pin moved from Metal3 to Metal4, a pin
+moved from the west edge to the north edge, and a pin removed.
+
+``scripts/vt_report.py`` writes the Vt mix of the closed and the ECO netlists
+and fails when the ECO's netlist has RVT under 35% or SLVT over 25% of its
+cells. It passed on the clean run's netlists (100% RVT), and failed, exit
+status 1, on a copy of the final ASAP7 netlist with every RVT cell renamed to
+its SLVT twin (0% RVT, 100% SLVT).

@@ -116,12 +116,12 @@ the command and the project's own checks; it took 2 h 24 min (03:23 to
 05:47). The lock check had nothing to compare in that clone's folder (N/A);
 every other check ran. Stage times in seconds:
 
-=========  =====  =====  ====  =====  ====  ======  =====  ====  =====
-Level      synth  gpl    dpl   4_cts  grt   route   rc     eco   final
-=========  =====  =====  ====  =====  ====  ======  =====  ====  =====
-mrc_asap7  172    646    125   366    135   2,598   47     1,253 226
-mrc_ihp    153    471    93    1,079  143   3,998   47     892   148
-=========  =====  =====  ====  =====  ====  ======  =====  ====  =====
+=========  =====  =====  ====  =====  ====  ======  =====  =====  =====
+Level      synth  gpl    dpl   4_cts  grt   route   rc     eco    final
+=========  =====  =====  ====  =====  ====  ======  =====  =====  =====
+mrc_asap7  172    646    125   366    135   2,598   47     1,253  226
+mrc_ihp    153    471    93    1,079  143   3,998   47     892    148
+=========  =====  =====  ====  =====  ====  ======  =====  =====  =====
 
 Verdicts (``build/signoff/summary.txt`` of that run):
 

@@ -8,25 +8,36 @@ ties. Utilization is after detailed placement unless a note says otherwise.
 The sign-off rows are signoff's own figures on the routed layout, with hold at
 the worst corner and mode.
 
-=====================  =========  ======  ========  ===========  ============  ====  ========  ===========  ======  ======  ===========
-Run                    Commit     Level   Stage     WNS          TNS           Hold  Overflow  Cell area    Util.   Cells   Vt mix
-=====================  =========  ======  ========  ===========  ============  ====  ========  ===========  ======  ======  ===========
-trial synthesis        e30b1c4    both    1_synth   --           --            --    --        --           --      [2]     --
-first placement        8235e30    ihp     3_4_dpl   -1.709 ns    -98.0 ns      --    --        691,061 um2  --      48,850  --
-first placement        8235e30    asap7   3_4_dpl   -837 ps [1]  -1,065 ns     --    --        6,133 um2    --      46,975  100% RVT
-placed timing fixed    e7e192e    ihp     3_4_dpl   -0.140 ns    -0.300 ns     --    --        713,935 um2  55.6%   49,817  --
-placed timing fixed    e7e192e    asap7   3_4_dpl   +32.2 ps     0             --    --        6,292 um2    54.2%   48,324  100% RVT
-Icarus rewrite         6946687    ihp     3_4_dpl   -0.323 ns    -7.39 ns      --    --        716,530 um2  --      49,999  --
-Icarus rewrite         6946687    asap7   3_4_dpl   -7.3 ps      -67.8 ps      --    --        6,294 um2    --      48,205  100% RVT
-setup repair           1e5b2e0    ihp     3_4_dpl   -0.049 ns    -0.321 ns     --    --        716,530 um2  55.7%   49,999  --
-setup repair           1e5b2e0    asap7   3_4_dpl   +25.6 ps     0             --    --        6,294 um2    54.2%   48,205  100% RVT
-first tree and route   [3]        ihp     5_1_grt   -0.510 ns    -80.6 ns      +48   0         --           59.3%   49,999  --
-first tree and route   [3]        asap7   5_1_grt   -28 ps       -1.55 ns      0     0         --           55.6%   48,205  100% RVT
-sign-off [4]           4003245    ihp     6_final   -0.197 ns    -5.88 ns      +33   0         867,191 um2  59.2%   50,875  --
-sign-off [4]           4003245    asap7   6_final   +5.9 ps      0             +2    0         6,731 um2    55.7%   49,927  6 SLVT
-sign-off, rebuilt [5]  e5b2a06    ihp     6_final   -0.305 ns    -21.9 ns      +32   0         872,763 um2  60.0%   50,719  --
-sign-off, rebuilt [5]  daee6bc    asap7   6_final   +11.7 ps     0             +5    0         6,701 um2    55.7%   49,631  7 SLVT
-=====================  =========  ======  ========  ===========  ============  ====  ========  ===========  ======  ======  ===========
+=====================  =========  ======  =========  ===========  ============  ====  ========  ===========  ======  ======  ===========
+Run                    Commit     Level   Stage      WNS          TNS           Hold  Overflow  Cell area    Util.   Cells   Vt mix
+=====================  =========  ======  =========  ===========  ============  ====  ========  ===========  ======  ======  ===========
+trial synthesis        e30b1c4    both    1_synth    --           --            --    --        --           --      [2]     --
+first placement        8235e30    ihp     3_4_dpl    -1.709 ns    -98.0 ns      --    --        691,061 um2  --      48,850  --
+first placement        8235e30    asap7   3_4_dpl    -837 ps [1]  -1,065 ns     --    --        6,133 um2    --      46,975  100% RVT
+placed timing fixed    e7e192e    ihp     3_4_dpl    -0.140 ns    -0.300 ns     --    --        713,935 um2  55.6%   49,817  --
+placed timing fixed    e7e192e    asap7   3_4_dpl    +32.2 ps     0             --    --        6,292 um2    54.2%   48,324  100% RVT
+Icarus rewrite         6946687    ihp     3_4_dpl    -0.323 ns    -7.39 ns      --    --        716,530 um2  --      49,999  --
+Icarus rewrite         6946687    asap7   3_4_dpl    -7.3 ps      -67.8 ps      --    --        6,294 um2    --      48,205  100% RVT
+setup repair           1e5b2e0    ihp     3_4_dpl    -0.049 ns    -0.321 ns     --    --        716,530 um2  55.7%   49,999  --
+setup repair           1e5b2e0    asap7   3_4_dpl    +25.6 ps     0             --    --        6,294 um2    54.2%   48,205  100% RVT
+first tree and route   [3]        ihp     5_1_grt    -0.510 ns    -80.6 ns      +48   0         --           59.3%   49,999  --
+first tree and route   [3]        asap7   5_1_grt    -28 ps       -1.55 ns      0     0         --           55.6%   48,205  100% RVT
+sign-off [4]           4003245    ihp     6_final    -0.197 ns    -5.88 ns      +33   0         867,191 um2  59.2%   50,875  --
+sign-off [4]           4003245    asap7   6_final    +5.9 ps      0             +2    0         6,731 um2    55.7%   49,927  6 SLVT
+sign-off, rebuilt [5]  e5b2a06    ihp     6_final    -0.305 ns    -21.9 ns      +32   0         872,763 um2  60.0%   50,719  --
+sign-off, rebuilt [5]  daee6bc    asap7   6_final    +11.7 ps     0             +5    0         6,701 um2    55.7%   49,631  7 SLVT
+IHP tree [6]           c77f77e    ihp     4_cts      -0.147 ns    -0.64 ns      --    --        --           60.2%   --      --
+IHP tree, stock [6]    --         ihp     4_cts      -0.231 ns    -4.72 ns      --    --        --           62.1%   --      --
+repair at GRT [6]      e8efc90    ihp     5_1_grt    -0.551 ns    -35.8 ns      --    0         850,337 um2  --      --      --
+no repair at GRT [6]   c77f77e    ihp     5_1_grt    -0.620 ns    -49.9 ns      --    0         845,142 um2  --      --      --
+derotator fences [6]   --         ihp     3_2_gpl    -1.011 ns    -49.9 ns      --    --        --           --      --      --
+no fences [6]          --         ihp     3_2_gpl    -0.310 ns    -20.7 ns      --    --        --           --      --      --
+clean rebuild [7]      f613a39    ihp     6_final    -0.015 ns    -0.028 ns     +61   0         844,416 um2  61.8%   50,592  --
+clean rebuild [7]      f613a39    asap7   6_final    +11.3 ps     0             +5    0         6,688 um2    62.0%   49,570  100% RVT
+clean run [8]          c031528    ihp     6_final    +0.154 ns    0             +61   0         844,449 um2  61.8%   50,592  --
+clean run [8]          c031528    asap7   6_final    +7.0 ps      0             +5    0         6,688 um2    62.0%   49,570  100% RVT
+leakage ECO [8]        c031528    asap7   7_leakage  +7.0 ps      0             +5    0         6,688 um2    62.0%   49,570  100% RVT
+=====================  =========  ======  =========  ===========  ============  ====  ========  ===========  ======  ======  ===========
 
 [1] The first ASAP7 placement timed the flow mode, in which every path from
 ``scan_en`` was held to the functional period. Its func-mode WNS was about
@@ -45,6 +56,25 @@ signoff THREADS=8``, then the ECO, final stage and sign-off redone on the
 commit named, with ``--record`` (closure.rst, signoff.rst). Cell area is the
 standard-cell area of ``scripts/area_breakdown.py``; cells are signoff's
 synthesized count.
+
+[6] Engineering runs at the frozen outline (outline_closure.rst), at 4 to 6
+threads in scratch build folders; the tree rows are the tree stage on one
+placement, the global-route rows one tree with and without the repair of
+commit e8efc90 (cell area there is the placed cells' area), and the fence
+rows global placement (HPWL 1.636e6 um with fences, 1.566e6 um without).
+The fences were never committed.
+
+[7] ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of
+commit f613a39 with an empty HOME. IHP failed setup at the slow corner (2
+endpoints) and the fanout of one clock buffer; the ECO of commit e895fd8,
+rerun on that build, cleared both (outline_closure.rst). The build was lost
+with its machine before its figures were committed; the clean run of the
+next row replaces it.
+
+[8] ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of
+commit c031528 with an empty HOME, both levels from synthesis to sign-off
+and hand-off views: SIGNOFF PASS on both (signoff.rst). The leakage ECO
+swapped no cell, and its database equals the closed one.
 
 [2] 40,713 to 47,642 on ASAP7 and 42,577 to 49,691 on IHP over N_HYP = 4, 8
 and 12 (trial_synthesis.rst).

@@ -1,79 +1,108 @@
 Full sign-off on the routed layouts
 ===================================
 
-``make -j2 signoff THREADS=8`` first ran on a fresh clone of commit e4038eb
-with no build folder, and built both levels side by side from synthesis to
-GDS (runs/closure.rst). The figures below come from the next run, on the same
-build, after the ECO and the feed points had changed: ``make signoff`` with
-``SIGNOFF_FLAGS=--record`` for ASAP7 on commit daee6bc and for IHP on commit
-e5b2a06 (which changed only IHP's ECO setting), each redoing the ECO, the
-final stage, the GDS and every check (``runs/signoff.csv``,
-``build/signoff/summary.txt``). ASAP7's figures equal those of the clean
-rebuild. IHP's ECO repairs hold only, as on the clean rebuild, and its final
-layout reads as that one did.
+``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a fresh clone of
+commit c031528 with an empty HOME and no build folder. It built both levels
+side by side from synthesis to GDS (1 h 40 min), judged each with the
+``signoff`` command and the project's own checks, built ASAP7's leakage ECO,
+judged it, and wrote both levels' hand-off views. The figures below are from
+that run (``runs/signoff.csv``, ``build/signoff/summary.txt``). The same
+clone, pulled to commit 7bbd05e (the leakage ECO's row in
+``signoff/pending``), then ran ``make -j2 signoff THREADS=8`` again, which
+redid only the sign-off runs, the leakage ECO and the hand-off views.
 
-Verdicts: mrc_asap7 SIGNOFF PASS (27 checks passed, lock among them).
-mrc_ihp SIGNOFF OPEN (27 passed, setup at the slow corner open and listed in
-``signoff/pending``). The scan shift simulation, the four-state check and the
-targets script pass on both final databases.
+Verdicts of the clean run:
+
+=================  ====================================================  =========================
+Configuration      signoff                                               Own checks
+=================  ====================================================  =========================
+mrc_asap7          SIGNOFF PASS, 26 passed                               scan shift, four-state,
+                                                                         targets, hand-off: pass
+mrc_ihp            SIGNOFF PASS, 27 passed                               scan shift, four-state,
+                                                                         targets, hand-off: pass
+mrc_asap7_leakage  SIGNOFF FAIL, 26 passed, frozen stopped (see below)   Vt mix: pass
+=================  ====================================================  =========================
+
+The lock check was not applicable in the clone, which has no locked limits
+beside it.
 
 Timing
 ------
 
 Slack in ns, extracted afresh by sign-off, with the slow corner at maximum
-and the fast one at minimum RC.
+and the fast one at minimum RC (IHP: the nominal rules' capacitance times
+1.12 and 0.88).
 
 ==========================  ==========================  ==========================
 Mode and check              mrc_asap7 (SS / TT / FF)    mrc_ihp (slow / typ / fast)
 ==========================  ==========================  ==========================
-func setup                  +0.012 / +0.300 / +0.373    -0.305 / +1.443 / +1.964
-func hold                   +0.006 / +0.006 / +0.005    +0.184 / +0.093 / +0.032
-shift setup                 +4.775 / +5.044 / +5.199    +17.37 / +20.00 / +21.05
-shift hold                  +0.006 / +0.006 / +0.005    +0.184 / +0.093 / +0.032
-Clock latency, skew         0.341, 0.034                2.169, 0.296
+func setup                  +0.007 / +0.284 / +0.356    +0.154 / +1.372 / +1.914
+func hold                   +0.015 / +0.013 / +0.005    +0.208 / +0.126 / +0.061
+shift setup                 +4.685 / +4.960 / +5.117    +17.07 / +19.89 / +21.14
+shift hold                  +0.015 / +0.013 / +0.005    +0.208 / +0.126 / +0.061
+Clock latency, skew         0.344, 0.045                1.644, 0.304
 ==========================  ==========================  ==========================
 
-The worst IHP path runs from the configuration unit's sample counter through
-its comparison into the correlator's read sequence, 26 cells. The capture
-flop sits behind the correlator's clock gate, whose branch reaches it at
-2.044 ns against 2.307 ns at the launch flop::
+The ASAP7 worst setup path runs through the decision loop, from the LMS
+weight register into the combiner's product, both behind the loop's clock
+gate (14 cells between the flops)::
 
-    u_config.sample_index[4]/CLK (sg13g2_sdfrbpq_2)            2.3072 ^
-    u_config.sample_index[4]/Q                        0.3927   2.6999 ^
-    u_config.g127/Y (sg13g2_nand4_1)                  0.2369   3.0982 v
+    u_lms.d[43]/CLK (SDFHx1_ASAP7_75t_R)                        0.3717 ^
+    u_lms.d[43]/QN (SDFHx1_ASAP7_75t_R)               0.1236    0.4953 v
+    place2817/Y (BUFx6f_ASAP7_75t_R)                  0.0614    0.5566 v
     ...
-    u_config.g187/X (sg13g2_and2_2)                   0.2523   5.4422 ^
-    ...
-    u_correlator.issue_hyp[1]/D (sg13g2_sdfrbpq_1)             7.2858 v
-    clkbuf_leaf_46_correlator_clk/X (sg13g2_buf_16)            7.5065 ^
-    clock uncertainty                                -0.1650   7.3427
-    library setup time                               -0.3619   6.9809
-    slack (VIOLATED)                                          -0.3049
+    u_combiner.g5542/Y (XOR2x2_ASAP7_75t_R)           0.0513    1.3861 ^
+    u_combiner.yi_cut[139]/D (SDFHx1_ASAP7_75t_R)               1.3861 ^
+    clkbuf_leaf_160_loop_clk/Y (BUFx8_ASAP7_75t_R)              1.4311 ^
+    clock uncertainty                                -0.0330    1.3982
+    clock reconvergence pessimism                     0.0298    1.4281
+    library setup time                               -0.0350    1.3931
+    slack (MET)                                                 0.0070
 
-131 of 8,750 endpoints miss, by 21.9 ns in all. The flow's own extraction
-read -0.195 ns on the same layout, since sign-off's slow corner takes the
-nominal rules' capacitance times 1.12. The ASAP7 worst setup path runs
-inside the decision loop, from ``u_lms.d[17]`` to ``u_lms.pd_cut[8]``
-(+0.012 ns at SS).
+The IHP worst setup path runs inside the combiner, from a cut register of the
+combined energy through its sum into the overflow flag (20 cells between the
+flops). Launch and capture are leaves of the same branch of the loop's gate::
+
+    u_combiner.g_cut[47]/CLK (sg13g2_sdfrbpq_2)                 1.7751 ^
+    u_combiner.g_cut[47]/Q (sg13g2_sdfrbpq_2)         0.3761    2.1512 ^
+    rebuffer16660/X (sg13g2_buf_2)                    0.2188    2.3700 ^
+    ...
+    u_combiner.g_sum_reg.u_g_sum.g5/X (sg13g2_xor2_1) 0.1490    6.0509 v
+    u_combiner.g9204/Y (sg13g2_nor4_2)                0.3184    6.3693 ^
+    u_combiner.g9205/Y (sg13g2_nand2_2)               0.1218    6.4911 v
+    u_combiner.g_over/D (sg13g2_sdfrbpq_1)                      6.4915 v
+    clkbuf_leaf_321_loop_clk/X (sg13g2_buf_8)                   7.0488 ^
+    clock uncertainty                                -0.1650    6.8848
+    clock reconvergence pessimism                     0.1176    7.0024
+    library setup time                               -0.3568    6.6456
+    slack (MET)                                                 0.1542
+
+The path of the earlier IHP miss, from the configuration unit into the
+correlator, is gone since the compares were registered (design review R9),
+and the LMS update path behind ``u_config.reg_mu`` was cleared by the ECO,
+which read -17.4 ps on the slow corner's scaled extraction (3 endpoints) and
+upsized one cell (runs/outline_closure.rst).
 
 Congestion
 ----------
 
-Global route overflowed on no layer. The last iteration of each level:
+Global route overflowed on no layer at the end. IHP needed the router's extra
+iterations to remove the overflow of the first pass. The last report of each
+level (``build/LEVEL/reports/5_1_grt_congestion.txt``):
 
 =============  =====  ========  =============  =====  ========
 ASAP7 layer    Usage  Overflow  IHP layer      Usage  Overflow
 =============  =====  ========  =============  =====  ========
-M2             40.1%  0         Metal2         60.0%  0
-M3             25.1%  0         Metal3         57.3%  0
-M4             10.4%  0         Metal4         18.7%  0
-M5 to M7       0.2%   0         Metal5         15.3%  0
+M2             43.4%  0         Metal2         63.7%  0
+M3             28.2%  0         Metal3         59.6%  0
+M4             11.2%  0         Metal4         20.7%  0
+M5             0.5%   0         Metal5         15.7%  0
+M6, M7         0.0%   0
 =============  =====  ========  =============  =====  ========
 
-Detailed routing ended with no violation on either level in the clean
-rebuild: ASAP7 in 43 minutes, IHP in 67 minutes, side by side at 8 threads
-each. IHP's antenna repair added 33 diodes at global route and 5 more in
-detailed routing.
+Detailed routing ended with no violation on either level: ASAP7 in 25
+minutes, IHP in 32 minutes, side by side at 8 threads each. IHP's antenna
+repair left 60 diodes in the final layout.
 
 Drop and power
 --------------
@@ -81,28 +110,47 @@ Drop and power
 =====================  ==================  ==================
 Figure                 mrc_asap7           mrc_ihp
 =====================  ==================  ==================
-Power, workload        10.02 mW            70.0 mW
-Clock power            3.80 mW             34.8 mW
-Leakage                0.006 mW            0.012 mW
-Drop, VDD / VSS        2.09% / 2.31%       0.56% / 0.52%
-Worst drop             16.2 mV             6.7 mV
+Power, workload        10.02 mW            54.95 mW
+Clock power            3.79 mW             19.84 mW
+Leakage                0.0063 mW           0.0112 mW
+Drop, VDD / VSS        1.780% / 1.789%     0.438% / 0.430%
+Worst drop             12.5 mV             5.25 mV
 =====================  ==================  ==================
 
-The feed points are one at each end of every top strap, as the specification
-states. From the IR report of ASAP7's VSS rail::
+The activity of every power figure comes from sign-off's workload run on the
+final netlist, at the signed-off period and without cell delays, so glitch
+power is left out. The feed points are one at each end of every top strap,
+as the specification states. From the IR report of ASAP7's VSS rail and
+IHP's VDD rail::
 
-    Worstcase voltage: 1.62e-02 V
-    Worstcase IR drop: 1.62e-02 V
-    Percentage drop  : 2.31 %
+    Worstcase IR drop: 1.25e-02 V            Worstcase IR drop: 5.25e-03 V
+    Percentage drop  : 1.79 %                Percentage drop  : 0.44 %
+
+Leakage ECO
+-----------
+
+The closed ASAP7 layout holds RVT cells only, so the leakage ECO swapped no
+cell (``0 swaps to a slower Vt kept in 0 batches``) and wrote a database
+equal byte for byte to the closed one. Its sign-off passed every check but
+one: the frozen check stopped with ``frozen.start is the final layout
+itself``, because it compares a layout with its start and refuses the same
+layout twice. That row stands in ``signoff/pending`` as a fault of the
+command, and the comparison of the two databases in ``make
+signoff-leakage`` stands in for it. Its leakage goal passed at the closed
+layout's figure (0.0063189 mW against at most 0.006319 mW).
 
 Not run or not judged
 ---------------------
 
-* ASAP7 DRC ran on 36 of the die's 143 windows of 10 um, as sign-off draws
-  them, and 10,539 markers in rules that stock blocks break too are not
-  judged. IHP's extra rules were left out, as a release does on a design of
-  over 10,000 cells, and density was not checked.
+* ASAP7 DRC ran on 36 of the die's 120 windows, as sign-off draws them, and
+  12,507 markers in 19 rules that stock blocks break too are not judged.
+  IHP's extra rules were left out, as a release does on a design of over
+  10,000 cells, and density was not checked.
+* ASAP7 has no antenna rules in the kit, and its LVS traced metal and vias to
+  the cells' pins without extracting devices.
 * Current density is not judged; the current files are in the run folder only.
 * Glitch power is left out, since the workload runs without cell delays.
-* In the rtl check, 312 (IHP) and 314 (ASAP7) compare points rest on 20,000
-  random cycles rather than a proof.
+* In the rtl check, 4 compare points on each level (of 14,069 on ASAP7 and
+  13,579 on IHP) rest on 20,000 random cycles rather than a proof:
+  ``u_config.hypothesis[2]``, ``u_config.hypothesis[3]``,
+  ``u_demapper.held_g[17]`` and one more.

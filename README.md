@@ -11,106 +11,106 @@ level `mrc_ihp` (IHP SG13G2, 183 MHz, 6 cycles per symbol).
 
 ![mrc_asap7, routed, one colour per unit](doc/images/mrc_asap7_final.png)
 
-Both levels are routed, with a GDS and a full signoff run in both modes
-(`func` and `shift`) at every corner. `mrc_asap7` is signed off: SIGNOFF PASS.
-`mrc_ihp` is SIGNOFF OPEN: it misses setup at the slow corner, which stands in
-`signoff/pending`. `make signoff` has rebuilt both levels from a clean
-checkout.
+Both levels are signed off: SIGNOFF PASS from the `signoff` command, with the
+project's own checks passing at the specification's windows, in one `make -j2
+signoff THREADS=8 SIGNOFF_FLAGS=--record` of a fresh clone of commit c031528.
+ASAP7's leakage ECO is SIGNOFF OPEN on one row of the command's own fault
+(see Status). The IHP layout is in `doc/images/mrc_ihp_final.png`.
 
 ## Targets and results
 
+Every figure is from the clean run of commit c031528 (`runs/signoff.csv`,
+`runs/signoff.rst`), except where a note names another run.
+
 | Target | Specification | mrc_asap7 | mrc_ihp |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (setup, slow corner) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Throughput, cycles per 1000 symbols | 8000 / 6000 | 8000 | 6000 |
-| Testbench runs, RTL and gate level | all pass | 12 of 12, RTL, synthesized and final netlists | 12 of 12, RTL, synthesized and final netlists |
-| Mutants caught, all / control | 85% / 70% | 27/30, 18/20 | 27/30, 18/20 |
-| Coverage, lines and branches | 90% | 99.3%, 97.9% | 99.3%, 97.9% |
-| Setup WNS, func, slow / typical / fast | 0 | +11.7 ps / +300.0 ps / +373.1 ps | -0.305 ns / +1.443 ns / +1.964 ns |
-| Hold WNS, func, slow / typical / fast | 0 | +6.2 ps / +6.5 ps / +4.9 ps | +0.184 ns / +0.093 ns / +0.032 ns |
-| Setup WNS, shift, slow / typical / fast | 0 | +4.775 ns / +5.044 ns / +5.199 ns | +17.37 ns / +20.00 ns / +21.05 ns |
-| Hold WNS, shift, slow / typical / fast | 0 | +6.2 ps / +6.5 ps / +4.9 ps | +0.184 ns / +0.093 ns / +0.032 ns |
-| DRC markers judged | 0 | 0 (36 of 143 windows) | 0 (main rules) |
+| Testbench runs, RTL and gate level | all pass | 15 of 15 items, gatesim 24 of 24 | 15 of 15 items, gatesim 24 of 24 |
+| Mutants caught, all / control | 85% / 70% | 28/30, 19/20 | 28/30, 19/20 |
+| Coverage, lines and branches | 90% | 99.2%, 97.8% | 99.2%, 97.8% |
+| Setup WNS, func, slow / typical / fast | 0 | +7.0 ps / +284.0 ps / +356.1 ps | +0.154 ns / +1.372 ns / +1.914 ns |
+| Hold WNS, func, slow / typical / fast | 0 | +15.3 ps / +13.0 ps / +4.8 ps | +0.208 ns / +0.126 ns / +0.061 ns |
+| Setup WNS, shift, slow / typical / fast | 0 | +4.685 ns / +4.960 ns / +5.117 ns | +17.07 ns / +19.89 ns / +21.14 ns |
+| Hold WNS, shift, slow / typical / fast | 0 | +15.3 ps / +13.0 ps / +4.8 ps | +0.208 ns / +0.126 ns / +0.061 ns |
+| Outline, die | 1.2:1, die area locked | 116.04 x 97.06 um, 11,262.8 um2 (at most 11,264) | 1,298.20 x 1,081.10 um, 1,403,484 um2 (at most 1,443,940) |
+| Utilization, fill and decap aside | 62% (61 to 63%) | 62.0% | 61.8% |
+| Pins by edge (west / east / south / north) | interface page | 44 / 40 / 19 / 0, all 103 on their edges | 44 / 40 / 19 / 0, all 103 on their edges |
+| Signal layers, pin layers | M2 to M7 / Metal2 to Metal5 | M2 to M7, pins M4 (west, east) and M5 (south) | Metal2 to Metal5, pins Metal3 (west, east) and Metal2 (south) |
+| Power layers | M8, M9 / Metal5, TopMetal1 | rails M1, M2, straps M8 and M9 | rails Metal1, straps Metal5 and TopMetal1 |
+| Static IR drop, VDD / VSS | 3% per rail | 1.780% / 1.789% (12.5 mV) | 0.438% / 0.430% (5.25 mV) |
+| DRC markers judged | 0 | 0 (36 of 120 windows) | 0 (main rules) |
 | LVS | clean | clean | clean |
 | Antennas | clean | no rules in the kit | clean |
-| Static IR drop, worst rail | 3% | 2.31% (16.2 mV) | 0.56% (6.7 mV) |
-| Power, workload at the signed-off period | | 10.02 mW | 70.0 mW |
-| Utilization, fill and decap aside | 62% | 55.7% | 60.0% |
-| SLVT share of cells | at most 25% | 7 of 49,880 cells (0.01%) | no Vt choice |
-| RTL against netlist (rtl check) | proved | pass (314 of 14,102 points on random runs) | pass (312 of 13,612 points on random runs) |
-| Scan shift, every chain, final netlist | pass | 8 chains of 566 to 567, pass | 8 chains of 546 to 547, pass |
+| Power, workload at the signed-off period | | 10.02 mW | 54.95 mW |
+| SLVT share of cells | at most 25% | 0 of 49,830 cells | no Vt choice |
+| RVT share after the leakage ECO | at least 35% | 100% (no cell swapped) | no Vt choice |
+| Cells, synthesized | about 46,000 / 30,000 | 49,570 (miss, 8% over) | 50,592 (miss, 69% over) |
+| RTL against netlist (rtl check) | proved | pass (4 of 14,069 points on random runs) | pass (4 of 13,579 points on random runs) |
+| Scan shift, every chain, final netlist | pass | 8 chains of 565 to 566, pass | 8 chains of 545 to 546, pass |
 
-Every figure comes from the signoff runs of `make signoff THREADS=8
-SIGNOFF_FLAGS=--record`, ASAP7 on commit daee6bc and IHP on commit e5b2a06,
-which changed only IHP's ECO setting (`runs/signoff.csv`,
-`runs/signoff.rst`), except the scan shift simulation, which is the project's
-own check in `make signoff` (`scripts/scan_shift.py` on
-`build/LEVEL/6_final.v`). Those runs started from the build of a clean `make
--j2 signoff THREADS=8` of commit e4038eb and redid the stages whose inputs
-had changed since (the ECO onwards, and sign-off); ASAP7's figures equal the
-clean rebuild's, and `runs/closure.rst` gives both runs. The typical corner is signoff's own. The
-four-state check and the targets script also pass on both final databases.
+The pins, layers, utilization, outline and feed points are the targets
+script's (`scripts/check_targets.py` on `build/LEVEL/6_final.odb` in `make
+signoff`), the scan shift is `scripts/scan_shift.py` on the final netlist,
+and the Vt shares are `scripts/vt_report.py`. The activity of the power
+figures comes from sign-off's workload run on the final netlist, without cell
+delays. The typical corner is sign-off's own.
 
 ## Status
 
-RTL freeze: the RTL is frozen. The `rtl/` tree has not changed since commit
-6946687, and the freeze is declared with the sign-off of commit 4003245. From
-here on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+The RTL is frozen. An RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 Closed:
 
 - The specification, the interface, the bit-exact model with its tests and
   vectors, the RTL at full size with N_HYP = 4, and the testbench with its
   mutant and coverage checks.
-- The flow from synthesis to GDS on both levels: scan stitched in placement
-  order (8 chains), a clock tree with its gated branches, global and detailed
-  routing, an ECO stage on the extracted routed database, fill, GDS by
-  KLayout, the final netlist and SPEF.
-- `make signoff` from a clean checkout: both levels side by side in 2 h 24 min
-  at 8 threads each (commit e4038eb).
-- ASAP7 is signed off (SIGNOFF PASS), with the rtl check among its checks.
-- The rtl check passes on both levels: synthesis maps the unpacked arrays
-  word by word and keeps the state encoding, so that every flop keeps its
-  RTL register's name. Bit 0 of `u_config.total` and `u_config.last_search`
-  only ever loads a constant 1, has no reset and is tied by synthesis; both
-  stand under `[[retimed]]` in the configurations, and what they feed rests
-  on the check's random runs.
+- The flow from synthesis to GDS on both levels at the frozen outline: scan
+  stitched in placement order (8 chains), a clock tree with its gated
+  branches, setup repair at global route, detailed routing, an ECO stage on
+  the extracted routed database, fill, GDS by KLayout, the final netlist and
+  SPEF.
+- Both levels signed off by `make -j2 signoff THREADS=8` from a clean
+  checkout in 1 h 40 min (commit c031528), with the grids on M8 and M9 and on
+  Metal5 and TopMetal1.
+- The hand-off views of both levels (`make LEVEL=... handoff`, run by `make
+  signoff`): GDS, abstract LEF, netlist, SDC per mode, and SPEF and Liberty
+  per sign-off corner (doc/integration.rst).
 
-Open (the sign-off miss stands in `signoff/pending` with its figure):
+Open:
 
-- IHP misses setup in the func mode at the slow corner by 0.305 ns.
-  The worst path runs from the configuration unit's counters
-  (`u_config.last_needed`, `u_config.sample_index`) through their comparison
-  into `u_correlator.issue_hyp` (131 of 8,750 endpoints, TNS -21.9 ns). The
-  capture flop sits behind the correlator's clock gate, whose branch clocks
-  it 0.26 ns before the launch flop: the IHP tree has 0.30 ns of skew on a
-  2.2 ns insertion delay. A setup margin of 0.35 ns at the tree left it at
-  -0.164 ns, and setup repair by sizing in the ECO made the rerouted layout
-  slower (`runs/closure.rst`), so IHP's ECO repairs hold only. The next
-  steps are the tree's skew and the comparison's logic depth.
-- The planned sizes: IHP maps the RTL to about 50,000 cells against the
-  30,000 of the plan, and no N_HYP reaches it (see the specification, "Size").
-- Five surviving mutants that no test reaches (doc/verification.rst).
+- The leakage ECO (`signoff/mrc_asap7_leakage.toml`) is SIGNOFF OPEN. The
+  closed ASAP7 layout holds RVT cells only, so the ECO swapped no cell and
+  its database equals the closed one byte for byte. Sign-off's frozen check
+  then stops with `frozen.start is the final layout itself`, a row of
+  `signoff/pending` whose reason starts with `tool:`, and `make
+  signoff-leakage` compares the two databases in its place. Its leakage goal
+  is met at the closed layout's figure (0.0063189 mW against at most
+  0.006319 mW). It cannot fall below that figure, because no cell is faster
+  than RVT.
+- The planned sizes: the RTL maps to 49,570 cells on ASAP7 and 50,592 on IHP
+  against about 46,000 and 30,000 (see the specification, "Size").
+- Three surviving mutants, argued equivalent in doc/verification.rst.
 
 Weaknesses that are known and kept:
 
-- The die follows the synthesized area, so the feed points in the signoff
-  configurations, written by `scripts/feed_points.py`, move with each new
-  synthesis. The targets script (in CI on the placed database and in `make
-  signoff`) fails when they no longer match the layout's straps.
-- ASAP7's DRC is judged on 36 of the die's 143 windows, as signoff draws
-  them; IHP's extra rules and density are not run.
-- In the rtl check, 312 to 314 compare points rest on random runs rather
-  than a proof, and three registers behind the two tied bits never changed
-  in those runs (`u_config.flag_tlast_late`, `sample_following[13]`,
-  `sample_index[13]`).
-- The Booth and carry-save functions are written out again in three units
-  (the `duplicates` tool lists them); the RTL freeze keeps them.
-- The lock check compares the limit files only where the repository sits
-  next to the locked copies; the clean rebuild's folder had none, so its lock
-  check was not applicable there. It passed in the runs on daee6bc and
-  e5b2a06.
+- ASAP7 meets setup at SS by 7 ps and hold at FF by 4.8 ps.
+- The lower supply straps (M8, Metal5) join the top straps only. pdngen makes
+  no via between parallel shapes, so the rails reach the grid through the
+  stacks to the top straps.
+- IHP's outline was frozen from an estimate of the final cell area (about
+  848,000 um2); the final layout holds 844,449 um2 at 61.8%.
+- ASAP7's DRC is judged on 36 of the die's 120 windows, as sign-off draws
+  them, and 12,507 markers in 19 rules that stock blocks break too are not
+  judged. IHP's extra rules and density are not run.
+- In the rtl check, 4 compare points a level rest on random runs rather than
+  a proof.
+- The lock check compares the limit files only where the repository sits next
+  to the locked copies; in the clean clone it was not applicable.
+- CI builds each level only to global placement and judges it with `signoff
+  run --early` and the targets script, so routing is checked only by `make
+  signoff`.
 
 ## Repository
 
@@ -122,7 +122,7 @@ Weaknesses that are known and kept:
 | `tests/cases/` | the vectors, generated by `model/gen_vectors.py` |
 | `tb/` | the testbench and the four-state check |
 | `sdc/` | one SDC per level, with the modes `func`, `shift` and `flow` |
-| `flow/`, `scripts/` | the Tcl stages, per-level settings and OpenDB scripts |
+| `flow/`, `scripts/` | the Tcl stages, per-level settings, the leakage ECO, the hand-off views and OpenDB scripts |
 | `designs/`, `signoff/` | the level files and the signoff configurations |
 | `runs/` | the table of runs and the records of runs that decided something |
 
@@ -137,10 +137,12 @@ command, which is the project's sign-off.
 make ci                         # the test command: model, function checks, four-state check,
                                 # flow through global placement and early signoff, both levels
 make -j2 signoff THREADS=8      # both levels to GDS side by side, the signoff command and the
-                                # project's own checks; verdicts and build/signoff/summary.txt
+                                # project's own checks, the ASAP7 leakage ECO and its sign-off,
+                                # the hand-off views; verdicts in build/signoff/summary.txt
                                 # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 make LEVEL=mrc_ihp final        # one level to GDS, with the final reports and picture
-make LEVEL=mrc_ihp place        # one level through detailed placement
+make LEVEL=mrc_asap7 leakage    # the leakage ECO on the closed ASAP7 layout, with its Vt mix
+make LEVEL=mrc_ihp handoff      # the hand-off views, after the level's sign-off
 make LEVEL=mrc_ihp check CHECK_DB=build/mrc_ihp/6_final.odb   # floorplan, grid and scan targets
 make LEVEL=mrc_ihp early        # signoff --early on the placed database
 make unit UNIT=mrc_lms LEVEL=mrc_ihp   # one unit alone at the slow corner
@@ -154,7 +156,5 @@ built with `THREADS=8`.
 `.ci/run` installs pytest and runs `make -j4 ci THREADS=4`. The layout
 pictures in `doc/images/` are copies of `build/LEVEL/reports/6_final.png`,
 which `scripts/layout_image.py` draws from the final DEF in `make final`, one
-colour per unit, with fill cells in grey.
-
-Short excerpts of the reports (worst paths, congestion, drop) are in
-`runs/signoff.rst`.
+colour per unit, with fill cells in grey. Short excerpts of the reports
+(worst paths, congestion, drop) are in `runs/signoff.rst`.
