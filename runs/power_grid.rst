@@ -101,3 +101,11 @@ Not checked
   pins of rebuffer cells that the setup repair in global route adds without
   global_connect (140 on ASAP7, 768 on IHP). The other six items passed, fed
   and connected among them.
+
+Sign-off
+--------
+
+The clean ``make -j2 signoff`` of commit c031528 judged both grids on the
+final layouts at the workload power: the grid check passed on both levels,
+and the static drop was 1.780% (VDD) and 1.789% (VSS) on ASAP7 and 0.438% and
+0.430% on IHP, against 3% per rail (runs/signoff.rst).

@@ -26,6 +26,16 @@ mrc_asap7_leakage  SIGNOFF FAIL, 26 passed, frozen stopped (see below)   Vt mix:
 The lock check was not applicable in the clone, which has no locked limits
 beside it.
 
+Release
+-------
+
+``signoff run --release`` then ran on the clean run's build, from the working
+checkout next to the locked limits, so that the lock check compared them.
+mrc_asap7 gave SIGNOFF PASS (28 passed, lock among them) and mrc_ihp SIGNOFF
+PASS (29 passed). mrc_asap7_leakage gave SIGNOFF FAIL: 28 checks passed,
+lock among them, and the frozen check stopped as in the sign-off run, which a
+release does not accept as open.
+
 Timing
 ------
 

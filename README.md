@@ -11,11 +11,14 @@ level `mrc_ihp` (IHP SG13G2, 183 MHz, 6 cycles per symbol).
 
 ![mrc_asap7, routed, one colour per unit](doc/images/mrc_asap7_final.png)
 
-Both levels are signed off: SIGNOFF PASS from the `signoff` command, with the
-project's own checks passing at the specification's windows, in one `make -j2
-signoff THREADS=8 SIGNOFF_FLAGS=--record` of a fresh clone of commit c031528.
-ASAP7's leakage ECO is SIGNOFF OPEN on one row of the command's own fault
-(see Status). The IHP layout is in `doc/images/mrc_ihp_final.png`.
+Release 1.0 (tag `v1.0`). Both levels are signed off: SIGNOFF PASS from the
+`signoff` command, with the project's own checks passing at the
+specification's windows, in one `make -j2 signoff THREADS=8
+SIGNOFF_FLAGS=--record` of a fresh clone of commit c031528, and SIGNOFF PASS
+again from `signoff run --release` of both levels on that build, with the
+lock compared. ASAP7's leakage ECO is not signed off: it is SIGNOFF OPEN on
+one row that names a fault of the command (see Status). The IHP layout is in
+`doc/images/mrc_ihp_final.png`.
 
 ## Targets and results
 
@@ -88,7 +91,10 @@ Open:
   signoff-leakage` compares the two databases in its place. Its leakage goal
   is met at the closed layout's figure (0.0063189 mW against at most
   0.006319 mW). It cannot fall below that figure, because no cell is faster
-  than RVT.
+  than RVT. Its `signoff run --release` fails on that row, since a release
+  accepts nothing open, so the ASAP7 hand-off views are those of a database
+  equal to the signed-off closed layout, judged by a sign-off run that is
+  open on one item.
 - The planned sizes: the RTL maps to 49,570 cells on ASAP7 and 50,592 on IHP
   against about 46,000 and 30,000 (see the specification, "Size").
 - Three surviving mutants, argued equivalent in doc/verification.rst.
