@@ -215,6 +215,14 @@ eco: $(OUT)/5_3_eco.odb
 FINAL_VARS = $(PLACE_VARS) PHYSICAL_CELLS RCX_RULES CLOCK_GATES
 GDS_VARS = TECH_LEF CELL_LEFS KLAYOUT_TECH KLAYOUT_MAP CELL_GDS
 
+# Streams a stage's DEF to GDS with the kit's cell layouts.
+define stream_gds
+	@echo "$(LEVEL): $(1)_gds"
+	DEF=$(OUT)/$(1).def TOP=$(TOP) TECH=$(KLAYOUT_TECH) MAP=$(KLAYOUT_MAP) LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	  GDS="$(CELL_GDS)" OUTPUT=$@ klayout -zz -r scripts/def2gds.py > $(LOGS)/$(1)_gds.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/$(1)_gds.log; exit 1; }
+endef
+
 $(STAMPS)/6_final: FORCE $(OUT)/5_3_eco.odb $(SDC) flow/final.tcl flow/load.tcl flow/timing_report.tcl flow/parasitics.tcl \
   scripts/clock_report.tcl
 	$(call stamp,$(FINAL_VARS))
@@ -227,10 +235,7 @@ $(STAMPS)/6_final_gds: FORCE $(OUT)/6_final.odb scripts/def2gds.py
 	$(call stamp,$(GDS_VARS))
 
 $(OUT)/6_final.gds: $(STAMPS)/6_final_gds
-	@echo "$(LEVEL): 6_final_gds"
-	DEF=$(OUT)/6_final.def TOP=$(TOP) TECH=$(KLAYOUT_TECH) MAP=$(KLAYOUT_MAP) LEFS="$(TECH_LEF) $(CELL_LEFS)" \
-	  GDS="$(CELL_GDS)" OUTPUT=$@ klayout -zz -r scripts/def2gds.py > $(LOGS)/6_final_gds.log 2>&1 \
-	  || { tail -n 20 $(LOGS)/6_final_gds.log; exit 1; }
+	$(call stream_gds,6_final)
 
 $(REPORTS)/6_final.png: $(OUT)/6_final.odb scripts/layout_image.py
 	DEF=$(OUT)/6_final.def OUTPUT=$@ LEFS="$(TECH_LEF) $(CELL_LEFS)" klayout -zz -r scripts/layout_image.py \

@@ -40,10 +40,7 @@ $(STAMPS)/7_leakage_gds: FORCE $(OUT)/7_leakage.odb scripts/def2gds.py
 	$(call stamp,$(GDS_VARS))
 
 $(OUT)/7_leakage.gds: $(STAMPS)/7_leakage_gds
-	@echo "$(LEVEL): 7_leakage_gds"
-	DEF=$(OUT)/7_leakage.def TOP=$(TOP) TECH=$(KLAYOUT_TECH) MAP=$(KLAYOUT_MAP) LEFS="$(TECH_LEF) $(CELL_LEFS)" \
-	  GDS="$(CELL_GDS)" OUTPUT=$@ klayout -zz -r scripts/def2gds.py > $(LOGS)/7_leakage_gds.log 2>&1 \
-	  || { tail -n 20 $(LOGS)/7_leakage_gds.log; exit 1; }
+	$(call stream_gds,7_leakage)
 
 # The Vt mix is judged on every run, so that a change of the limits is never skipped.
 $(REPORTS)/7_leakage_vt.txt: FORCE $(OUT)/6_final.v $(OUT)/7_leakage.v scripts/vt_report.py scripts/liberty.py
