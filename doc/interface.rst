@@ -219,7 +219,10 @@ edge after the ports see it. The port handshake registers are cleared from
 
 Reset clears every register, the configuration to the values above. A reset in
 mid-packet ends the output packet where it stands, without ``m_axis_tlast``, and
-the decoder is expected to be reset with the block. The upstream buffer is not
+the decoder is expected to be reset with the block. Beats that the output holds
+when the reset comes are discarded, also while ``m_axis_tready`` is low and for
+a reset of one cycle, so no beat of the cut packet appears on ``m_axis`` after
+the reset. The upstream buffer is not
 reset, so it can go on sending the rest of the cut packet. That tail does not
 start with a header, so it is dropped up to its ``s_axis_tlast`` and the next
 status record sets DROPPED. This holds for a reset in any phase, the
