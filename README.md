@@ -114,6 +114,10 @@ Weaknesses that are known and kept:
   a proof.
 - The lock check compares the limit files only where the repository sits next
   to the locked copies; in the clean clone it was not applicable.
+- The leakage ECO writes its database, DEF and netlist with the same six
+  lines as the final stage (`flow/leakage_eco.tcl` and `flow/final.tcl`, as
+  the duplicates tool lists them). They were left apart because a change of
+  the final stage's script reruns that stage.
 - CI builds each level only to global placement and judges it with `signoff
   run --early` and the targets script, so routing is checked only by `make
   signoff`.
