@@ -484,6 +484,96 @@ Each level is one flat block with no hardened partition, so its sign-off
 timing is the flat timing of the whole layout, extracted afresh, in the
 ``func`` and ``shift`` modes at the slow and fast corners.
 
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+The closed ASAP7 layout holds RVT cells only, so a swap to a slower Vt finds
+nothing. Leakage is recovered by taking cells one drive step down, with the
+same function and Vt, where their paths keep their slack. The recovery is an
+ECO on a copy of the closed database (``6_final.odb``), and it writes its own
+database (``7_leakage.odb``). The closed layout is rebuilt unchanged.
+
+A step is allowed only if the smaller cell is no wider, has the same pins and
+functions, is not on the flow's don't-use list, and leaks less at SS and at
+TT. The list is built from the LEF and the Liberty before the run. For the 62
+masters of the closed netlist it allows 17 steps and refuses three:
+
+==============================  ============================================
+Refused step                    Reason
+==============================  ============================================
+XOR2x2 to XOR2x1                0.594 um wide against 0.648 um
+XNOR2x2 to XNOR2x1              wider, and 3.324 nW at SS against 3.280 nW
+CKINVDCx10 to CKINVDCx9p33      1.512 um wide against 1.296 um
+==============================  ============================================
+
+The other 42 masters are the smallest usable drive of their family (AND2x2,
+SDFHx1 and AO21x1, for example).
+
+These cells keep their masters: every cell with a pin on a clock net (tree
+buffers, dummy loads, clock gates and flops), tie cells, the buffers on the
+ports, the hold buffers (``hold*``) and the physical cells. ASAP7 has no
+antenna diodes in this flow. No clock net is therefore rerouted.
+
+A resized cell keeps its lower-left corner and orientation. The swap keeps the
+cell's origin, which for a mirrored cell is its right edge, so the ECO sets the
+corner again, and it stops if any cell of the closed layout has moved.
+
+Guard
+^^^^^
+
+The guard is timed on the ECO's own extraction, with the sign-off SDC, its
+derates and uncertainty, in ``func`` and ``shift`` at SS, TT and FF:
+
+* No endpoint ends below the margin with less slack than it had in the closed
+  layout. The margin is 20 ps for setup and 10 ps for hold. An endpoint that
+  was below the margin may therefore not lose slack at all, so no check's
+  worst slack falls.
+* No pin breaks a slew, capacitance or fanout limit that it met in the closed
+  layout (it has no such violation).
+
+In ``func`` the scan-enable tree has no timed path, because ``scan_en`` is
+held at 0. Its cells are judged in ``shift``, where they are timed.
+
+The setup margin is four times the largest change seen between two rebuilds of
+the closed layout (setup at SS moved by 4.3 ps, hold at SS by 2.3 ps). The
+hold margin is twice the closed layout's worst hold at FF (4.8 ps), which 153
+endpoints lie below.
+
+The changes go in rounds. The selection resizes candidates on the closed
+extraction, by falling setup slack in batches of 200, and sends back the cells
+on any failing path. Each round then reroutes the nets whose pins moved,
+extracts, and times everything. The cells on failing paths go back in the next
+round, until a round sends back nothing. The stage stops if four rounds do not
+converge, or if the router reports any violation. Fill goes into the gaps that
+the narrower cells leave, and the database is written before the final
+extraction.
+
+Predicted recovery
+^^^^^^^^^^^^^^^^^^
+
+Before the first ECO run we timed the closed layout on the ECO's extraction.
+Of the 1,614 cells with an allowed step, 1,037 touch a clock net and one drives
+a port. Of the other 576, 552 have at least 40 ps of setup slack and 10 ps of
+hold slack through every pin, and we predict that these go one step down:
+
+==========================  =====
+Step                        Cells
+==========================  =====
+BUFx3 to BUFx2              179
+BUFx5 to BUFx4              126
+BUFx6f to BUFx5             120
+BUFx24 to BUFx16f           108
+INVx2 to INVx1              8
+BUFx16f to BUFx12           6
+other five steps            5
+==========================  =====
+
+Weighted by each cell's leakage in the sign-off power report of the closed
+layout, this saves 0.0000693 mW of the 0.0063189 mW at TT (1.10%), which
+predicts 0.0062496 mW. The Liberty averages give 0.93% at both SS and TT. The
+ECO's sign-off goal is at most 0.006284 mW, which lies below the closed figure
+by half of the predicted recovery.
+
 Verification
 ------------
 

@@ -1,4 +1,4 @@
-.PHONY: leakage signoff-leakage handoff
+.PHONY: leakage leakage-measure signoff-leakage handoff
 
 # CORNERS
 # Sign-off's corner names, slow, typical and fast in that order, which also name its SPEF files.
@@ -19,22 +19,33 @@ LEAKAGE_SIGNOFF_OUT ?= build/signoff/$(LEVEL)_leakage
 $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.spef: $(OUT)/6_final.odb ;
 
 # LEAKAGE RECOVERY
-# Swaps timed together, and the Vt mix in percent of cells.
-export LEAKAGE_BATCH ?= 100
+# The ECO starts from the closed database, takes its own extraction, and writes a database of its own.
+LEAKAGE = $(OUT)/leakage
+LEAKAGE_STEPS = $(REPORTS)/7_leakage_steps.txt
+LEAKAGE_SCRIPTS = flow/leakage_eco.tcl flow/leakage_load.tcl flow/leakage_time.tcl flow/leakage_select.tcl flow/leakage_route.tcl \
+  flow/leakage_finish.tcl flow/leakage_places.tcl flow/check_supply.tcl
+LEAKAGE_VARS = SLOW_LIBS TYPICAL_LIBS FAST_LIBS VT_SUFFIXES PHYSICAL_CELLS TIE_CELLS ANTENNA_DIODE FILL_CELLS RCX_RULES SET_RC_TCL \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER DROUTE_END_ITER LEAKAGE_BATCH LEAKAGE_ROUNDS LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_MARGIN \
+  LEAKAGE_HOLD_BUFFERS THREADS
+LEAKAGE_CORNERS = --corner $(word 1,$(SIGNOFF_CORNERS)) "$(SLOW_LIBS)" --corner $(word 2,$(SIGNOFF_CORNERS)) "$(TYPICAL_LIBS)"
 VT_RVT_MIN ?= 35
 VT_SLVT_MAX ?= 25
-LEAKAGE_VARS = SLOW_LIBS TYPICAL_LIBS FAST_LIBS VT_SUFFIXES SIGNOFF_CORNERS PHYSICAL_CELLS LEAKAGE_BATCH
 
-$(STAMPS)/7_leakage: FORCE $(OUT)/6_final.odb $(OUT)/6_final.spef $(wildcard $(SIGNOFF_RESULT)/report.json) $(SDC) flow/leakage_eco.tcl
+$(LEAKAGE_STEPS): $(OUT)/6_final.v scripts/drive_steps.py scripts/cell_library.py
+	python3 scripts/drive_steps.py --lef $(CELL_LEFS) $(LEAKAGE_CORNERS) --dont-use "$(LEAKAGE_DONT_USE)" --masters $(OUT)/6_final.v > $@.new
+	python3 scripts/drive_steps.py --check $@.new --lef $(CELL_LEFS) $(LEAKAGE_CORNERS) --dont-use "$(LEAKAGE_DONT_USE)"
+	mv $@.new $@
+
+$(STAMPS)/7_leakage: FORCE $(OUT)/6_final.odb $(LEAKAGE_STEPS) $(SDC) $(LEAKAGE_SCRIPTS)
 	$(call stamp,$(LEAKAGE_VARS))
 
 $(OUT)/7_leakage.odb: $(STAMPS)/7_leakage
 	@test -n "$(VT_SUFFIXES)" || { echo "$(LEVEL) has a single Vt, so it has no leakage ECO"; exit 1; }
-	$(call run_stage,SIGNOFF_RESULT=$(SIGNOFF_RESULT) FINAL_SPEF=$(OUT)/6_final.spef $(OPENROAD) flow/leakage_eco.tcl,$(OUT)/6_final.odb)
-	@tail -n 4 $(REPORTS)/7_leakage_timing.rpt
+	$(call run_stage,ECO_DIR=$(LEAKAGE) LEAKAGE_STEPS=$(LEAKAGE_STEPS) LEAKAGE_MEASURE_ONLY= tclsh flow/leakage_eco.tcl,$(OUT)/6_final.odb)
+	@tail -n 3 $(REPORTS)/7_leakage_eco.rpt
 	$(call vt_mix,$@)
 
-$(OUT)/7_leakage.v $(OUT)/7_leakage.def: $(OUT)/7_leakage.odb ;
+$(OUT)/7_leakage.v $(OUT)/7_leakage.def $(OUT)/7_leakage.spef: $(OUT)/7_leakage.odb ;
 
 $(STAMPS)/7_leakage_gds: FORCE $(OUT)/7_leakage.odb scripts/def2gds.py
 	$(call stamp,$(GDS_VARS))
@@ -43,22 +54,36 @@ $(OUT)/7_leakage.gds: $(STAMPS)/7_leakage_gds
 	$(call stream_gds,7_leakage)
 
 # The Vt mix is judged on every run, so that a change of the limits is never skipped.
-$(REPORTS)/7_leakage_vt.txt: FORCE $(OUT)/6_final.v $(OUT)/7_leakage.v scripts/vt_report.py scripts/liberty.py
-	python3 scripts/vt_report.py --corner $(word 1,$(SIGNOFF_CORNERS)) "$(SLOW_LIBS)" --corner $(word 2,$(SIGNOFF_CORNERS)) "$(TYPICAL_LIBS)" \
-	  --rvt-min $(VT_RVT_MIN) --slvt-max $(VT_SLVT_MAX) $(OUT)/6_final.v $(OUT)/7_leakage.v | tee $@
+$(REPORTS)/7_leakage_vt.txt: FORCE $(OUT)/6_final.v $(OUT)/7_leakage.v scripts/vt_report.py scripts/liberty.py scripts/cell_library.py
+	python3 scripts/vt_report.py $(LEAKAGE_CORNERS) --rvt-min $(VT_RVT_MIN) --slvt-max $(VT_SLVT_MAX) \
+	  $(OUT)/6_final.v $(OUT)/7_leakage.v | tee $@
 
-leakage: $(OUT)/7_leakage.gds $(REPORTS)/7_leakage_vt.txt
+$(REPORTS)/7_leakage_breakdown.txt: $(OUT)/7_leakage.odb $(LEAKAGE_STEPS) scripts/leakage_breakdown.py scripts/cell_library.py
+	python3 scripts/leakage_breakdown.py $(OUT)/7_leakage.v $(LEAKAGE_CORNERS) --steps $(LEAKAGE_STEPS) > $@
 
-# Both configurations must judge the same modes, scan and feed points. When the ECO swaps nothing, its
-# database equals the closed one, sign-off's frozen check refuses to compare a layout with itself, and
-# the comparison of the two files stands in for it.
+leakage: $(OUT)/7_leakage.gds $(REPORTS)/7_leakage_vt.txt $(REPORTS)/7_leakage_breakdown.txt
+
+# MEASUREMENT BEFORE THE ECO
+# Leakage by family and drive, slack histograms from sign-off's reports, and the recovery predicted
+# from the slack through each cell on the ECO's own extraction of the closed layout.
+LEAKAGE_MEASURE = $(OUT)/leakage_measure
+
+leakage-measure: $(OUT)/6_final.odb $(LEAKAGE_STEPS) $(LEAKAGE_SCRIPTS) scripts/leakage_breakdown.py scripts/slack_histogram.py
+	rm -rf $(LEAKAGE_MEASURE) && mkdir -p $(LEAKAGE_MEASURE)
+	ECO_DIR=$(LEAKAGE_MEASURE) TAG=closed CLOSED_STATE= INPUT=$< $(OPENROAD) flow/leakage_time.tcl > $(LEAKAGE_MEASURE)/closed.log 2>&1
+	ECO_DIR=$(LEAKAGE_MEASURE) TAG=select LEAKAGE_STEPS=$(LEAKAGE_STEPS) LEAKAGE_MEASURE_ONLY=1 INPUT=$< \
+	  $(OPENROAD) flow/leakage_select.tcl > $(LEAKAGE_MEASURE)/select.log 2>&1
+	python3 scripts/leakage_breakdown.py $(OUT)/6_final.v $(LEAKAGE_CORNERS) --steps $(LEAKAGE_STEPS) \
+	  --slacks $(LEAKAGE_MEASURE)/cells.tsv --setup-margin $(LEAKAGE_PREDICT_SETUP) --hold-margin $(LEAKAGE_PREDICT_HOLD) \
+	  | tee $(REPORTS)/6_final_leakage.txt
+	python3 scripts/slack_histogram.py $(SIGNOFF_RESULT)/timing func/SS/max func/TT/max func/FF/min shift/SS/max shift/TT/max \
+	  shift/FF/min | tee $(REPORTS)/6_final_slack_histogram.txt
+
+# Both configurations must judge the same modes, scan and feed points.
 signoff-leakage: $(OUT)/7_leakage.gds
 	python3 -c 'import sys, tomllib; closed, eco = ({key: value for key, value in tomllib.load(open(path, "rb")).items() \
 	  if key not in ("files", "frozen", "goal")} for path in sys.argv[1:]); sys.exit(closed != eco and f"{sys.argv[2]} differs from {sys.argv[1]}")' \
 	  $(SIGNOFF_CONFIG) $(LEAKAGE_SIGNOFF_CONFIG)
-	@if cmp -s $(OUT)/6_final.odb $(OUT)/7_leakage.odb; then \
-	  echo "frozen (own): 7_leakage.odb equals 6_final.odb byte for byte, so every frozen item is kept"; \
-	else echo "frozen (own): the databases differ, and the sign-off run's frozen check judges them"; fi
 	signoff run $(LEAKAGE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(LEAKAGE_SIGNOFF_OUT) -j $(THREADS)
 
 # HAND-OFF VIEWS

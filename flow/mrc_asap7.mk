@@ -104,3 +104,14 @@ export ECO_SETUP_MARGIN = 5
 export ECO_SLEW_MARGIN = 5
 export ECO_SLOW_CAP_SCALE =
 export ECO_CLOCK_FANOUT =
+
+# LEAKAGE RECOVERY
+# Margins in ps below which no endpoint may lose slack (specification, Leakage recovery).
+export LEAKAGE_SETUP_MARGIN = 20
+export LEAKAGE_HOLD_MARGIN = 10
+export LEAKAGE_BATCH = 200
+export LEAKAGE_ROUNDS = 4
+export LEAKAGE_HOLD_BUFFERS = hold*
+LEAKAGE_DONT_USE = $(CTS_DONT_USE_CELLS)
+LEAKAGE_PREDICT_SETUP = 40
+LEAKAGE_PREDICT_HOLD = 10

@@ -1,0 +1,98 @@
+read_db $::env(INPUT)
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# PLACES BEFORE
+# The first round records the closed layout's places, which every later step is held to.
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+if {![file exists $::env(PLACES)]} {
+  set handle [open $::env(PLACES) w]
+  puts $handle $places
+  close $handle
+}
+
+proc pin_shapes {iterm} {
+  set shapes {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+  return [lsort $shapes]
+}
+
+# SWAPS
+# swapMaster keeps the origin, which is the right edge of a mirrored cell, so the lower-left corner
+# is set again. A net loses its wires only where a pin of the new master lies elsewhere.
+global_route -start_incremental
+set handle [open $::env(SWAPS)]
+set swaps [lmap line [split [string trim [read $handle]] \n] {expr {[llength $line] == 2 ? $line : [continue]}}]
+close $handle
+set dirty [dict create]
+foreach swap $swaps {
+  lassign $swap name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "swap $name to $master_name: no such instance or master"
+  }
+  set before [dict create]
+  foreach iterm [$inst getITerms] {
+    dict set before [[$iterm getMTerm] getName] [pin_shapes $iterm]
+  }
+  lassign [dict get $places $name] x y orient
+  if {![$inst swapMaster $master]} {
+    error "swapMaster refused $name to $master_name"
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    if {![dict exists $before $pin] || [dict get $before $pin] ne [pin_shapes $iterm]} {
+      dict set dirty [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $dirty] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[llength $swaps] swaps, [dict size $dirty] nets to reroute"
+
+# INCREMENTAL ROUTE
+global_route -end_incremental
+set drc_report [file join $::env(ECO_DIR) $::env(TAG)_drc.rpt]
+file delete $drc_report
+if {[dict size $dirty]} {
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+}
+
+# CHECKS
+# The router must leave no violation, since sign-off draws only part of the die for DRC.
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  if {$violations} {
+    error "detailed route left $violations violations, see $drc_report"
+  }
+}
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+if {[llength [$block getInsts]] != [dict size $places]} {
+  error "the instance count changed from [dict size $places] to [llength [$block getInsts]]"
+}
+source flow/leakage_places.tcl
+set handle [open [file join $::env(ECO_DIR) $::env(TAG).nets] w]
+puts $handle [join [lsort [dict keys $dirty]] \n]
+close $handle
+write_db $::env(OUTPUT)

@@ -1,0 +1,196 @@
+source flow/leakage_load.tcl
+set db [ord::get_db]
+
+# CLOSED LAYOUT
+# The selection times the closed layout again on its own extraction, so that every comparison in this
+# session is made the same way.
+extract [file join $::env(ECO_DIR) select.spef]
+set closed [timing_state]
+
+# KEPT CELLS
+# Clock-tree cells, clock gates and flops touch a clock net, and resizing them would reroute it.
+# Tie cells, the buffers on the ports, antenna diodes and hold buffers keep their masters too.
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc kept_reason {inst} {
+  set master [[$inst getMaster] getName]
+  if {[matches $master $::env(PHYSICAL_CELLS)]} {
+    return physical
+  }
+  if {[matches $master $::env(TIE_CELLS)]} {
+    return tie
+  }
+  if {$::env(ANTENNA_DIODE) ne "" && [matches $master $::env(ANTENNA_DIODE)]} {
+    return diode
+  }
+  if {[matches [$inst getName] $::env(LEAKAGE_HOLD_BUFFERS)]} {
+    return hold_buffer
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      return clock
+    }
+    if {[llength [$net getBTerms]]} {
+      return port
+    }
+  }
+  return ""
+}
+
+# STEPS
+# A Vt step goes to the next slower flavour of the same name and footprint. A drive step is taken
+# from the list that the LEF and Liberty allow.
+set ladder [lmap entry $::env(VT_SUFFIXES) {lindex [split $entry :] 1}]
+proc vt_step {master} {
+  set name [$master getName]
+  for {set index 1} {$index < [llength $::ladder]} {incr index} {
+    set suffix [lindex $::ladder $index]
+    if {[string match *$suffix $name]} {
+      set target [$::db findMaster [string range $name 0 end-[string length $suffix]][lindex $::ladder [expr {$index - 1}]]]
+      if {$target ne "NULL" && [$target getWidth] == [$master getWidth]} {
+        return [$target getName]
+      }
+    }
+  }
+  return ""
+}
+
+set drive_steps [dict create]
+set handle [open $::env(LEAKAGE_STEPS)]
+foreach line [split [read $handle] \n] {
+  if {[llength $line] >= 2 && ![string match #* $line] && ![string match generated* $line]} {
+    dict set drive_steps [lindex $line 0] [lindex $line 1]
+  }
+}
+close $handle
+
+# SLACK THROUGH EACH CELL
+# The worst slack on any pin of the cell, over every corner, in ps.
+proc cell_slack {name side} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Only cells that have a step are timed and listed.
+set table [open [file join $::env(ECO_DIR) cells.tsv] w]
+puts $table "instance\tmaster\tsetup_ps\thold_ps\tkept\tstep"
+set stepped {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set reason [kept_reason $inst]
+  if {$reason eq "physical"} continue
+  set target [vt_step [$inst getMaster]]
+  set kind vt
+  if {$target eq "" && [dict exists $drive_steps $master]} {
+    set target [dict get $drive_steps $master]
+    set kind drive
+  }
+  if {$target ne ""} {
+    lappend stepped [list [$inst getName] $master $target $kind $reason]
+  }
+}
+set slacks [dict create]
+foreach mode {func shift} {
+  read_mode $mode
+  foreach entry $stepped {
+    set name [lindex $entry 0]
+    foreach side {max min} {
+      set slack [cell_slack $name $side]
+      if {![dict exists $slacks $name $side] || $slack < [dict get $slacks $name $side]} {
+        dict set slacks $name $side $slack
+      }
+    }
+  }
+}
+read_mode func
+set candidates {}
+foreach entry $stepped {
+  lassign $entry name master target kind reason
+  set setup [dict get $slacks $name max]
+  set hold [dict get $slacks $name min]
+  puts $table [format "%s\t%s\t%.1f\t%.1f\t%s\t%s" $name $master $setup $hold [expr {$reason eq "" ? "-" : $reason}] $target]
+  if {$reason eq ""} {
+    lappend candidates [list $name $master $target $kind $setup]
+  }
+}
+close $table
+if {$::env(LEAKAGE_MEASURE_ONLY) ne ""} {
+  exit
+}
+
+# SELECTION
+# Candidates go in by falling setup slack, a batch at a time. After each batch every check is timed,
+# and the batch's cells on a failing path or at a new electrical violation go back, until the checks
+# pass. A cell that went back is not tried again.
+proc swap {name master_name} {
+  set inst [$::block findInst $name]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  $inst swapMaster [$::db findMaster $master_name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+}
+
+set report [open [file join $::env(ECO_DIR) select.rpt] w]
+set selected {}
+foreach kind {vt drive} {
+  set queue [lsort -real -decreasing -index 4 [lmap entry $candidates {expr {[lindex $entry 3] eq $kind ? $entry : [continue]}}]]
+  puts $report "$kind steps: [llength $queue] candidates"
+  puts "$kind steps: [llength $queue] candidates"
+  set batch_count 0
+  while {[llength $queue]} {
+    set batch [lrange $queue 0 [expr {$::env(LEAKAGE_BATCH) - 1}]]
+    set queue [lrange $queue $::env(LEAKAGE_BATCH) end]
+    incr batch_count
+    set live [dict create]
+    foreach entry $batch {
+      swap [lindex $entry 0] [lindex $entry 2]
+      dict set live [lindex $entry 0] $entry
+    }
+    set undone 0
+    while 1 {
+      lassign [guard_failures [timing_state] $closed] failures instances
+      if {![llength $failures]} break
+      set culprits [lmap name $instances {expr {[dict exists $live $name] ? $name : [continue]}}]
+      # A failure that no cell of the batch explains sends the whole batch back.
+      if {![llength $culprits]} {
+        set culprits [dict keys $live]
+        puts $report "  batch $batch_count: [lindex $failures 0] is on no path of the batch, batch undone"
+      }
+      foreach name $culprits {
+        swap $name [lindex [dict get $live $name] 1]
+        dict unset live $name
+        incr undone
+      }
+    }
+    dict for {name entry} $live {
+      lappend selected $entry
+    }
+    puts $report "  batch $batch_count: [llength $batch] tried, $undone undone, [dict size $live] kept"
+    puts "$kind batch $batch_count: [llength $batch] tried, $undone undone, [dict size $live] kept"
+    flush $report
+  }
+}
+close $report
+
+set handle [open [file join $::env(ECO_DIR) select.txt] w]
+foreach entry $selected {
+  lassign $entry name from to kind
+  puts $handle "$name $from $to $kind"
+}
+close $handle

@@ -1,0 +1,28 @@
+source flow/leakage_load.tcl
+
+# TIMING ON OWN EXTRACTION
+set stem [file join $::env(ECO_DIR) $::env(TAG)]
+extract $stem.spef
+set state [timing_state]
+set handle [open $stem.state w]
+puts $handle $state
+close $handle
+
+# GUARD AGAINST THE CLOSED LAYOUT
+set report [open $stem.rpt w]
+state_summary $report "$::env(TAG): slack on own extraction" $state
+puts $report "leakage [join [lmap {scene watts} [leakage] {format "%s %.4f uW" $scene [expr {$watts * 1e6}]}] {, }]"
+if {$::env(CLOSED_STATE) ne ""} {
+  set handle [open $::env(CLOSED_STATE)]
+  set closed [read $handle]
+  close $handle
+  lassign [guard_failures $state $closed] failures instances
+  puts $report "[llength $failures] guard failures"
+  foreach failure $failures {
+    puts $report "  $failure"
+  }
+  set handle [open $stem.suspects w]
+  puts $handle [join $instances \n]
+  close $handle
+}
+close $report
