@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements, and a second reading later added two cases (C1 and C2).
-Verification added a third (C3). Each row gives the failing case, its
+Verification added a third (C3). The plan of the ASAP7 leakage recovery was
+read against the same cases before its first run (L1 to L5). Each row gives the failing case, its
 severity, the fix that was taken and the test or run that covers it. Runs are
 named by the testbench run (``+test=NAME``), the model test (``model/tests``)
 or the run record under ``runs/``.
@@ -165,3 +166,59 @@ or the run record under ``runs/``.
      - Testbench run ``reset`` (both seeds) on the RTL and on both netlists
        of each level: its held-output event and the check of every beat while
        it waits on the port.
+   * - L1
+     - A drive step down that is wider or leaks more. XOR2x2 to XOR2x1 needs
+       more width at the same origin, XNOR2x1 leaks more than XNOR2x2 at SS,
+       and the ECO's own library read does not apply the flow's don't-use
+       list (the xp33, xp5, xp67 and x1p5 cells).
+     - high
+     - The allowed steps are listed before the run from the LEF and the
+       Liberty: same pins and functions, no wider, not don't-use, less
+       leakage at SS and TT. The ECO takes steps from that list only.
+     - The list in ``runs/leakage_recovery.rst`` (17 allowed, 3 refused), and
+       ``scripts/drive_steps.py --check`` failing on a list that holds
+       XOR2x2 to XOR2x1 and XNOR2x2 to XNOR2x1 (``doc/verification.rst``).
+   * - L2
+     - Timing judged before rerouting. A resized cell's pins move and its
+       nets are rerouted after its batch passed, so the 7 ps of setup at SS
+       and 4.8 ps of hold at FF can be lost. The ECO also read sign-off's
+       SPEF or its own depending on what ran before it, so one database could
+       give two results.
+     - high
+     - Rounds of resize, reroute, own extraction and full timing, with the
+       cells on failing paths sent back until a round sends back nothing.
+       The stage stops if the rounds do not converge. It reads no SPEF that
+       another target wrote. Flops keep their masters, so no clock net is
+       rerouted.
+     - The ECO's record in ``runs/leakage_recovery.rst``: worst slack per
+       corner and mode after every round, and two runs at THREADS=8 from
+       the same closed database giving the same database.
+   * - L3
+     - The scan-enable tree has no timed path in ``func`` (``scan_en`` at
+       0), so it looks like slack and is resized first. The guard named only
+       setup and hold, and hold at SS and TT was missing.
+     - high
+     - The guard covers setup, hold, slew, capacitance and fanout at SS, TT
+       and FF in both ``func`` and ``shift``, and a cell's slack is its worst
+       over both modes.
+     - The ECO's sign-off (``signoff/mrc_asap7_leakage.toml``) in both modes
+       at every corner.
+   * - L4
+     - A mirrored cell resized in place. The swap keeps the origin, which for
+       MY or R180 is the right edge, so the lower-left corner moves and the
+       frozen placement item fails.
+     - high
+     - The ECO sets the lower-left corner and orientation again after each
+       swap, and stops if any cell of the closed layout differs.
+     - The frozen check's placement item, with ``cells_moved`` 0.
+   * - L5
+     - Freezing every layer fails on the first rerouted net, and the rails
+       and via stacks share M1 to M7 with the signals. Writing the database
+       after extraction drops the router's patches.
+     - medium
+     - The frozen layers are V7 and above. The ECO's sign-off judges grid,
+       IR drop and LVS. The database is written before extraction, in a
+       session that never extracts, and the stage stops on any router
+       violation.
+     - The frozen check's layer items, and the ECO's DRC, LVS and IR results
+       in its sign-off.

@@ -524,10 +524,11 @@ Guard
 The guard is timed on the ECO's own extraction, with the sign-off SDC, its
 derates and uncertainty, in ``func`` and ``shift`` at SS, TT and FF:
 
+* No check's worst slack falls below the closed layout's.
 * No endpoint ends below the margin with less slack than it had in the closed
-  layout. The margin is 20 ps for setup and 10 ps for hold. An endpoint that
-  was below the margin may therefore not lose slack at all, so no check's
-  worst slack falls.
+  layout. The margin is 20 ps for setup and 10 ps for hold. Endpoints are
+  compared at a resolution of 0.01 ps, because a resized cell far up a path
+  moves the slack at an endpoint by a few femtoseconds through the slews.
 * No pin breaks a slew, capacitance or fanout limit that it met in the closed
   layout (it has no such violation).
 

@@ -70,7 +70,6 @@ LEAKAGE_MEASURE = $(OUT)/leakage_measure
 
 leakage-measure: $(OUT)/6_final.odb $(LEAKAGE_STEPS) $(LEAKAGE_SCRIPTS) scripts/leakage_breakdown.py scripts/slack_histogram.py
 	rm -rf $(LEAKAGE_MEASURE) && mkdir -p $(LEAKAGE_MEASURE)
-	ECO_DIR=$(LEAKAGE_MEASURE) TAG=closed CLOSED_STATE= INPUT=$< $(OPENROAD) flow/leakage_time.tcl > $(LEAKAGE_MEASURE)/closed.log 2>&1
 	ECO_DIR=$(LEAKAGE_MEASURE) TAG=select LEAKAGE_STEPS=$(LEAKAGE_STEPS) LEAKAGE_MEASURE_ONLY=1 INPUT=$< \
 	  $(OPENROAD) flow/leakage_select.tcl > $(LEAKAGE_MEASURE)/select.log 2>&1
 	python3 scripts/leakage_breakdown.py $(OUT)/6_final.v $(LEAKAGE_CORNERS) --steps $(LEAKAGE_STEPS) \

@@ -39,12 +39,9 @@ proc failure_count {tag} {
   return $count
 }
 
-# CLOSED LAYOUT
-session flow/leakage_time.tcl closed INPUT $eco/closed.odb CLOSED_STATE ""
-puts $record [read_file $eco/closed.rpt]
-
 # SELECTION ON THE CLOSED EXTRACTION
 session flow/leakage_select.tcl select INPUT $eco/closed.odb
+puts $record [read_file $eco/closed.rpt]
 puts $record [read_file $eco/select.rpt]
 set swapped [dict create]
 foreach line [split [string trim [read_file $eco/select.txt]] \n] {

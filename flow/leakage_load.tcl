@@ -42,10 +42,12 @@ proc extract {spef} {
 
 # GUARD
 # Every check is setup or hold in one mode at one corner. An endpoint fails when its slack lies below
-# the check's margin and below its slack in the closed layout. Slew, capacitance and fanout fail on
+# the check's margin and more than 0.01 ps below its slack in the closed layout, and a check fails
+# when its worst slack falls at all. Slew, capacitance and fanout fail on
 # any pin that the closed layout did not have in violation.
 set margin(max) [expr {$::env(LEAKAGE_SETUP_MARGIN) * 1e-12}]
 set margin(min) [expr {$::env(LEAKAGE_HOLD_MARGIN) * 1e-12}]
+set resolution 1e-14
 
 proc timing_state {} {
   set state [dict create]
@@ -79,17 +81,20 @@ proc timing_state {} {
   return $state
 }
 
-# The cells on a path and every cell that loads one of its nets, since a resized load changes the
-# net's capacitance and its rerouted wire.
+# The cells on a path, and every cell that shares a net with one of them. A resized neighbour
+# changes a net's load and wire, or the slew at a side input, which the output slew takes on.
 proc path_cells {path} {
-  set cells {}
+  set nets {}
   foreach pin [$path pins] {
-    foreach net_pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
-      lappend cells [get_full_name [get_cells -of_objects $net_pin]]
+    if {[$pin is_top_level_port]} {
+      lappend nets {*}[get_nets -quiet -of_objects $pin]
+    } else {
+      lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects [$pin instance]]]
     }
-    if {![$pin is_top_level_port]} {
-      lappend cells [get_full_name [$pin instance]]
-    }
+  }
+  set cells {}
+  foreach net_pin [get_pins -quiet -of_objects [lsort -unique $nets]] {
+    lappend cells [get_full_name [get_cells -of_objects $net_pin]]
   }
   return [lsort -unique $cells]
 }
@@ -129,7 +134,7 @@ proc guard_failures {state closed} {
     dict for {pin entry} $ends {
       lassign $entry slack cells
       set floor [expr {[dict exists $closed_ends $pin] ? [lindex [dict get $closed_ends $pin] 0] : $::margin($side)}]
-      if {$slack < $floor - 1e-15} {
+      if {$slack < $floor - $::resolution} {
         lappend failures [format "%s endpoint %s at %.2f ps, was %.2f ps" $check $pin [expr {$slack * 1e12}] [expr {$floor * 1e12}]]
         lappend instances {*}$cells
       }

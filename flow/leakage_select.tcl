@@ -2,10 +2,16 @@ source flow/leakage_load.tcl
 set db [ord::get_db]
 
 # CLOSED LAYOUT
-# The selection times the closed layout again on its own extraction, so that every comparison in this
-# session is made the same way.
-extract [file join $::env(ECO_DIR) select.spef]
+# Its state on the ECO's own extraction is the reference of every later round.
+extract [file join $::env(ECO_DIR) closed.spef]
 set closed [timing_state]
+set handle [open [file join $::env(ECO_DIR) closed.state] w]
+puts $handle $closed
+close $handle
+set handle [open [file join $::env(ECO_DIR) closed.rpt] w]
+state_summary $handle "closed layout: slack on own extraction" $closed
+puts $handle "leakage [join [lmap {scene watts} [leakage] {format "%s %.4f uW" $scene [expr {$watts * 1e6}]}] {, }]"
+close $handle
 
 # KEPT CELLS
 # Clock-tree cells, clock gates and flops touch a clock net, and resizing them would reroute it.
@@ -149,13 +155,17 @@ proc swap {name master_name} {
 set report [open [file join $::env(ECO_DIR) select.rpt] w]
 set selected {}
 foreach kind {vt drive} {
-  set queue [lsort -real -decreasing -index 4 [lmap entry $candidates {expr {[lindex $entry 3] eq $kind ? $entry : [continue]}}]]
-  puts $report "$kind steps: [llength $queue] candidates"
-  puts "$kind steps: [llength $queue] candidates"
+  set ordered [lsort -real -decreasing -index 4 [lmap entry $candidates {expr {[lindex $entry 3] eq $kind ? $entry : [continue]}}]]
+  puts $report "$kind steps: [llength $ordered] candidates"
+  puts "$kind steps: [llength $ordered] candidates"
+  set queue {}
+  for {set index 0} {$index < [llength $ordered]} {incr index $::env(LEAKAGE_BATCH)} {
+    lappend queue [lrange $ordered $index [expr {$index + $::env(LEAKAGE_BATCH) - 1}]]
+  }
   set batch_count 0
   while {[llength $queue]} {
-    set batch [lrange $queue 0 [expr {$::env(LEAKAGE_BATCH) - 1}]]
-    set queue [lrange $queue $::env(LEAKAGE_BATCH) end]
+    set batch [lindex $queue 0]
+    set queue [lrange $queue 1 end]
     incr batch_count
     set live [dict create]
     foreach entry $batch {
@@ -163,14 +173,25 @@ foreach kind {vt drive} {
       dict set live [lindex $entry 0] $entry
     }
     set undone 0
-    while 1 {
+    while {[dict size $live]} {
       lassign [guard_failures [timing_state] $closed] failures instances
       if {![llength $failures]} break
       set culprits [lmap name $instances {expr {[dict exists $live $name] ? $name : [continue]}}]
-      # A failure that no cell of the batch explains sends the whole batch back.
+
+      # A failure that no cell of the batch explains sends the batch back, to be tried again in halves.
       if {![llength $culprits]} {
-        set culprits [dict keys $live]
-        puts $report "  batch $batch_count: [lindex $failures 0] is on no path of the batch, batch undone"
+        puts $report "  batch $batch_count: [lindex $failures 0], with no cell of the batch near it"
+        set entries [dict values $live]
+        dict for {name entry} $live {
+          swap $name [lindex $entry 1]
+          incr undone
+        }
+        set live [dict create]
+        if {[llength $entries] > 1} {
+          set half [expr {[llength $entries] / 2}]
+          set queue [linsert $queue 0 [lrange $entries 0 [expr {$half - 1}]] [lrange $entries $half end]]
+        }
+        break
       }
       foreach name $culprits {
         swap $name [lindex [dict get $live $name] 1]
