@@ -21,7 +21,7 @@ export SDC = sdc/$(LEVEL).sdc
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE session signoff signoff-level $(LEVELS:%=signoff-build-%) synth floorplan scan gpl resize dpl place stitch cts grt route eco final early check image unit ci ci-model ci-flow ci-mrc_asap7 ci-mrc_ihp ci-level clean-level \
+.PHONY: ci-drive-steps ci-drive-steps-level FORCE session signoff signoff-level $(LEVELS:%=signoff-build-%) synth floorplan scan gpl resize dpl place stitch cts grt route eco final early check image unit ci ci-model ci-flow ci-mrc_asap7 ci-mrc_ihp ci-level clean-level \
   $(LEVELS:%=ci-function-%) $(LEVELS:%=ci-xcheck-%)
 
 # DESIGN FILE
@@ -311,7 +311,7 @@ unit:
 	TOP=$(UNIT) INPUT=$(UNIT_OUT)/1_synth.v sta -no_init -no_splash -exit -threads $(THREADS) flow/unit_timing.tcl 2>&1 | tee $(UNIT_OUT)/timing.rpt
 
 # CONTINUOUS INTEGRATION
-CI_CHECKS = ci-model $(LEVELS:%=ci-function-%) $(LEVELS:%=ci-xcheck-%) ci-mrc_asap7 ci-mrc_ihp
+CI_CHECKS = ci-model $(LEVELS:%=ci-function-%) $(LEVELS:%=ci-xcheck-%) ci-mrc_asap7 ci-mrc_ihp ci-drive-steps
 
 ci: $(CI_CHECKS)
 	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
@@ -328,6 +328,19 @@ $(LEVELS:%=ci-xcheck-%):
 	scripts/xcheck.sh $(@:ci-xcheck-%=%)
 
 ci-flow: ci-mrc_asap7 ci-mrc_ihp
+
+# The leakage ECO's step list for every ASAP7 master must pass its own check, and a list with a wider
+# step (XOR2x2 to XOR2x1) and a leakier one at SS (XNOR2x2 to XNOR2x1) must fail it.
+ci-drive-steps:
+	@mkdir -p build/ci
+	$(MAKE) --no-print-directory LEVEL=mrc_asap7 ci-drive-steps-level
+
+ci-drive-steps-level:
+	python3 scripts/drive_steps.py --lef $(CELL_LEFS) $(LEAKAGE_CORNERS) --dont-use "$(LEAKAGE_DONT_USE)" > build/ci/drive_steps.txt
+	python3 scripts/drive_steps.py --check build/ci/drive_steps.txt --lef $(CELL_LEFS) $(LEAKAGE_CORNERS) --dont-use "$(LEAKAGE_DONT_USE)"
+	printf 'XOR2x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R\nXNOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R\n' > build/ci/drive_steps_bad.txt
+	! python3 scripts/drive_steps.py --check build/ci/drive_steps_bad.txt --lef $(CELL_LEFS) $(LEAKAGE_CORNERS) \
+	  --dont-use "$(LEAKAGE_DONT_USE)"
 
 ci-mrc_asap7 ci-mrc_ihp:
 	$(MAKE) --no-print-directory LEVEL=$(@:ci-%=%) ci-level

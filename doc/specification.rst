@@ -501,9 +501,11 @@ masters of the closed netlist it allows 17 steps and refuses three:
 ==============================  ============================================
 Refused step                    Reason
 ==============================  ============================================
-XOR2x2 to XOR2x1                0.594 um wide against 0.648 um
-XNOR2x2 to XNOR2x1              wider, and 3.324 nW at SS against 3.280 nW
-CKINVDCx10 to CKINVDCx9p33      1.512 um wide against 1.296 um
+XOR2x2 to XOR2x1                XOR2x1 is 0.648 um wide, XOR2x2 0.594 um
+XNOR2x2 to XNOR2x1              as wide as XOR2x1, and 3.324 nW at SS
+                                against 3.280 nW
+CKINVDCx10 to CKINVDCx9p33      CKINVDCx9p33 is 1.512 um wide, CKINVDCx10
+                                1.296 um
 ==============================  ============================================
 
 The other 42 masters are the smallest usable drive of their family (AND2x2,

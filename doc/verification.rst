@@ -250,3 +250,15 @@ and fails when the ECO's netlist has RVT under 35% or SLVT over 25% of its
 cells. It passed on the clean run's netlists (100% RVT), and failed, exit
 status 1, on a copy of the final ASAP7 netlist with every RVT cell renamed to
 its SLVT twin (0% RVT, 100% SLVT).
+
+Checks of the leakage ECO
+-------------------------
+
+``scripts/drive_steps.py`` lists the drive steps that the leakage ECO may
+take, and with ``--check`` it holds a given list to the same rules (same pins
+and functions, no wider, not don't-use, less leakage at SS and TT). Every
+build checks the list that it wrote (17 steps pass). On a list of two steps,
+XOR2x2 to XOR2x1 and XNOR2x2 to XNOR2x1, it failed with exit status 1 and
+three violations: both smaller cells are wider (0.648 um against 0.594 um),
+and XNOR2x1 leaks more at SS (3.3236 nW against 3.2800 nW).
+

@@ -12,10 +12,11 @@ proc session {script tag args} {
     set ::env($name) $value
   }
   set ::env(TAG) $tag
+  set log $::eco/${tag}_[string map {leakage_ ""} [file rootname [file tail $script]]].log
   puts "$tag: $script"
-  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $script > $::eco/$tag.log 2>@1}]} {
-    puts [exec tail -n 30 $::eco/$tag.log]
-    error "$tag: $script failed, log in $::eco/$tag.log"
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $script > $log 2>@1}]} {
+    puts [exec tail -n 30 $log]
+    error "$tag: $script failed, log in $log"
   }
 }
 

@@ -94,7 +94,9 @@ proc path_cells {path} {
   }
   set cells {}
   foreach net_pin [get_pins -quiet -of_objects [lsort -unique $nets]] {
-    lappend cells [get_full_name [get_cells -of_objects $net_pin]]
+    if {![$net_pin is_top_level_port]} {
+      lappend cells [get_full_name [$net_pin instance]]
+    }
   }
   return [lsort -unique $cells]
 }
