@@ -53,43 +53,40 @@ foreach line [split [string trim [read_file $eco/select.txt]] \n] {
 puts $record "[dict size $swapped] cells selected"
 
 # ROUNDS
-# Each round routes the nets whose pins moved, extracts and times the result. Resized cells on a
-# failing path go back to their masters in the next round, until a round reverts nothing.
-set input $eco/closed.odb
-set swaps [join [lmap {name entry} $swapped {list $name [lindex $entry 1]}] \n]
+# Every round starts from the closed database with the cells still resized, routes the nets whose pins
+# moved, extracts and times the result. The resized cells near a failure go back to their masters, with
+# the closed layout's wires, in the next round, which ends the rounds when it sends back nothing.
 set round 0
-while {[string length $swaps]} {
+while 1 {
   incr round
   if {$round > $::env(LEAKAGE_ROUNDS)} {
     error "the guard still fails after $::env(LEAKAGE_ROUNDS) rounds"
   }
   set tag round$round
-  write_file $eco/$tag.swaps $swaps\n
-  session flow/leakage_route.tcl $tag INPUT $input OUTPUT $eco/$tag.odb SWAPS $eco/$tag.swaps PLACES $eco/closed.places
-  session flow/leakage_time.tcl $tag INPUT $eco/$tag.odb CLOSED_STATE $eco/closed.state
-  set input $eco/$tag.odb
+  write_file $eco/$tag.swaps [join [lmap {name entry} $swapped {list $name [lindex $entry 1]}] \n]\n
+  write_file $eco/$tag.resized [join [lmap {name entry} $swapped {list $name {*}$entry}] \n]\n
+  session flow/leakage_route.tcl $tag INPUT $eco/closed.odb OUTPUT $eco/$tag.odb SWAPS $eco/$tag.swaps PLACES $eco/closed.places
+  session flow/leakage_time.tcl $tag INPUT $eco/$tag.odb CLOSED_STATE $eco/closed.state SWAPPED $eco/$tag.resized
   set rerouted [llength [split [string trim [read_file $eco/$tag.nets]] \n]]
   set failures [failure_count $tag]
-  set reverts {}
-  foreach name [split [string trim [read_file $eco/$tag.suspects]] \n] {
-    if {[dict exists $swapped $name]} {
-      lappend reverts [list $name [lindex [dict get $swapped $name] 0]]
-      dict unset swapped $name
-    }
-  }
-  puts $record "round $round: [llength [split [string trim $swaps] \n]] swaps, $rerouted nets rerouted, $failures guard failures, [llength $reverts] reverted"
+  set reverts [split [string trim [read_file $eco/$tag.suspects]] \n]
+  puts $record "round $round: [dict size $swapped] cells resized, $rerouted nets rerouted, $failures guard failures, [llength $reverts] sent back"
   puts $record [read_file $eco/$tag.rpt]
   flush $record
-  if {$failures && ![llength $reverts]} {
-    error "round $round fails the guard on paths that hold no resized cell"
+  if {!$failures} break
+  if {![llength $reverts]} {
+    error "round $round fails the guard with no resized cell near the failure"
   }
-  set swaps [join $reverts \n]
+  foreach name $reverts {
+    dict unset swapped $name
+  }
 }
+set input $eco/$tag.odb
 
 # FILL, DATABASE AND FINAL TIMING
 # The database is written before extraction, so that it keeps the router's patches.
 session flow/leakage_finish.tcl finish INPUT $input OUTPUT $::env(OUTPUT) PLACES $eco/closed.places
-session flow/leakage_time.tcl final INPUT $::env(OUTPUT) CLOSED_STATE $eco/closed.state
+session flow/leakage_time.tcl final INPUT $::env(OUTPUT) CLOSED_STATE $eco/closed.state SWAPPED $eco/$tag.resized
 file copy -force $eco/final.spef $stem.spef
 if {[failure_count final]} {
   error "the final database fails the guard"

@@ -81,24 +81,69 @@ proc timing_state {} {
   return $state
 }
 
-# The cells on a path, and every cell that shares a net with one of them. A resized neighbour
-# changes a net's load and wire, or the slew at a side input, which the output slew takes on.
-proc path_cells {path} {
-  set nets {}
-  foreach pin [$path pins] {
-    if {[$pin is_top_level_port]} {
-      lappend nets {*}[get_nets -quiet -of_objects $pin]
-    } else {
-      lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects [$pin instance]]]
-    }
-  }
+# Cells near a path, as a close and a wide list. The close list holds the cells on the path, the loads
+# of its nets and the drivers of its gates' side inputs, whose slew the output takes on. The wide list
+# adds every cell that shares a net with a cell on the path, the registers at its ends included, since
+# a rerouted net beside a register's pins couples into the path's wires there.
+proc net_cells {net {drivers_only 0}} {
   set cells {}
-  foreach net_pin [get_pins -quiet -of_objects [lsort -unique $nets]] {
-    if {![$net_pin is_top_level_port]} {
-      lappend cells [get_full_name [$net_pin instance]]
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {![$pin is_top_level_port] && (!$drivers_only || [$pin is_driver])} {
+      lappend cells [get_full_name [$pin instance]]
     }
   }
-  return [lsort -unique $cells]
+  return $cells
+}
+
+proc path_cells {path} {
+  set pins [$path pins]
+  set ends {}
+  foreach pin [list [lindex $pins 0] [lindex $pins end]] {
+    if {![$pin is_top_level_port]} {
+      lappend ends [get_full_name [$pin instance]]
+    }
+  }
+  set close {}
+  set nets {}
+  foreach pin $pins {
+    set net [$pin net]
+    if {$net ne "NULL"} {
+      lappend nets $net
+      if {[$pin is_driver]} {
+        lappend close {*}[net_cells $net]
+      }
+    }
+    if {[$pin is_top_level_port]} continue
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    lappend close $name
+    set iterator [$inst pin_iterator]
+    while {[$iterator has_next]} {
+      set inst_pin [$iterator next]
+      set inst_net [$inst_pin net]
+      if {$inst_net eq "NULL"} continue
+      lappend nets $inst_net
+      if {[$inst_pin is_load] && $name ni $ends} {
+        lappend close {*}[net_cells $inst_net 1]
+      }
+    }
+    $iterator finish
+  }
+  set wide {}
+  foreach net [lsort -unique $nets] {
+    lappend wide {*}[net_cells $net]
+  }
+  return [list [lsort -unique $close] [lsort -unique $wide]]
+}
+
+# The resized cells near a failure: the close ones, or the wide ones where no close cell is resized.
+proc resized_near {cells resized} {
+  lassign $cells close wide
+  set near [lmap name $close {expr {[dict exists $resized $name] ? $name : [continue]}}]
+  if {![llength $near]} {
+    set near [lmap name $wide {expr {[dict exists $resized $name] ? $name : [continue]}}]
+  }
+  return $near
 }
 
 # Pins named in a violator report, each with the instance that drives its net.
@@ -121,8 +166,8 @@ proc electrical_violators {report} {
   return $violators
 }
 
-# The checks that fail against the closed layout's state, and the instances on their paths.
-proc guard_failures {state closed} {
+# The checks that fail against the closed layout's state, and the resized cells near them.
+proc guard_failures {state closed resized} {
   set failures {}
   set instances {}
   dict for {check values} [dict get $state check] {
@@ -131,14 +176,14 @@ proc guard_failures {state closed} {
     set side [lindex $check 2]
     if {$worst < $closed_worst - 1e-15} {
       lappend failures [format "%s worst %.2f ps below the closed %.2f ps" $check [expr {$worst * 1e12}] [expr {$closed_worst * 1e12}]]
-      lappend instances {*}$worst_cells
+      lappend instances {*}[resized_near $worst_cells $resized]
     }
     dict for {pin entry} $ends {
       lassign $entry slack cells
       set floor [expr {[dict exists $closed_ends $pin] ? [lindex [dict get $closed_ends $pin] 0] : $::margin($side)}]
       if {$slack < $floor - $::resolution} {
         lappend failures [format "%s endpoint %s at %.2f ps, was %.2f ps" $check $pin [expr {$slack * 1e12}] [expr {$floor * 1e12}]]
-        lappend instances {*}$cells
+        lappend instances {*}[resized_near $cells $resized]
       }
     }
   }
@@ -147,7 +192,7 @@ proc guard_failures {state closed} {
     dict for {pin cells} $violators {
       if {![dict exists $closed_violators $pin]} {
         lappend failures "$mode electrical limit on $pin"
-        lappend instances {*}$cells
+        lappend instances {*}[resized_near [list $cells $cells] $resized]
       }
     }
   }

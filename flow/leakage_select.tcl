@@ -174,9 +174,9 @@ foreach kind {vt drive} {
     }
     set undone 0
     while {[dict size $live]} {
-      lassign [guard_failures [timing_state] $closed] failures instances
+      lassign [guard_failures [timing_state] $closed $live] failures culprits
       if {![llength $failures]} break
-      set culprits [lmap name $instances {expr {[dict exists $live $name] ? $name : [continue]}}]
+      set culprits [lsort -unique $culprits]
 
       # A failure that no cell of the batch explains sends the batch back, to be tried again in halves.
       if {![llength $culprits]} {

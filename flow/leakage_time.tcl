@@ -16,13 +16,21 @@ if {$::env(CLOSED_STATE) ne ""} {
   set handle [open $::env(CLOSED_STATE)]
   set closed [read $handle]
   close $handle
-  lassign [guard_failures $state $closed] failures instances
+  set resized [dict create]
+  set handle [open $::env(SWAPPED)]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line]} {
+      dict set resized [lindex $line 0] 1
+    }
+  }
+  close $handle
+  lassign [guard_failures $state $closed $resized] failures instances
   puts $report "[llength $failures] guard failures"
   foreach failure $failures {
     puts $report "  $failure"
   }
   set handle [open $stem.suspects w]
-  puts $handle [join $instances \n]
+  puts $handle [join [lsort -unique $instances] \n]
   close $handle
 }
 close $report
