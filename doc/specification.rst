@@ -514,7 +514,11 @@ SDFHx1 and AO21x1, for example).
 These cells keep their masters: every cell with a pin on a clock net (tree
 buffers, dummy loads, clock gates and flops), tie cells, the buffers on the
 ports, the hold buffers (``hold*``) and the physical cells. ASAP7 has no
-antenna diodes in this flow. No clock net is therefore rerouted.
+antenna diodes in this flow. No clock net is therefore rerouted. The 118
+buffers of the scan-enable tree keep their masters too. Their nets pass
+every flop, and rerouting them moved the hold at FF of scan paths that lie
+within the hold margin, so the rounds could not converge with them resized
+(see the run record of the leakage recovery).
 
 A resized cell keeps its lower-left corner and orientation. The swap keeps the
 cell's origin, which for a mirrored cell is its right edge, so the ECO sets the
@@ -537,10 +541,11 @@ derates and uncertainty, in ``func`` and ``shift`` at SS, TT and FF:
 In ``func`` the scan-enable tree has no timed path, because ``scan_en`` is
 held at 0. Its cells are judged in ``shift``, where they are timed.
 
-The setup margin is four times the largest change seen between two rebuilds of
-the closed layout (setup at SS moved by 4.3 ps, hold at SS by 2.3 ps). The
-hold margin is twice the closed layout's worst hold at FF (4.8 ps), which 153
-endpoints lie below.
+The setup margin lies above the largest change seen between two rebuilds of
+the closed layout (setup at SS moved by 4.3 ps between two machines, and by
+11.8 ps between the clean runs of release 1.0 and 1.1). The hold margin is
+twice the closed layout's worst hold at FF (4.8 ps), which 153 endpoints lie
+below.
 
 The changes go in rounds. The selection resizes candidates on the closed
 extraction, by falling setup slack in batches of 200, and sends back the cells

@@ -25,6 +25,35 @@ proc matches {name patterns} {
   return 0
 }
 
+# The scan-enable tree: every buffer between the port and the scan flops' and clock gates' enable pins.
+# Its nets run past every flop, and rerouting them moved the hold at FF of scan paths that lie within
+# the margin, so its buffers keep their masters.
+set scan_enable_tree [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm $::env(SCAN_ENABLE_PIN)]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend queue [$iterm getNet]
+  }
+}
+set visited [dict create]
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {[dict exists $visited [$net getName]]} continue
+  dict set visited [$net getName] 1
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![matches [[$inst getMaster] getName] {BUF* INV*}]} continue
+  dict set scan_enable_tree [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+}
+
 proc kept_reason {inst} {
   set master [[$inst getMaster] getName]
   if {[matches $master $::env(PHYSICAL_CELLS)]} {
@@ -38,6 +67,9 @@ proc kept_reason {inst} {
   }
   if {[matches [$inst getName] $::env(LEAKAGE_HOLD_BUFFERS)]} {
     return hold_buffer
+  }
+  if {[dict exists $::scan_enable_tree [$inst getName]]} {
+    return scan_enable
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

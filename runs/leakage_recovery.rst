@@ -1,0 +1,83 @@
+Leakage recovery on the closed ASAP7 layout
+===========================================
+
+The closed ASAP7 layout holds RVT cells only, so the leakage ECO takes cells
+one drive step down where the guard of the specification ("Leakage recovery")
+allows. This record covers the measurement before the ECO, the two attempts
+and the sign-off of the result.
+
+Measurement of the closed layout
+--------------------------------
+
+``make LEVEL=mrc_asap7 leakage-measure`` ran on the closed layout of the
+clean run of commit c031528. Its reports are in ``runs/leakage/``:
+``6_final_leakage.txt`` (leakage by family and drive at SS and TT, and the
+prediction), ``6_final_slack_histogram.txt`` (endpoint slack from sign-off's
+reports) and ``7_leakage_steps.txt`` (the allowed steps). The Liberty
+averages give 118.3 uW at SS and 8.56 uW at TT. The largest contributors are
+cells that have no allowed step::
+
+    family                       drive    cells     leak SS nW     leak TT nW   share SS
+    XNOR2x*_ASAP7_75t_R          2         6413        21034.4         1516.9     17.78%
+    SDFHx*_ASAP7_75t_R           1         4523        16793.2         1223.7     14.20%
+    XOR2x*_ASAP7_75t_R           2         3698        12172.1          884.9     10.29%
+    AND2x*_ASAP7_75t_R           2         5281        11926.9          791.0     10.08%
+    AO21x*_ASAP7_75t_R           1         6519        10401.5          791.0      8.79%
+
+XNOR2x2 and XOR2x2 (10,111 cells) are one step above the smallest usable
+cell of their family, but that step is refused, because XNOR2x1 and XOR2x1
+are wider. Of the cells with an allowed step, 1,614 in all, 1,037 touch a
+clock net and keep their masters.
+
+Endpoint slack, func mode, from sign-off's reports of the closed layout::
+
+    slack ps    func/SS/max  func/TT/max  func/FF/min
+    0-5                   0            0            1
+    5-10                  1            0          152
+    10-20                 5            0          799
+    20-30                16            0         2149
+    30-50                58            0         2022
+    50-100              441            0         2731
+    100-200            1034            0         1240
+    200-400            1370          217            4
+    400+               6173         8881            0
+
+The prediction took every cell with an allowed step, not kept, with 40 ps of
+setup and 10 ps of hold through its pins one step down: 552 cells, 1.10% of
+sign-off's leakage (0.0000693 mW of 0.0063189 mW). It was written into the
+specification before the first ECO run, with the goal of at most 0.006284 mW.
+
+Attempt 1
+---------
+
+The first full run (``make LEVEL=mrc_asap7 leakage`` at ``THREADS=8`` on the
+build of commit c031528, ECO of commit dbc2c96) selected 469 of the 576
+candidates on the closed extraction and routed them in round 1 (555 nets,
+no router violation). Its timing then failed the guard on 170 items, nearly
+all hold at FF on scan paths below the 10 ps margin, which lost 0.1 to 0.7 ps::
+
+    func fast min worst 4.76 ps below the closed 4.85 ps
+    func fast min endpoint u_lms.queue[4]/SI at 4.76 ps, was 5.03 ps
+    func fast min endpoint u_combiner.y_q[17]/SI at 5.68 ps, was 6.30 ps
+    shift typical min endpoint u_derotator0.i_rows[15]/SE at 9.37 ps, was 10.00 ps
+
+The round sent back every resized cell that shared a net with any cell of a
+failing path, the registers at its ends included: 97 cells, 83 of them
+BUFx24 of the scan-enable tree, which drives the SE pins of those registers.
+That left a projected 0.0062904 mW, short of the goal, and most of the
+scan-enable buffers went back only because they drive a pin of the failing
+path's register. The second round also rerouted the nets of the cells that
+went back, so their wires were no longer the closed layout's. We stopped the
+attempt there.
+
+Attempt 2
+---------
+
+The ECO of commit c105b94 changes two things. Every round starts again from
+the closed database with the cells still resized, so a cell that goes back
+keeps the closed layout's wires. A failure sends back first the resized cells
+on its path, the loads of its nets and the drivers of its gates' side inputs,
+and only where none of those is resized, the cells that share a net with the
+registers at its ends. Timed on attempt 1's round 1, that sends back 55 cells
+(45 of them on the scan-enable tree, on the SE paths that failed in shift),
+for a projected 0.0062746 mW.
