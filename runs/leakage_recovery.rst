@@ -73,11 +73,36 @@ attempt there.
 Attempt 2
 ---------
 
-The ECO of commit c105b94 changes two things. Every round starts again from
+The ECO of commit c105b94 changed two things. Every round starts again from
 the closed database with the cells still resized, so a cell that goes back
 keeps the closed layout's wires. A failure sends back first the resized cells
 on its path, the loads of its nets and the drivers of its gates' side inputs,
 and only where none of those is resized, the cells that share a net with the
-registers at its ends. Timed on attempt 1's round 1, that sends back 55 cells
-(45 of them on the scan-enable tree, on the SE paths that failed in shift),
-for a projected 0.0062746 mW.
+registers at its ends. Timed on attempt 1's round 1, that rule sends back 55
+cells instead of 97.
+
+Its run on the same build selected 465 cells. The rounds did not converge:
+
+=====  =============  =============  ==============  ==========
+Round  Cells resized  Nets rerouted  Guard failures  Sent back
+=====  =============  =============  ==============  ==========
+1      465            544            174             53
+2      412            509            151             47
+=====  =============  =============  ==============  ==========
+
+In both rounds nearly all failures were hold at FF on scan paths within the
+margin (72 endpoints in each mode in round 2), and the worst hold at FF stayed
+at 4.77 ps against the closed 4.85 ps. In round 2, 44 of the 47 cells sent
+back were buffers of the scan-enable tree, and most of them were found only
+through the registers at the failing path's ends. The tree's 108 BUFx24 cells
+drive nets that pass every flop, so rerouting them changes the wiring beside
+the scan paths' short Q-to-SI nets. We stopped the attempt in round 3.
+
+Attempt 3
+---------
+
+The ECO of commit eb89e24 keeps the 118 buffers of the scan-enable tree at
+their masters, found by tracing back from every SE pin through buffers. The
+guard is unchanged. Without the tree the selection can recover at most about
+0.000027 mW, under the goal's 0.0000353 mW on the rebuilt closed layout, so we
+expected the goal to be missed and the guard to be met.

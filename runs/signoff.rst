@@ -1,17 +1,21 @@
 Full sign-off on the routed layouts
 ===================================
 
-``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a fresh clone of
-commit c031528 with an empty HOME and no build folder. It built both levels
-side by side from synthesis to GDS (1 h 40 min), judged each with the
-``signoff`` command and the project's own checks, built ASAP7's leakage ECO,
-judged it, and wrote both levels' hand-off views. The figures below are from
-that run (``runs/signoff.csv``, ``build/signoff/summary.txt``). The same
-clone, pulled to commit 7bbd05e (the leakage ECO's row in
-``signoff/pending``), then ran ``make -j2 signoff THREADS=8`` again, which
-redid only the sign-off runs, the leakage ECO and the hand-off views.
+The release run of release 1.1 was ``make -j2 signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit 0d02041 with an empty
+HOME and no build folder. It built both levels side by side from synthesis to
+GDS, judged each with the ``signoff`` command and the project's own checks,
+built ASAP7's leakage ECO, judged it, and wrote both levels' hand-off views.
+While it ran, the clone was pulled to commit eb89e24 before its leakage ECO
+started. The commits between change only the leakage ECO's scripts, the
+documents and a CI target, so no stage before the ECO had other inputs. The
+ECO's first start in that run, with the scripts of commit c105b94, was
+stopped by hand in round 1 (attempt 2 in ``leakage_recovery.rst``), and the
+next step of ``make signoff`` built it again with those of eb89e24. The
+figures below are from that run (``runs/signoff.csv``,
+``build/signoff/summary.txt``).
 
-Verdicts of the clean run:
+Verdicts of the release run:
 
 =================  ====================================================  =========================
 Configuration      signoff                                               Own checks
@@ -20,7 +24,7 @@ mrc_asap7          SIGNOFF PASS, 26 passed                               scan sh
                                                                          targets, hand-off: pass
 mrc_ihp            SIGNOFF PASS, 27 passed                               scan shift, four-state,
                                                                          targets, hand-off: pass
-mrc_asap7_leakage  SIGNOFF FAIL, 26 passed, frozen stopped (see below)   Vt mix: pass
+mrc_asap7_leakage  @@LEAK_VERDICT@@
 =================  ====================================================  =========================
 
 The lock check was not applicable in the clone, which has no locked limits
@@ -29,12 +33,15 @@ beside it.
 Release
 -------
 
-``signoff run --release`` then ran on the clean run's build, from the working
+``signoff run --release`` then ran on the release run's build, from a
 checkout next to the locked limits, so that the lock check compared them.
-mrc_asap7 gave SIGNOFF PASS (28 passed, lock among them) and mrc_ihp SIGNOFF
-PASS (29 passed). mrc_asap7_leakage gave SIGNOFF FAIL: 28 checks passed,
-lock among them, and the frozen check stopped as in the sign-off run, which a
-release does not accept as open.
+mrc_asap7 gave SIGNOFF PASS (@@REL_ASAP7@@ passed, lock among them) and
+mrc_ihp SIGNOFF PASS (29 passed). @@REL_LEAK@@
+
+Compared with the clean run of release 1.0 (commit c031528), no stage's
+input changed, yet the layouts differ from the clock tree on. Setup at SS
+moved from +7.0 to +18.8 ps on ASAP7 and from +0.154 to +0.159 ns on IHP, and
+the record check passed within its 2%.
 
 Timing
 ------
@@ -46,46 +53,42 @@ and the fast one at minimum RC (IHP: the nominal rules' capacitance times
 ==========================  ==========================  ==========================
 Mode and check              mrc_asap7 (SS / TT / FF)    mrc_ihp (slow / typ / fast)
 ==========================  ==========================  ==========================
-func setup                  +0.007 / +0.284 / +0.356    +0.154 / +1.372 / +1.914
-func hold                   +0.015 / +0.013 / +0.005    +0.208 / +0.126 / +0.061
-shift setup                 +4.685 / +4.960 / +5.117    +17.07 / +19.89 / +21.14
-shift hold                  +0.015 / +0.013 / +0.005    +0.208 / +0.126 / +0.061
-Clock latency, skew         0.344, 0.045                1.644, 0.304
+func setup                  +0.019 / +0.285 / +0.359    +0.159 / +1.362 / +1.909
+func hold                   +0.016 / +0.011 / +0.005    +0.188 / +0.113 / +0.061
+shift setup                 +4.703 / +4.976 / +5.136    +17.03 / +19.86 / +21.15
+shift hold                  +0.016 / +0.011 / +0.005    +0.188 / +0.113 / +0.061
+Clock latency, skew         0.342, 0.044                1.643, 0.313
 ==========================  ==========================  ==========================
 
 The ASAP7 worst setup path runs through the decision loop, from the LMS
 weight register into the combiner's product, both behind the loop's clock
 gate (14 cells between the flops)::
 
-    u_lms.d[43]/CLK (SDFHx1_ASAP7_75t_R)                        0.3717 ^
-    u_lms.d[43]/QN (SDFHx1_ASAP7_75t_R)               0.1236    0.4953 v
-    place2817/Y (BUFx6f_ASAP7_75t_R)                  0.0614    0.5566 v
+    u_lms.d[43]/CLK (SDFHx1_ASAP7_75t_R)                        0.3681 ^
+    u_lms.d[43]/QN (SDFHx1_ASAP7_75t_R)               0.1228    0.4909 v
+    place2817/Y (BUFx6f_ASAP7_75t_R)                  0.0618    0.5527 v
     ...
-    u_combiner.g5542/Y (XOR2x2_ASAP7_75t_R)           0.0513    1.3861 ^
-    u_combiner.yi_cut[139]/D (SDFHx1_ASAP7_75t_R)               1.3861 ^
-    clkbuf_leaf_160_loop_clk/Y (BUFx8_ASAP7_75t_R)              1.4311 ^
-    clock uncertainty                                -0.0330    1.3982
-    clock reconvergence pessimism                     0.0298    1.4281
-    library setup time                               -0.0350    1.3931
-    slack (MET)                                                 0.0070
+    u_combiner.g5542/Y (XOR2x2_ASAP7_75t_R)           0.0513    1.3720 ^
+    u_combiner.yi_cut[139]/D (SDFHx1_ASAP7_75t_R)               1.3720 ^
+    clkbuf_leaf_160_loop_clk/Y (BUFx8_ASAP7_75t_R)              1.4291 ^
+    clock uncertainty                                -0.0330    1.3963
+    clock reconvergence pessimism                     0.0296    1.4258
+    library setup time                               -0.0350    1.3909
+    slack (MET)                                                 0.0188
 
 The IHP worst setup path runs inside the combiner, from a cut register of the
-combined energy through its sum into the overflow flag (20 cells between the
-flops). Launch and capture are leaves of the same branch of the loop's gate::
+combined energy through its sum into the overflow flag (22 cells between the
+flops)::
 
-    u_combiner.g_cut[47]/CLK (sg13g2_sdfrbpq_2)                 1.7751 ^
-    u_combiner.g_cut[47]/Q (sg13g2_sdfrbpq_2)         0.3761    2.1512 ^
-    rebuffer16660/X (sg13g2_buf_2)                    0.2188    2.3700 ^
+    u_combiner.g_cut[48]/CLK (sg13g2_sdfrbpq_2)                 1.7765 ^
+    u_combiner.g_cut[48]/Q (sg13g2_sdfrbpq_2)         0.4120    2.1885 v
     ...
-    u_combiner.g_sum_reg.u_g_sum.g5/X (sg13g2_xor2_1) 0.1490    6.0509 v
-    u_combiner.g9204/Y (sg13g2_nor4_2)                0.3184    6.3693 ^
-    u_combiner.g9205/Y (sg13g2_nand2_2)               0.1218    6.4911 v
-    u_combiner.g_over/D (sg13g2_sdfrbpq_1)                      6.4915 v
-    clkbuf_leaf_321_loop_clk/X (sg13g2_buf_8)                   7.0488 ^
-    clock uncertainty                                -0.1650    6.8848
-    clock reconvergence pessimism                     0.1176    7.0024
-    library setup time                               -0.3568    6.6456
-    slack (MET)                                                 0.1542
+    u_combiner.g_over/D (sg13g2_sdfrbpq_1)                      6.4896 v
+    u_combiner.g_over/CLK (sg13g2_sdfrbpq_1)                    7.0522 ^
+    clock uncertainty                                -0.1650    6.8872
+    clock reconvergence pessimism                     0.1176    7.0047
+    library setup time                               -0.3562    6.6486
+    slack (MET)                                                 0.1590
 
 The path of the earlier IHP miss, from the configuration unit into the
 correlator, is gone since the compares were registered (design review R9),
@@ -110,9 +113,9 @@ M5             0.5%   0         Metal5         15.7%  0
 M6, M7         0.0%   0
 =============  =====  ========  =============  =====  ========
 
-Detailed routing ended with no violation on either level: ASAP7 in 25
-minutes, IHP in 32 minutes, side by side at 8 threads each. IHP's antenna
-repair left 60 diodes in the final layout.
+Detailed routing ended with no violation on either level: ASAP7 in 28
+minutes, IHP in 36 minutes, side by side at 8 threads each. IHP's antenna
+repair left 61 diodes in the final layout.
 
 Drop and power
 --------------
@@ -123,31 +126,22 @@ Figure                 mrc_asap7           mrc_ihp
 Power, workload        10.02 mW            54.95 mW
 Clock power            3.79 mW             19.84 mW
 Leakage                0.0063 mW           0.0112 mW
-Drop, VDD / VSS        1.780% / 1.789%     0.438% / 0.430%
-Worst drop             12.5 mV             5.25 mV
+Drop, VDD / VSS        1.783% / 1.791%     0.438% / 0.430%
+Worst drop             12.5 mV             5.26 mV
 =====================  ==================  ==================
 
 The activity of every power figure comes from sign-off's workload run on the
 final netlist, at the signed-off period and without cell delays, so glitch
 power is left out. The feed points are one at each end of every top strap,
-as the specification states. From the IR report of ASAP7's VSS rail and
-IHP's VDD rail::
+as the specification states. From sign-off's drop items::
 
-    Worstcase IR drop: 1.25e-02 V            Worstcase IR drop: 5.25e-03 V
-    Percentage drop  : 1.79 %                Percentage drop  : 0.44 %
+    drop/VSS  1.7913 % (at most 3), 12.5 mV at clkbuf_3_5__f_clk_regs (98.334, 38.34)
+    drop/VDD  0.43833 % (at most 3), 5.26 mV at u_demapper.held_i[0] (1281.65, 495.671)
 
 Leakage ECO
 -----------
 
-The closed ASAP7 layout holds RVT cells only, so the leakage ECO swapped no
-cell (``0 swaps to a slower Vt kept in 0 batches``) and wrote a database
-equal byte for byte to the closed one. Its sign-off passed every check but
-one: the frozen check stopped with ``frozen.start is the final layout
-itself``, because it compares a layout with its start and refuses the same
-layout twice. That row stands in ``signoff/pending`` as a fault of the
-command, and the comparison of the two databases in ``make
-signoff-leakage`` stands in for it. Its leakage goal passed at the closed
-layout's figure (0.0063189 mW against at most 0.006319 mW).
+@@LEAK_SECTION@@
 
 Not run or not judged
 ---------------------

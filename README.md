@@ -11,19 +11,22 @@ level `mrc_ihp` (IHP SG13G2, 183 MHz, 6 cycles per symbol).
 
 ![mrc_asap7, routed, one colour per unit](doc/images/mrc_asap7_final.png)
 
-Release 1.0 (tag `v1.0`). Both levels are signed off: SIGNOFF PASS from the
-`signoff` command, with the project's own checks passing at the
-specification's windows, in one `make -j2 signoff THREADS=8
-SIGNOFF_FLAGS=--record` of a fresh clone of commit c031528, and SIGNOFF PASS
-again from `signoff run --release` of both levels on that build, with the
-lock compared. ASAP7's leakage ECO is not signed off: it is SIGNOFF OPEN on
-one row that names a fault of the command (see Status). The IHP layout is in
+Release 1.1 (tag `v1.1`). Both levels are signed off: SIGNOFF PASS from the
+`signoff` command, with the project's own checks passing, in one `make -j2
+signoff THREADS=8 SIGNOFF_FLAGS=--record` of a fresh clone with an empty HOME
+(the release run, described in `runs/signoff.rst`), and SIGNOFF PASS again
+from `signoff run --release` of both levels on that build, with the lock
+compared. ASAP7's leakage ECO @@LEAKAGE_SUMMARY@@ The IHP layout is in
 `doc/images/mrc_ihp_final.png`.
 
 ## Targets and results
 
-Every figure is from the clean run of commit c031528 (`runs/signoff.csv`,
-`runs/signoff.rst`), except where a note names another run.
+Every figure is from the release run, except where a note names another run.
+Figures move between rebuilds of the same commit within the record check's
+2%: the closed ASAP7 layout met setup at SS by +7.0 ps in the clean run of
+release 1.0 (commit c031528), by +11.3 ps in a clean build of `v1.0` on
+another machine, and by +18.8 ps in the release run; hold at FF by +4.8,
++4.9 and +5.1 ps; IHP setup at slow by +0.154, +0.169 and +0.159 ns.
 
 | Target | Specification | mrc_asap7 | mrc_ihp |
 |---|---|---|---|
@@ -32,23 +35,24 @@ Every figure is from the clean run of commit c031528 (`runs/signoff.csv`,
 | Testbench runs, RTL and gate level | all pass | 15 of 15 items, gatesim 24 of 24 | 15 of 15 items, gatesim 24 of 24 |
 | Mutants caught, all / control | 85% / 70% | 28/30, 19/20 | 28/30, 19/20 |
 | Coverage, lines and branches | 90% | 99.2%, 97.8% | 99.2%, 97.8% |
-| Setup WNS, func, slow / typical / fast | 0 | +7.0 ps / +284.0 ps / +356.1 ps | +0.154 ns / +1.372 ns / +1.914 ns |
-| Hold WNS, func, slow / typical / fast | 0 | +15.3 ps / +13.0 ps / +4.8 ps | +0.208 ns / +0.126 ns / +0.061 ns |
-| Setup WNS, shift, slow / typical / fast | 0 | +4.685 ns / +4.960 ns / +5.117 ns | +17.07 ns / +19.89 ns / +21.14 ns |
-| Hold WNS, shift, slow / typical / fast | 0 | +15.3 ps / +13.0 ps / +4.8 ps | +0.208 ns / +0.126 ns / +0.061 ns |
+| Setup WNS, func, slow / typical / fast | 0 | +18.8 ps / +285.2 ps / +359.2 ps | +0.159 ns / +1.362 ns / +1.909 ns |
+| Hold WNS, func, slow / typical / fast | 0 | +16.2 ps / +10.7 ps / +5.1 ps | +0.188 ns / +0.113 ns / +0.061 ns |
+| Setup WNS, shift, slow / typical / fast | 0 | +4.703 ns / +4.976 ns / +5.136 ns | +17.03 ns / +19.86 ns / +21.15 ns |
+| Hold WNS, shift, slow / typical / fast | 0 | +16.2 ps / +10.7 ps / +5.1 ps | +0.188 ns / +0.113 ns / +0.061 ns |
 | Outline, die | 1.2:1, die area locked | 116.04 x 97.06 um, 11,262.8 um2 (at most 11,264) | 1,298.20 x 1,081.10 um, 1,403,484 um2 (at most 1,443,940) |
 | Utilization, fill and decap aside | 62% (61 to 63%) | 62.0% | 61.8% |
 | Pins by edge (west / east / south / north) | interface page | 44 / 40 / 19 / 0, all 103 on their edges | 44 / 40 / 19 / 0, all 103 on their edges |
 | Signal layers, pin layers | M2 to M7 / Metal2 to Metal5 | M2 to M7, pins M4 (west, east) and M5 (south) | Metal2 to Metal5, pins Metal3 (west, east) and Metal2 (south) |
 | Power layers | M8, M9 / Metal5, TopMetal1 | rails M1, M2, straps M8 and M9 | rails Metal1, straps Metal5 and TopMetal1 |
-| Static IR drop, VDD / VSS | 3% per rail | 1.780% / 1.789% (12.5 mV) | 0.438% / 0.430% (5.25 mV) |
+| Static IR drop, VDD / VSS | 3% per rail | 1.783% / 1.791% (12.5 mV) | 0.438% / 0.430% (5.26 mV) |
 | DRC markers judged | 0 | 0 (36 of 120 windows) | 0 (main rules) |
 | LVS | clean | clean | clean |
 | Antennas | clean | no rules in the kit | clean |
 | Power, workload at the signed-off period | | 10.02 mW | 54.95 mW |
+| Leakage at TT, workload, after the ECO | below the closed layout's, at most 0.006284 mW | @@LEAKAGE_ROW@@ | no Vt choice |
 | SLVT share of cells | at most 25% | 0 of 49,830 cells | no Vt choice |
-| RVT share after the leakage ECO | at least 35% | 100% (no cell swapped) | no Vt choice |
-| Cells, synthesized | about 46,000 / 30,000 | 49,570 (miss, 8% over) | 50,592 (miss, 69% over) |
+| RVT share after the leakage ECO | at least 35% | @@RVT_ROW@@ | no Vt choice |
+| Cells, synthesized | about 48,000 / 50,000 (first estimates 46,000 / 30,000) | 49,570 (3% over; 8% over the first estimate) | 50,592 (1% over; 69% over the first estimate) |
 | RTL against netlist (rtl check) | proved | pass (4 of 14,069 points on random runs) | pass (4 of 13,579 points on random runs) |
 | Scan shift, every chain, final netlist | pass | 8 chains of 565 to 566, pass | 8 chains of 545 to 546, pass |
 
@@ -57,7 +61,9 @@ script's (`scripts/check_targets.py` on `build/LEVEL/6_final.odb` in `make
 signoff`), the scan shift is `scripts/scan_shift.py` on the final netlist,
 and the Vt shares are `scripts/vt_report.py`. The activity of the power
 figures comes from sign-off's workload run on the final netlist, without cell
-delays. The typical corner is sign-off's own.
+delays. The typical corner is sign-off's own. The planned cell counts are the
+ones that the specification ("Size") restates at N_HYP = 4; IHP lies far over
+the first estimate because it has no full-adder, half-adder or majority cell.
 
 ## Status
 
