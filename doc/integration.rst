@@ -47,9 +47,9 @@ Hand-off views
 
 Each level is handed off as one set of views, written by ``make LEVEL=mrc_asap7
 handoff`` or ``make LEVEL=mrc_ihp handoff`` into ``handoff/`` of the level's
-build folder. On ASAP7 they come from the leakage ECO's database
-(``7_leakage.odb``), and on IHP from the final stage (``6_final.odb``), which
-has no Vt choice and therefore no ECO.
+build folder. Both come from the final stage (``6_final.odb``). The ASAP7
+leakage ECO has not met its guard (see "Vt mix and leakage (ASAP7)" below), so
+its database is not handed off.
 
 =================  ============================  ==========================================================
 View               File                          Written by
@@ -60,7 +60,7 @@ Timing model       ``chiavari_mrc_CORNER.lib``   ``write_timing_model``, one ses
 Netlist            ``chiavari_mrc.v``            the stage's netlist, without taps, fill and decap cells
 Parasitics         ``chiavari_mrc_CORNER.spef``  sign-off's extraction of the hand-off database
 Constraints        ``chiavari_mrc_MODE.sdc``     ``write_sdc`` after reading each mode of the level's SDC
-Vt mix (ASAP7)     ``chiavari_mrc_vt_mix.txt``   ``scripts/vt_report.py``, before and after the ECO
+Vt mix (ASAP7)     ``chiavari_mrc_vt_mix.txt``   ``scripts/vt_report.py`` on the hand-off netlist
 Sign-off report    ``signoff_report.json``       the sign-off run of the hand-off database
 Checksums          ``SHA256SUMS``                ``sha256sum`` over every file above
 =================  ============================  ==========================================================
@@ -70,9 +70,8 @@ typ_1p20V_25C and fast_1p32V_m40C on IHP.
 
 * Views are written only from the very database that sign-off copied into
   its own folder and judged, so a rebuilt layout must be signed off again
-  first. ASAP7 takes the run of ``make signoff-leakage``, and IHP that of
-  ``make signoff``. The sign-off report goes with the views, whatever its
-  verdict.
+  first, by ``make signoff``. The sign-off report goes with the views,
+  whatever its verdict.
 * The SDC and the timing models are in the units of the kit's Liberty files
   (ps on ASAP7, ns on IHP).
 * The timing models describe the ``func`` mode. Each is written in a session
@@ -161,53 +160,21 @@ IHP    1.644 ns  1.045 ns  0.702 ns  clean ``make -j2 signoff`` of commit c03152
 inside the block before it resets the logic, so the chip's reset controller
 needs no release timing of its own beyond the input budget.
 
-Vt mix (ASAP7)
---------------
+Vt mix and leakage (ASAP7)
+--------------------------
 
 ASAP7 is built from RVT cells, and LVT and SLVT are released only to setup
-repair after the clock tree. The leakage ECO (``make LEVEL=mrc_asap7
-leakage``) then takes the closed layout and moves every cell that the slack
-allows one Vt step slower, SLVT to LVT and LVT to RVT, to a master of the same
-footprint and pins. Cells are swapped in batches, most slack first. After
-each batch both modes are timed with sign-off's extraction at every corner
-(setup and hold), and a swap that lies on a path that now fails is undone.
-Clock tree cells and physical cells keep their masters, and no wire is
-changed.
+repair after the clock tree. The closed layout holds RVT cells only (49,830
+cells), which meets the Vt mix (RVT at 35% of cells or more, SLVT at 25% or
+less), and ``scripts/vt_report.py`` writes that mix with the views, by Vt
+and by drive strength (cells, cell area and Liberty leakage at SS and TT).
 
-* The Vt mix must hold RVT at 35% of cells or more and SLVT at 25% or less.
-  ``scripts/vt_report.py`` reports the mix before and after the ECO (cells,
-  cell area and Liberty leakage at SS and TT), and the make target fails when
-  the ECO's netlist misses either limit.
-* The ECO reads sign-off's SPEF only when sign-off's copy of the closed
-  layout is that very database. Otherwise it falls back to the final stage's
-  own extraction, and its timing report says so.
-* ``signoff/mrc_asap7_leakage.toml`` signs off the ECO's database with the
-  limits of the closed layout, a ``[frozen]`` table against
-  ``6_final.odb`` (ports, logic, pins, pin order, outline, placement, clock
-  tree and every routing and cut layer) and a leakage goal at the closed
-  layout's figure.
-
-The closed ASAP7 layout holds RVT cells only, although LVT and SLVT are
-released to setup repair after the tree. The ECO therefore swapped no cell, and
-its database equals the closed one byte for byte. The Vt-mix report of the
-clean ``make -j2 signoff`` of commit c031528 (``chiavari_mrc_vt_mix.txt``
-among the views) reads:
-
-==============  =====  ======  ======  =========  ============  ==========
-Netlist         Vt     Cells   Share   Area um2   Leakage SS    Leakage TT
-==============  =====  ======  ======  =========  ============  ==========
-closed layout   RVT    49,830  100%    6,647.2    118,286.5 nW  8,560.0 nW
-closed layout   LVT    0       0%      0          0             0
-closed layout   SLVT   0       0%      0          0             0
-after the ECO   RVT    49,830  100%    6,647.2    118,286.5 nW  8,560.0 nW
-after the ECO   LVT    0       0%      0          0             0
-after the ECO   SLVT   0       0%      0          0             0
-==============  =====  ======  ======  =========  ============  ==========
-
-Leakage there is the Liberty average of each cell, so it differs from
-sign-off's ``leakage_power_mw`` (0.0063189 mW for both databases), which
-weighs the states by the workload. The ECO's sign-off passed every check
-except the frozen one, which refuses to compare a layout with itself; that
-row stands in the pending list as a fault of the command, and ``make
-signoff-leakage`` compares the two databases instead. The ECO's leakage goal
-is the closed layout's figure, since no cell is faster than RVT.
+The leakage ECO (``make LEVEL=mrc_asap7 leakage``) takes cells one drive
+step down where the guard of the specification ("Leakage recovery") allows,
+in rounds of reroute, own extraction and full timing. In the release run it
+did not converge: rerouting a few hundred nets made the detailed router
+rework their neighbourhoods, and hold at FF moved on scan paths that lie
+within the guard's 10 ps margin, with no resized cell near them. The stage
+therefore stops, as it must, and the ECO has no signed-off database
+(``runs/leakage_recovery.rst``). The hand-off views are those of the closed
+layout, whose leakage at TT under the workload is 0.0063193 mW.

@@ -147,7 +147,7 @@ Not run or not judged
 ---------------------
 
 * ASAP7 DRC ran on 36 of the die's 120 windows, as sign-off draws them, and
-  12,507 markers in 19 rules that stock blocks break too are not judged.
+  12,530 markers in 18 rules that stock blocks break too are not judged.
   IHP's extra rules were left out, as a release does on a design of over
   10,000 cells, and density was not checked.
 * ASAP7 has no antenna rules in the kit, and its LVS traced metal and vias to

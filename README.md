@@ -81,49 +81,53 @@ Closed:
   the extracted routed database, fill, GDS by KLayout, the final netlist and
   SPEF.
 - Both levels signed off by `make -j2 signoff THREADS=8` from a clean
-  checkout in 1 h 40 min (commit c031528), with the grids on M8 and M9 and on
-  Metal5 and TopMetal1.
+  checkout (the release run), with the grids on M8 and M9 and on Metal5 and
+  TopMetal1.
 - The hand-off views of both levels (`make LEVEL=... handoff`, run by `make
   signoff`): GDS, abstract LEF, netlist, SDC per mode, and SPEF and Liberty
-  per sign-off corner (doc/integration.rst).
+  per sign-off corner (doc/integration.rst). ASAP7's views come from the
+  leakage ECO's database, with its Vt-mix report.
+- The ASAP7 leakage ECO (`make LEVEL=mrc_asap7 leakage`): cells one drive
+  step down, from a list built from the LEF and the Liberty, in rounds of
+  reroute, own extraction and full timing against the guard that the
+  specification states ("Leakage recovery"). @@LEAKAGE_STATUS@@
 
 Open:
 
-- The leakage ECO (`signoff/mrc_asap7_leakage.toml`) is SIGNOFF OPEN. The
-  closed ASAP7 layout holds RVT cells only, so the ECO swapped no cell and
-  its database equals the closed one byte for byte. Sign-off's frozen check
-  then stops with `frozen.start is the final layout itself`, a row of
-  `signoff/pending` whose reason starts with `tool:`, and `make
-  signoff-leakage` compares the two databases in its place. Its leakage goal
-  is met at the closed layout's figure (0.0063189 mW against at most
-  0.006319 mW). It cannot fall below that figure, because no cell is faster
-  than RVT. Its `signoff run --release` fails on that row, since a release
-  accepts nothing open, so the ASAP7 hand-off views are those of a database
-  equal to the signed-off closed layout, judged by a sign-off run that is
-  open on one item.
-- The planned sizes: the RTL maps to 49,570 cells on ASAP7 and 50,592 on IHP
-  against about 46,000 and 30,000 (see the specification, "Size").
+- The leakage ECO's goal (`signoff/mrc_asap7_leakage.toml`, at most 0.006284
+  mW, half the predicted recovery below the closed layout's figure) is
+  missed: @@LEAKAGE_OPEN@@ The goal's row stands in `signoff/pending`, so the
+  ECO's sign-off is SIGNOFF OPEN and its `signoff run --release` fails on that
+  row. Three attempts are recorded in `runs/leakage_recovery.rst`.
 - Three surviving mutants, argued equivalent in doc/verification.rst.
 
 Weaknesses that are known and kept:
 
-- ASAP7 meets setup at SS by 7 ps and hold at FF by 4.8 ps.
+- ASAP7 met setup at SS by 7.0 to 18.8 ps and hold at FF by 4.8 to 5.1 ps
+  over three rebuilds of the same commit.
+- The cell counts lie 3% (ASAP7) and 1% (IHP) over the planned sizes that the
+  specification restates, and 8% and 69% over the first estimates.
 - The lower supply straps (M8, Metal5) join the top straps only. pdngen makes
   no via between parallel shapes, so the rails reach the grid through the
   stacks to the top straps.
 - IHP's outline was frozen from an estimate of the final cell area (about
-  848,000 um2); the final layout holds 844,449 um2 at 61.8%.
+  848,000 um2); the final layout holds 844,454 um2 at 61.8%.
 - ASAP7's DRC is judged on 36 of the die's 120 windows, as sign-off draws
-  them, and 12,507 markers in 19 rules that stock blocks break too are not
-  judged. IHP's extra rules and density are not run.
+  them, and 12,530 markers in 18 rules that stock blocks break too are not
+  judged.
+  IHP's extra rules and density are not run.
 - In the rtl check, 4 compare points a level rest on random runs rather than
   a proof.
 - The lock check compares the limit files only where the repository sits next
   to the locked copies; in the clean clone it was not applicable.
-- The leakage ECO writes its database, DEF and netlist with the same six
-  lines as the final stage (`flow/leakage_eco.tcl` and `flow/final.tcl`, as
-  the duplicates tool lists them). They were left apart because a change of
-  the final stage's script reruns that stage.
+- The leakage ECO's last step writes its database, DEF and netlist with the
+  same lines as the final stage (`flow/leakage_finish.tcl` and
+  `flow/final.tcl`, as the duplicates tool lists them). They were left apart
+  because a change of the final stage's script reruns that stage.
+- The leakage ECO's guard compares slack on its own extraction, which equals
+  sign-off's, but its typical corner reads up to 1.5 ps off sign-off's,
+  because it loads every Vt's library where sign-off loads the RVT ones and
+  its own copy of the sequential library.
 - CI builds each level only to global placement and judges it with `signoff
   run --early` and the targets script, so routing is checked only by `make
   signoff`.
@@ -158,6 +162,7 @@ make -j2 signoff THREADS=8      # both levels to GDS side by side, the signoff c
                                 # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 make LEVEL=mrc_ihp final        # one level to GDS, with the final reports and picture
 make LEVEL=mrc_asap7 leakage    # the leakage ECO on the closed ASAP7 layout, with its Vt mix
+make LEVEL=mrc_asap7 leakage-measure   # leakage by family and drive, slack histograms, prediction
 make LEVEL=mrc_ihp handoff      # the hand-off views, after the level's sign-off
 make LEVEL=mrc_ihp check CHECK_DB=build/mrc_ihp/6_final.odb   # floorplan, grid and scan targets
 make LEVEL=mrc_ihp early        # signoff --early on the placed database
@@ -169,7 +174,8 @@ The scan shift simulation needs Icarus Verilog 13 or later first on the
 routing repeats exactly only at the same thread count; the results above were
 built with `THREADS=8`.
 
-`.ci/run` installs pytest and runs `make -j4 ci THREADS=4`. The layout
+`.ci/run` installs pytest and runs `make -j4 ci THREADS=4`, which also
+checks the leakage ECO's drive-step list and its checker. The layout
 pictures in `doc/images/` are copies of `build/LEVEL/reports/6_final.png`,
 which `scripts/layout_image.py` draws from the final DEF in `make final`, one
 colour per unit, with fill cells in grey. Short excerpts of the reports
