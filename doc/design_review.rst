@@ -192,7 +192,8 @@ or the run record under ``runs/``.
        rerouted.
      - The ECO's record in ``runs/leakage_recovery.rst``: worst slack per
        corner and mode after every round, and two runs at THREADS=8 from
-       the same closed database giving the same database.
+       the same closed database giving the same round databases byte for
+       byte. The rounds never met the guard, so no ECO database exists.
    * - L3
      - The scan-enable tree has no timed path in ``func`` (``scan_en`` at
        0), so it looks like slack and is resized first. The guard named only
@@ -201,8 +202,9 @@ or the run record under ``runs/``.
      - The guard covers setup, hold, slew, capacitance and fanout at SS, TT
        and FF in both ``func`` and ``shift``, and a cell's slack is its worst
        over both modes.
-     - The ECO's sign-off (``signoff/mrc_asap7_leakage.toml``) in both modes
-       at every corner.
+     - The ECO's own timing of every round in both modes at every corner
+       (``runs/leakage_recovery.rst``). The ECO's sign-off did not run, since
+       no round met the guard.
    * - L4
      - A mirrored cell resized in place. The swap keeps the origin, which for
        MY or R180 is the right edge, so the lower-left corner moves and the
@@ -210,7 +212,9 @@ or the run record under ``runs/``.
      - high
      - The ECO sets the lower-left corner and orientation again after each
        swap, and stops if any cell of the closed layout differs.
-     - The frozen check's placement item, with ``cells_moved`` 0.
+     - The ECO's own check of every start cell's corner and orientation,
+       which passed in every round of the three attempts. The frozen check's
+       placement item did not run, since no round met the guard.
    * - L5
      - Freezing every layer fails on the first rerouted net, and the rails
        and via stacks share M1 to M7 with the signals. Writing the database
@@ -220,5 +224,6 @@ or the run record under ``runs/``.
        IR drop and LVS. The database is written before extraction, in a
        session that never extracts, and the stage stops on any router
        violation.
-     - The frozen check's layer items, and the ECO's DRC, LVS and IR results
-       in its sign-off.
+     - The frozen configuration (V7 and above) and the router's zero
+       violations in every round. The frozen check and the ECO's DRC, LVS
+       and IR results did not run, since no round met the guard.

@@ -517,8 +517,8 @@ ports, the hold buffers (``hold*``) and the physical cells. ASAP7 has no
 antenna diodes in this flow. No clock net is therefore rerouted. The 118
 buffers of the scan-enable tree keep their masters too. Their nets pass
 every flop, and rerouting them moved the hold at FF of scan paths that lie
-within the hold margin, so the rounds could not converge with them resized
-(see the run record of the leakage recovery).
+within the hold margin, so that the rounds did not converge in two tries with
+them resized (see the run record of the leakage recovery).
 
 A resized cell keeps its lower-left corner and orientation. The swap keeps the
 cell's origin, which for a mirrored cell is its right edge, so the ECO sets the

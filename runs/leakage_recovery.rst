@@ -104,5 +104,82 @@ Attempt 3
 The ECO of commit eb89e24 keeps the 118 buffers of the scan-enable tree at
 their masters, found by tracing back from every SE pin through buffers. The
 guard is unchanged. Without the tree the selection can recover at most about
-0.000027 mW, under the goal's 0.0000353 mW on the rebuilt closed layout, so we
-expected the goal to be missed and the guard to be met.
+0.000027 mW, less than the 0.0000353 mW that the goal asks of the rebuilt
+closed layout (0.0063193 mW), so the goal was out of reach before the run.
+
+It ran in the release run (``runs/signoff.rst``), on that run's closed
+layout, and again from the same closed database in a second folder, both at
+``THREADS=8``. The selection kept 377 of 462 candidates. The rounds did not
+converge:
+
+=====  =============  =============  ==============  ==========
+Round  Cells resized  Nets rerouted  Guard failures  Sent back
+=====  =============  =============  ==============  ==========
+1      377            471            199             6
+2      371            466            199             0
+=====  =============  =============  ==============  ==========
+
+Round 2 found no resized cell near any failure, so the stage stopped::
+
+    round 2 fails the guard with no resized cell near the failure
+
+Of the 195 endpoints that failed in round 1, 163 had no resized cell on their
+path, on its nets or on the nets of its registers. The route of the 471 nets
+started from 6,665 violations, and the detailed router cleared them by
+rerouting the neighbourhoods, so scan paths that no resized cell touches got
+new wires too. Hold at FF is the check that shows it, because 162 endpoints
+lie within its 10 ps margin, where the guard lets no endpoint lose more than
+0.01 ps::
+
+    func fast min worst 4.84 ps below the closed 5.09 ps
+    func fast min endpoint u_lms.h[50]/SI at 4.84 ps, was 6.12 ps
+
+Both runs wrote the same round databases, byte for byte, and the same
+reports, so the stage repeats exactly at ``THREADS=8``.
+
+Before and after
+----------------
+
+The best database is round 1 of attempt 3. It is routed without a router
+violation and meets every check with positive slack, but it fails the guard,
+so it was not signed off and is not handed off. Figures from the ECO's own
+extraction and timing (leakage from ``report_power`` with the default
+activity, not sign-off's workload):
+
+=================================  ==============  ==============
+Figure                             Closed layout   Round 1
+=================================  ==============  ==============
+Leakage, SS                        77.764 uW       77.529 uW
+Leakage, TT                        5.528 uW        5.511 uW
+Cells resized                      --              377
+Nets rerouted                      --              471
+Setup, func, SS / TT / FF          18.81 / 285.55  19.10 / 286.08
+                                   / 359.17 ps     / 359.57 ps
+Hold, func, SS / TT / FF           16.25 / 11.04   15.91 / 11.09
+                                   / 5.09 ps       / 4.84 ps
+Setup, shift, SS                   4,703.32 ps     4,703.72 ps
+Hold, shift, FF                    5.09 ps         4.84 ps
+Slew, capacitance, fanout          0 violations    0 violations
+Router violations                  0               0
+=================================  ==============  ==============
+
+Weighted by sign-off's leakage of each cell, the 377 steps would take the
+closed layout's 0.0063193 mW to about 0.0062973 mW (0.35%), short of the goal
+of 0.006284 mW. DRC, LVS, antennas, IR drop and the frozen check were not run
+on any ECO database, because none passed the guard.
+
+What limits the recovery
+------------------------
+
+* Two thirds of the predicted recovery lie in the 108 BUFx24 cells of the
+  scan-enable tree. Their nets pass every flop, and rerouting them moved hold
+  at FF on scan paths within the margin (attempts 1 and 2).
+* Without them, rerouting a few hundred nets still moves hold on untouched
+  scan paths through the detailed router's repair, and the guard accepts no
+  loss beyond 0.01 ps on the 162 endpoints within the hold margin.
+* The prediction counted only the slack through each cell, not the effect of
+  rerouting on its neighbours, so the goal that follows from it was too high.
+
+The row of the ECO stands in ``signoff/pending``. A next attempt would have
+to hold the wires of every net that the ECO does not touch, for example by
+routing the changed nets in a session where the others are special nets.

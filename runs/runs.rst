@@ -37,6 +37,11 @@ clean rebuild [7]      f613a39    asap7   6_final    +11.3 ps     0             
 clean run [8]          c031528    ihp     6_final    +0.154 ns    0             +61   0         844,449 um2  61.8%   50,592  --
 clean run [8]          c031528    asap7   6_final    +7.0 ps      0             +5    0         6,688 um2    62.0%   49,570  100% RVT
 leakage ECO [8]        c031528    asap7   7_leakage  +7.0 ps      0             +5    0         6,688 um2    62.0%   49,570  100% RVT
+release run [9]        0d02041    ihp     6_final    +0.159 ns    0             +61   0         844,454 um2  61.8%   50,592  --
+release run [9]        0d02041    asap7   6_final    +18.8 ps     0             +5    0         6,688 um2    62.0%   49,570  100% RVT
+leakage 1, round 1     dbc2c96    asap7   7_leakage  +9.6 ps      0             +4.8  --        --           --      --      469 resized
+leakage 2, round 2     c105b94    asap7   7_leakage  +9.1 ps      0             +4.8  --        --           --      --      412 resized
+leakage 3, round 1     eb89e24    asap7   7_leakage  +19.1 ps     0             +4.8  --        --           --      --      377 resized
 =====================  =========  ======  =========  ===========  ============  ====  ========  ===========  ======  ======  ===========
 
 [1] The first ASAP7 placement timed the flow mode, in which every path from
@@ -75,6 +80,14 @@ next row replaces it.
 commit c031528 with an empty HOME, both levels from synthesis to sign-off
 and hand-off views: SIGNOFF PASS on both (signoff.rst). The leakage ECO
 swapped no cell, and its database equals the closed one.
+
+[9] The release run of release 1.1: ``make -j2 signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit 0d02041 with an empty
+HOME, pulled to later commits before its leakage ECO (signoff.rst). SIGNOFF
+PASS on both levels. The leakage rows are the ECO's own timing of its round
+databases (leakage_recovery.rst), whose routes were clean; each failed the
+guard on hold at FF, with every slack still positive. Attempts 1 and 2 ran on
+the build of commit c031528, attempt 3 on the release run's.
 
 [2] 40,713 to 47,642 on ASAP7 and 42,577 to 49,691 on IHP over N_HYP = 4, 8
 and 12 (trial_synthesis.rst).

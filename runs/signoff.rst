@@ -24,7 +24,8 @@ mrc_asap7          SIGNOFF PASS, 26 passed                               scan sh
                                                                          targets, hand-off: pass
 mrc_ihp            SIGNOFF PASS, 27 passed                               scan shift, four-state,
                                                                          targets, hand-off: pass
-mrc_asap7_leakage  @@LEAK_VERDICT@@
+mrc_asap7_leakage  not run: the leakage ECO stopped in round 2 and       leakage ECO: fail
+                   wrote no database                                     (leakage_recovery.rst)
 =================  ====================================================  =========================
 
 The lock check was not applicable in the clone, which has no locked limits
@@ -35,8 +36,10 @@ Release
 
 ``signoff run --release`` then ran on the release run's build, from a
 checkout next to the locked limits, so that the lock check compared them.
-mrc_asap7 gave SIGNOFF PASS (@@REL_ASAP7@@ passed, lock among them) and
-mrc_ihp SIGNOFF PASS (29 passed). @@REL_LEAK@@
+mrc_asap7 gave SIGNOFF PASS (28 passed, lock among them) and
+mrc_ihp SIGNOFF PASS (29 passed). mrc_asap7_leakage gave SIGNOFF FAIL, since
+there is no ECO database for its layout checks to read (``there is no file
+build/mrc_asap7/7_leakage.odb``).
 
 Compared with the clean run of release 1.0 (commit c031528), no stage's
 input changed, yet the layouts differ from the clock tree on. Setup at SS
@@ -141,7 +144,13 @@ as the specification states. From sign-off's drop items::
 Leakage ECO
 -----------
 
-@@LEAK_SECTION@@
+The leakage ECO ran in the release run and stopped in round 2 of its
+rounds, with 199 guard failures and none of them near a resized cell. It
+wrote no database, so ``make signoff-leakage`` did not reach the ``signoff``
+command, and ``make signoff`` ended with an error on the two steps (exit
+status 2 after 133 minutes). ASAP7's hand-off views were written from the
+closed layout. ``leakage_recovery.rst`` records the three attempts, the
+figures of the best round and what limits the recovery.
 
 Not run or not judged
 ---------------------

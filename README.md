@@ -16,7 +16,10 @@ Release 1.1 (tag `v1.1`). Both levels are signed off: SIGNOFF PASS from the
 signoff THREADS=8 SIGNOFF_FLAGS=--record` of a fresh clone with an empty HOME
 (the release run, described in `runs/signoff.rst`), and SIGNOFF PASS again
 from `signoff run --release` of both levels on that build, with the lock
-compared. ASAP7's leakage ECO @@LEAKAGE_SUMMARY@@ The IHP layout is in
+compared. ASAP7's leakage ECO is not signed off: in three attempts its rounds did not
+meet the guard that the specification states, so it writes no database, `make
+signoff` ends with an error on it, and ASAP7 hands off its closed layout (see
+Status). The IHP layout is in
 `doc/images/mrc_ihp_final.png`.
 
 ## Targets and results
@@ -49,9 +52,9 @@ another machine, and by +18.8 ps in the release run; hold at FF by +4.8,
 | LVS | clean | clean | clean |
 | Antennas | clean | no rules in the kit | clean |
 | Power, workload at the signed-off period | | 10.02 mW | 54.95 mW |
-| Leakage at TT, workload, after the ECO | below the closed layout's, at most 0.006284 mW | @@LEAKAGE_ROW@@ | no Vt choice |
+| Leakage at TT, workload, after the ECO | below the closed layout's, at most 0.006284 mW | not met: no ECO database passed the guard; closed layout 0.0063193 mW, best ECO round about 0.0062973 mW (not signed off) | no Vt choice |
 | SLVT share of cells | at most 25% | 0 of 49,830 cells | no Vt choice |
-| RVT share after the leakage ECO | at least 35% | @@RVT_ROW@@ | no Vt choice |
+| RVT share after the leakage ECO | at least 35% | 100% (closed layout, handed off) | no Vt choice |
 | Cells, synthesized | about 48,000 / 50,000 (first estimates 46,000 / 30,000) | 49,570 (3% over; 8% over the first estimate) | 50,592 (1% over; 69% over the first estimate) |
 | RTL against netlist (rtl check) | proved | pass (4 of 14,069 points on random runs) | pass (4 of 13,579 points on random runs) |
 | Scan shift, every chain, final netlist | pass | 8 chains of 565 to 566, pass | 8 chains of 545 to 546, pass |
@@ -87,18 +90,24 @@ Closed:
   signoff`): GDS, abstract LEF, netlist, SDC per mode, and SPEF and Liberty
   per sign-off corner (doc/integration.rst). ASAP7's views come from the
   leakage ECO's database, with its Vt-mix report.
-- The ASAP7 leakage ECO (`make LEVEL=mrc_asap7 leakage`): cells one drive
-  step down, from a list built from the LEF and the Liberty, in rounds of
-  reroute, own extraction and full timing against the guard that the
-  specification states ("Leakage recovery"). @@LEAKAGE_STATUS@@
-
 Open:
 
-- The leakage ECO's goal (`signoff/mrc_asap7_leakage.toml`, at most 0.006284
-  mW, half the predicted recovery below the closed layout's figure) is
-  missed: @@LEAKAGE_OPEN@@ The goal's row stands in `signoff/pending`, so the
-  ECO's sign-off is SIGNOFF OPEN and its `signoff run --release` fails on that
-  row. Three attempts are recorded in `runs/leakage_recovery.rst`.
+- The ASAP7 leakage ECO (`make LEVEL=mrc_asap7 leakage`) takes cells one
+  drive step down, from a list built from the LEF and the Liberty, in rounds
+  of reroute, own extraction and full timing against the guard that the
+  specification states ("Leakage recovery"). The measurement before it, the
+  prediction and the list are in `runs/leakage/`, and the stage repeats
+  exactly at `THREADS=8`. In the release run it stopped in round 2: rerouting
+  471 nets made the detailed router rework their neighbourhoods, and hold at
+  FF moved on scan paths within the guard's 10 ps margin (worst 4.84 ps
+  against the closed 5.09 ps), with no resized cell near most of them. Its
+  best round would have brought leakage from 0.0063193 mW to about 0.0062973
+  mW, short of the goal of at most 0.006284 mW, because the scan-enable tree,
+  which holds two thirds of the predicted recovery, keeps its masters. The
+  ECO's sign-off therefore has no database to judge, its release run fails,
+  `make signoff` ends with an error on these two steps, and both rows stand
+  in `signoff/pending`. Three attempts are recorded in
+  `runs/leakage_recovery.rst`.
 - Three surviving mutants, argued equivalent in doc/verification.rst.
 
 Weaknesses that are known and kept:
