@@ -6,10 +6,11 @@ SIGNOFF_FLAGS=--record`` on a fresh clone of commit 0d02041 with an empty
 HOME and no build folder. It built both levels side by side from synthesis to
 GDS, judged each with the ``signoff`` command and the project's own checks,
 built ASAP7's leakage ECO, judged it, and wrote both levels' hand-off views.
-While it ran, the clone was pulled to commit eb89e24 before its leakage ECO
-started. The commits between change only the leakage ECO's scripts, the
-documents and a CI target, so no stage before the ECO had other inputs. The
-ECO's first start in that run, with the scripts of commit c105b94, was
+While it ran, the clone was pulled to later commits: to eb89e24 before its
+leakage ECO started again, and to e626929 before its hand-off views. The
+commits between change only the leakage ECO's scripts, the hand-off source,
+the documents and a CI target, so no stage before the ECO had other inputs.
+The ECO's first start in that run, with the scripts of commit c105b94, was
 stopped by hand in round 1 (attempt 2 in ``leakage_recovery.rst``), and the
 next step of ``make signoff`` built it again with those of eb89e24. The
 figures below are from that run (``runs/signoff.csv``,
@@ -37,8 +38,9 @@ Release
 ``signoff run --release`` then ran on the release run's build, from a
 checkout next to the locked limits, so that the lock check compared them.
 mrc_asap7 gave SIGNOFF PASS (28 passed, lock among them) and
-mrc_ihp SIGNOFF PASS (29 passed). mrc_asap7_leakage gave SIGNOFF FAIL, since
-there is no ECO database for its layout checks to read (``there is no file
+mrc_ihp SIGNOFF PASS (29 passed). mrc_asap7_leakage gave SIGNOFF FAIL: 6 checks
+passed, lock among them, and 25 failed, since there is no ECO database for
+the netlist, layout and timing checks to read (``there is no file
 build/mrc_asap7/7_leakage.odb``).
 
 Compared with the clean run of release 1.0 (commit c031528), no stage's

@@ -14,22 +14,25 @@ level `mrc_ihp` (IHP SG13G2, 183 MHz, 6 cycles per symbol).
 Release 1.1 (tag `v1.1`). Both levels are signed off: SIGNOFF PASS from the
 `signoff` command, with the project's own checks passing, in one `make -j2
 signoff THREADS=8 SIGNOFF_FLAGS=--record` of a fresh clone with an empty HOME
-(the release run, described in `runs/signoff.rst`), and SIGNOFF PASS again
-from `signoff run --release` of both levels on that build, with the lock
-compared. ASAP7's leakage ECO is not signed off: in three attempts its rounds did not
-meet the guard that the specification states, so it writes no database, `make
+(the release run: commit 0d02041, pulled before its last steps to commits
+that change only the leakage ECO, the hand-off source and documents, as
+`runs/signoff.rst` describes), and SIGNOFF PASS again from `signoff run
+--release` of both levels on that build, with the lock compared. ASAP7's
+leakage ECO is not signed off. In three attempts its rounds did not meet the
+guard that the specification states, so it writes no database, `make
 signoff` ends with an error on it, and ASAP7 hands off its closed layout (see
-Status). The IHP layout is in
-`doc/images/mrc_ihp_final.png`.
+Status). The IHP layout is in `doc/images/mrc_ihp_final.png`.
 
 ## Targets and results
 
 Every figure is from the release run, except where a note names another run.
-Figures move between rebuilds of the same commit within the record check's
-2%: the closed ASAP7 layout met setup at SS by +7.0 ps in the clean run of
-release 1.0 (commit c031528), by +11.3 ps in a clean build of `v1.0` on
-another machine, and by +18.8 ps in the release run; hold at FF by +4.8,
-+4.9 and +5.1 ps; IHP setup at slow by +0.154, +0.169 and +0.159 ns.
+Figures move between rebuilds of the same commit, on one machine and between
+machines, although no stage's input differs, and the record check passed on
+each rebuild. The closed ASAP7 layout met setup at SS by +7.0 ps in the clean
+run of release 1.0 (commit c031528), by +11.3 ps in a clean build of `v1.0`
+on another machine of the same kind, and by +18.8 ps in the release run.
+Hold at FF read +4.8, +4.9 and +5.1 ps, and IHP setup at slow +0.154, +0.169
+and +0.159 ns. The two runs on this machine differ from the clock tree on.
 
 | Target | Specification | mrc_asap7 | mrc_ihp |
 |---|---|---|---|
