@@ -548,13 +548,16 @@ twice the closed layout's worst hold at FF (4.8 ps), which 153 endpoints lie
 below.
 
 The changes go in rounds. The selection resizes candidates on the closed
-extraction, by falling setup slack in batches of 200, and sends back the cells
-on any failing path. Each round then reroutes the nets whose pins moved,
-extracts, and times everything. The cells on failing paths go back in the next
-round, until a round sends back nothing. The stage stops if four rounds do not
-converge, or if the router reports any violation. Fill goes into the gaps that
-the narrower cells leave, and the database is written before the final
-extraction.
+extraction, by falling setup slack in batches of 200, and sends back the
+resized cells near any failure. Each round then starts from the closed
+database with the cells still resized, reroutes the nets whose pins moved,
+extracts, and times everything. A failure sends back the resized cells on its
+path, on its nets and on its gates' side inputs, or, where none of those is
+resized, those on the nets of the registers at its ends. The rounds end when
+one sends back nothing. The stage stops if a round fails with no resized cell
+near its failures, if four rounds do not converge, or if the router reports
+any violation. Fill goes into the gaps that the narrower cells leave, and the
+database is written before the final extraction.
 
 Predicted recovery
 ^^^^^^^^^^^^^^^^^^
