@@ -179,6 +179,11 @@ What limits the recovery
   loss beyond 0.01 ps on the 162 endpoints within the hold margin.
 * The prediction counted only the slack through each cell, not the effect of
   rerouting on its neighbours, so the goal that follows from it was too high.
+* The fill cells are not the cause. A probe routed round 2 of attempt 3 with
+  the fill removed first and placed again afterwards: the router still began
+  from 6,579 violations (6,665 with the fill), and the fill placed again
+  differed from the closed layout's (104,319 cells against 104,145), which the
+  frozen placement would refuse.
 
 The row of the ECO stands in ``signoff/pending``. A next attempt would have
 to hold the wires of every net that the ECO does not touch, for example by
