@@ -164,8 +164,8 @@ Vt mix and leakage (ASAP7)
 --------------------------
 
 ASAP7 is built from RVT cells, and LVT and SLVT are released only to setup
-repair after the clock tree. The closed layout holds RVT cells only (49,830
-cells), which meets the Vt mix (RVT at 35% of cells or more, SLVT at 25% or
+repair after the clock tree. The closed layout holds RVT cells only (49,835
+cells in the release run), which meets the Vt mix (RVT at 35% of cells or more, SLVT at 25% or
 less), and ``scripts/vt_report.py`` writes that mix with the views, by Vt
 and by drive strength (cells, cell area and Liberty leakage at SS and TT).
 

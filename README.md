@@ -56,7 +56,7 @@ and +0.159 ns. The two runs on this machine differ from the clock tree on.
 | Antennas | clean | no rules in the kit | clean |
 | Power, workload at the signed-off period | | 10.02 mW | 54.95 mW |
 | Leakage at TT, workload, after the ECO | below the closed layout's, at most 0.006284 mW | not met: no ECO database passed the guard; closed layout 0.0063193 mW, best ECO round about 0.0062973 mW (not signed off) | no Vt choice |
-| SLVT share of cells | at most 25% | 0 of 49,830 cells | no Vt choice |
+| SLVT share of cells | at most 25% | 0 of 49,835 cells | no Vt choice |
 | RVT share after the leakage ECO | at least 35% | 100% (closed layout, handed off) | no Vt choice |
 | Cells, synthesized | about 48,000 / 50,000 (first estimates 46,000 / 30,000) | 49,570 (3% over; 8% over the first estimate) | 50,592 (1% over; 69% over the first estimate) |
 | RTL against netlist (rtl check) | proved | pass (4 of 14,069 points on random runs) | pass (4 of 13,579 points on random runs) |
@@ -91,8 +91,9 @@ Closed:
   TopMetal1.
 - The hand-off views of both levels (`make LEVEL=... handoff`, run by `make
   signoff`): GDS, abstract LEF, netlist, SDC per mode, and SPEF and Liberty
-  per sign-off corner (doc/integration.rst). ASAP7's views come from the
-  leakage ECO's database, with its Vt-mix report.
+  per sign-off corner (doc/integration.rst). Both come from the closed
+  layouts, and ASAP7 adds the Vt-mix report of its netlist.
+
 Open:
 
 - The ASAP7 leakage ECO (`make LEVEL=mrc_asap7 leakage`) takes cells one
@@ -116,7 +117,7 @@ Open:
 Weaknesses that are known and kept:
 
 - ASAP7 met setup at SS by 7.0 to 18.8 ps and hold at FF by 4.8 to 5.1 ps
-  over three rebuilds of the same commit.
+  over three rebuilds with the same stage inputs.
 - The cell counts lie 3% (ASAP7) and 1% (IHP) over the planned sizes that the
   specification restates, and 8% and 69% over the first estimates.
 - The lower supply straps (M8, Metal5) join the top straps only. pdngen makes
@@ -126,8 +127,7 @@ Weaknesses that are known and kept:
   848,000 um2); the final layout holds 844,454 um2 at 61.8%.
 - ASAP7's DRC is judged on 36 of the die's 120 windows, as sign-off draws
   them, and 12,530 markers in 18 rules that stock blocks break too are not
-  judged.
-  IHP's extra rules and density are not run.
+  judged. IHP's extra rules and density are not run.
 - In the rtl check, 4 compare points a level rest on random runs rather than
   a proof.
 - The lock check compares the limit files only where the repository sits next
@@ -137,9 +137,10 @@ Weaknesses that are known and kept:
   `flow/final.tcl`, as the duplicates tool lists them). They were left apart
   because a change of the final stage's script reruns that stage.
 - The leakage ECO's guard compares slack on its own extraction, which equals
-  sign-off's, but its typical corner reads up to 1.5 ps off sign-off's,
-  because it loads every Vt's library where sign-off loads the RVT ones and
-  its own copy of the sequential library.
+  sign-off's SPEF except for its date, but its typical corner reads up to 1.5
+  ps off sign-off's. Sign-off loads only the RVT libraries and its own copy of
+  the sequential library, where the ECO loads every Vt. The cause was not
+  traced further.
 - CI builds each level only to global placement and judges it with `signoff
   run --early` and the targets script, so routing is checked only by `make
   signoff`.
