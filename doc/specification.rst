@@ -514,11 +514,24 @@ SDFHx1 and AO21x1, for example).
 These cells keep their masters: every cell with a pin on a clock net (tree
 buffers, dummy loads, clock gates and flops), tie cells, the buffers on the
 ports, the hold buffers (``hold*``) and the physical cells. ASAP7 has no
-antenna diodes in this flow. No clock net is therefore rerouted. The 118
-buffers of the scan-enable tree keep their masters too. Their nets pass
-every flop, and rerouting them moved the hold at FF of scan paths that lie
-within the hold margin, so that the rounds did not converge in two tries with
-them resized (see the run record of the leakage recovery).
+antenna diodes in this flow. No clock net is therefore rerouted.
+
+No net is routed again either. A cell keeps its master when its step would
+leave any wire off its pin: with the corner and orientation kept, the part of
+every M1 shape of the cell's nets (a via's bottom, a wire or a router patch)
+that lies on a pin of the old master must lie on the same pin of the new one.
+The new cell's pins then take the wires where the old ones did, and every
+other wire of the layout stays as it was, so that the ECO's timing moves only
+through the resized cells. Three attempts that rerouted the nets of the
+resized cells moved hold at FF on scan paths that no resized cell touches,
+because the detailed router reroutes the whole die (see the run record of the
+leakage recovery). The router's own check (``drt::check_drc``) runs over the
+whole die on the closed layout and on every database of the ECO, and the
+stage stops on any marker that the closed layout lacks.
+
+The buffers of the scan-enable tree are no longer kept for their own sake:
+with no rerouting, their nets keep their wires, and the guard judges them in
+``shift`` like any other cell.
 
 A resized cell keeps its lower-left corner and orientation. The swap keeps the
 cell's origin, which for a mirrored cell is its right edge, so the ECO sets the
@@ -550,14 +563,16 @@ below.
 The changes go in rounds. The selection resizes candidates on the closed
 extraction, by falling setup slack in batches of 200, and sends back the
 resized cells near any failure. Each round then starts from the closed
-database with the cells still resized, reroutes the nets whose pins moved,
-extracts, and times everything. A failure sends back the resized cells on its
+database with the cells still resized, reroutes the nets whose pins moved
+(none, by the rule above), runs the router's check, extracts, and times
+everything. A failure sends back the resized cells on its
 path, on its nets and on its gates' side inputs, or, where none of those is
 resized, those on the nets of the registers at its ends. The rounds end when
 one sends back nothing. The stage stops if a round fails with no resized cell
-near its failures, if four rounds do not converge, or if the router reports
-any violation. Fill goes into the gaps that the narrower cells leave, and the
-database is written before the final extraction.
+near its failures, if four rounds do not converge, or if the router or its
+check reports any violation that the closed layout lacks. Fill goes into
+the gaps that the narrower cells leave, and the database is written before
+the final extraction.
 
 Predicted recovery
 ^^^^^^^^^^^^^^^^^^

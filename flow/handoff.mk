@@ -23,10 +23,10 @@ $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.spef: $(OUT)/6_final.odb ;
 LEAKAGE = $(OUT)/leakage
 LEAKAGE_STEPS = $(REPORTS)/7_leakage_steps.txt
 LEAKAGE_SCRIPTS = flow/leakage_eco.tcl flow/leakage_load.tcl flow/leakage_time.tcl flow/leakage_select.tcl flow/leakage_route.tcl \
-  flow/leakage_finish.tcl flow/leakage_places.tcl flow/check_supply.tcl
+  flow/leakage_finish.tcl flow/leakage_places.tcl flow/leakage_keep_routing.tcl flow/leakage_drc.tcl flow/check_supply.tcl
 LEAKAGE_VARS = SLOW_LIBS TYPICAL_LIBS FAST_LIBS VT_SUFFIXES PHYSICAL_CELLS TIE_CELLS ANTENNA_DIODE FILL_CELLS RCX_RULES SET_RC_TCL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER DROUTE_END_ITER LEAKAGE_BATCH LEAKAGE_ROUNDS LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_MARGIN \
-  LEAKAGE_HOLD_BUFFERS THREADS
+  LEAKAGE_HOLD_BUFFERS LEAKAGE_PIN_LAYER THREADS
 LEAKAGE_CORNERS = --corner $(word 1,$(SIGNOFF_CORNERS)) "$(SLOW_LIBS)" --corner $(word 2,$(SIGNOFF_CORNERS)) "$(TYPICAL_LIBS)"
 VT_RVT_MIN ?= 35
 VT_SLVT_MAX ?= 25

@@ -14,6 +14,8 @@ puts "[expr {[llength [$block getInsts]] - $before}] fill cells added"
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
+source flow/leakage_drc.tcl
+check_new_markers
 
 # DATABASE, DEF AND NETLIST
 set stem [file rootname $::env(OUTPUT)]

@@ -16,19 +16,12 @@ if {![file exists $::env(PLACES)]} {
   close $handle
 }
 
-proc pin_shapes {iterm} {
-  set shapes {}
-  foreach geometry [$iterm getGeometries] {
-    lassign $geometry layer rect
-    lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-  }
-  return [lsort $shapes]
-}
-
 # SWAPS
 # swapMaster keeps the origin, which is the right edge of a mirrored cell, so the lower-left corner
-# is set again. A net loses its wires only where a pin of the new master lies elsewhere.
-global_route -start_incremental
+# is set again. A net loses its wires only where the new master would leave a wire off its pin
+# (flow/leakage_keep_routing.tcl). The selection takes no such step, so this list is empty unless
+# a swap list from elsewhere is given.
+source flow/leakage_keep_routing.tcl
 set handle [open $::env(SWAPS)]
 set swaps [lmap line [split [string trim [read $handle]] \n] {expr {[llength $line] == 2 ? $line : [continue]}}]
 close $handle
@@ -40,24 +33,28 @@ foreach swap $swaps {
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "swap $name to $master_name: no such instance or master"
   }
-  set before [dict create]
-  foreach iterm [$inst getITerms] {
-    dict set before [[$iterm getMTerm] getName] [pin_shapes $iterm]
+  if {[set reason [routing_kept $inst $master]] ne ""} {
+    puts "$name to $master_name: $reason"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set dirty [$net getName] 1
+      }
+    }
   }
+}
+if {[dict size $dirty]} {
+  global_route -start_incremental
+}
+foreach swap $swaps {
+  lassign $swap name master_name
+  set inst [$block findInst $name]
   lassign [dict get $places $name] x y orient
-  if {![$inst swapMaster $master]} {
+  if {![$inst swapMaster [$db findMaster $master_name]]} {
     error "swapMaster refused $name to $master_name"
   }
   $inst setOrient $orient
   $inst setLocation $x $y
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set pin [[$iterm getMTerm] getName]
-    if {![dict exists $before $pin] || [dict get $before $pin] ne [pin_shapes $iterm]} {
-      dict set dirty [$net getName] 1
-    }
-  }
 }
 foreach name [dict keys $dirty] {
   set wire [[$block findNet $name] getWire]
@@ -68,10 +65,10 @@ foreach name [dict keys $dirty] {
 puts "[llength $swaps] swaps, [dict size $dirty] nets to reroute"
 
 # INCREMENTAL ROUTE
-global_route -end_incremental
 set drc_report [file join $::env(ECO_DIR) $::env(TAG)_drc.rpt]
 file delete $drc_report
 if {[dict size $dirty]} {
+  global_route -end_incremental
   detailed_route -output_drc $drc_report -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 }
 
@@ -88,6 +85,8 @@ if {[file exists $drc_report]} {
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
+source flow/leakage_drc.tcl
+check_new_markers
 if {[llength [$block getInsts]] != [dict size $places]} {
   error "the instance count changed from [dict size $places] to [llength [$block getInsts]]"
 }

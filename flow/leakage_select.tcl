@@ -11,11 +11,19 @@ close $handle
 set handle [open [file join $::env(ECO_DIR) closed.rpt] w]
 state_summary $handle "closed layout: slack on own extraction" $closed
 puts $handle "leakage [join [lmap {scene watts} [leakage] {format "%s %.4f uW" $scene [expr {$watts * 1e6}]}] {, }]"
+# The router's check of the closed layout, which every database of the ECO is held to.
+if {$::env(LEAKAGE_MEASURE_ONLY) eq ""} {
+  source flow/leakage_drc.tcl
+  puts $handle "router check: [marker_count [write_markers [file join $::env(ECO_DIR) closed_check.rpt]]] markers"
+}
 close $handle
 
 # KEPT CELLS
 # Clock-tree cells, clock gates and flops touch a clock net, and resizing them would reroute it.
 # Tie cells, the buffers on the ports, antenna diodes and hold buffers keep their masters too.
+# A cell whose step would leave a wire off its pin keeps its master as well (flow/leakage_keep_routing.tcl),
+# so that no net is routed again.
+source flow/leakage_keep_routing.tcl
 proc matches {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -23,35 +31,6 @@ proc matches {name patterns} {
     }
   }
   return 0
-}
-
-# The scan-enable tree: every buffer between the port and the scan flops' and clock gates' enable pins.
-# Its nets run past every flop, and rerouting them moved the hold at FF of scan paths that lie within
-# the margin, so its buffers keep their masters.
-set scan_enable_tree [dict create]
-set queue {}
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm $::env(SCAN_ENABLE_PIN)]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    lappend queue [$iterm getNet]
-  }
-}
-set visited [dict create]
-while {[llength $queue]} {
-  set net [lindex $queue end]
-  set queue [lrange $queue 0 end-1]
-  if {[dict exists $visited [$net getName]]} continue
-  dict set visited [$net getName] 1
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {![matches [[$inst getMaster] getName] {BUF* INV*}]} continue
-  dict set scan_enable_tree [$inst getName] 1
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend queue [$iterm getNet]
-    }
-  }
 }
 
 proc kept_reason {inst} {
@@ -67,9 +46,6 @@ proc kept_reason {inst} {
   }
   if {[matches [$inst getName] $::env(LEAKAGE_HOLD_BUFFERS)]} {
     return hold_buffer
-  }
-  if {[dict exists $::scan_enable_tree [$inst getName]]} {
-    return scan_enable
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -139,6 +115,9 @@ foreach inst [$block getInsts] {
     set kind drive
   }
   if {$target ne ""} {
+    if {$reason eq "" && [routing_kept $inst [$db findMaster $target]] ne ""} {
+      set reason routing
+    }
     lappend stepped [list [$inst getName] $master $target $kind $reason]
   }
 }

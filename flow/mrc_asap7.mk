@@ -112,6 +112,8 @@ export LEAKAGE_HOLD_MARGIN = 10
 export LEAKAGE_BATCH = 200
 export LEAKAGE_ROUNDS = 4
 export LEAKAGE_HOLD_BUFFERS = hold*
+# The layer of the cells' pins, where the leakage ECO checks that each wire still lands.
+export LEAKAGE_PIN_LAYER = M1
 LEAKAGE_DONT_USE = $(CTS_DONT_USE_CELLS)
 LEAKAGE_PREDICT_SETUP = 40
 LEAKAGE_PREDICT_HOLD = 10
