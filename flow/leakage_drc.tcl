@@ -1,7 +1,9 @@
 # The detailed router's own design-rule check over the whole die, against the closed layout's.
 #
 # The ECO routes no net, so the router never reports on its work. Its checker runs on the closed
-# layout in the selection session (closed_check.rpt) and again on each database that the ECO writes.
+# layout in the first round's session (closed_check.rpt), before any swap, and again on each database
+# that the ECO writes. No session that runs it has extracted, since extraction drops the router's
+# patches in memory (71,292 markers on the closed layout after extraction, 264 without).
 # A marker that the closed layout does not have stops the stage. The closed layout's own markers are
 # counted in the record and not judged here.
 

@@ -16,6 +16,14 @@ if {![file exists $::env(PLACES)]} {
   close $handle
 }
 
+# The router's check of the closed layout, which every database of the ECO is held to. It runs here,
+# in a session that does not extract, since extraction drops the router's patches in memory.
+source flow/leakage_drc.tcl
+set closed_check [file join $::env(ECO_DIR) closed_check.rpt]
+if {![file exists $closed_check]} {
+  puts "router check of the closed layout: [marker_count [write_markers $closed_check]] markers"
+}
+
 # SWAPS
 # swapMaster keeps the origin, which is the right edge of a mirrored cell, so the lower-left corner
 # is set again. A net loses its wires only where the new master would leave a wire off its pin
@@ -85,7 +93,6 @@ if {[file exists $drc_report]} {
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
-source flow/leakage_drc.tcl
 check_new_markers
 if {[llength [$block getInsts]] != [dict size $places]} {
   error "the instance count changed from [dict size $places] to [llength [$block getInsts]]"

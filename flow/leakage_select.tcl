@@ -11,11 +11,6 @@ close $handle
 set handle [open [file join $::env(ECO_DIR) closed.rpt] w]
 state_summary $handle "closed layout: slack on own extraction" $closed
 puts $handle "leakage [join [lmap {scene watts} [leakage] {format "%s %.4f uW" $scene [expr {$watts * 1e6}]}] {, }]"
-# The router's check of the closed layout, which every database of the ECO is held to.
-if {$::env(LEAKAGE_MEASURE_ONLY) eq ""} {
-  source flow/leakage_drc.tcl
-  puts $handle "router check: [marker_count [write_markers [file join $::env(ECO_DIR) closed_check.rpt]]] markers"
-}
 close $handle
 
 # KEPT CELLS
