@@ -46,8 +46,9 @@ proc marker_count {markers} {
   return $count
 }
 
-# Runs the check on the block in memory and stops on any marker that the closed layout lacks.
-proc check_new_markers {} {
+# Runs the check on the block in memory and returns the markers that the closed layout lacks, each
+# as {kind layer rect sources}.
+proc new_markers {} {
   set closed_path [file join $::env(ECO_DIR) closed_check.rpt]
   if {![file exists $closed_path]} {
     error "no check of the closed layout at $closed_path"
@@ -63,7 +64,23 @@ proc check_new_markers {} {
     }
   }
   puts "router check: [marker_count $markers] markers, closed layout [marker_count $closed], [llength $new] new"
+  return $new
+}
+
+# The rectangle of a marker in database units.
+proc marker_rect {marker} {
+  set rect [lindex $marker 2]
+  if {![regexp {^\(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)$} $rect -> x0 y0 x1 y1]} {
+    error "unparsed marker box $rect"
+  }
+  set units [[ord::get_db_block] getDefUnits]
+  return [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+}
+
+# Stops on any marker that the closed layout lacks.
+proc check_new_markers {} {
+  set new [new_markers]
   if {[llength $new]} {
-    error "the router's check finds [llength $new] markers that the closed layout lacks, first [lindex $new 0], see $path"
+    error "the router's check finds [llength $new] markers that the closed layout lacks, first [lindex $new 0]"
   }
 }

@@ -69,12 +69,17 @@ while 1 {
   session flow/leakage_time.tcl $tag INPUT $eco/$tag.odb CLOSED_STATE $eco/closed.state SWAPPED $eco/$tag.resized
   set rerouted [llength [split [string trim [read_file $eco/$tag.nets]] \n]]
   set failures [failure_count $tag]
-  set reverts [split [string trim [read_file $eco/$tag.suspects]] \n]
-  puts $record "round $round: [dict size $swapped] cells resized, $rerouted nets rerouted, $failures guard failures, [llength $reverts] sent back"
+  set markers [llength [split [string trim [read_file $eco/$tag.markers]] \n]]
+  set timing_reverts [split [string trim [read_file $eco/$tag.suspects]] \n]
+  set reverts [lsort -unique [concat $timing_reverts [split [string trim [read_file $eco/$tag.drc_suspects]] \n]]]
+  puts $record "round $round: [dict size $swapped] cells resized, $rerouted nets rerouted, $markers new router-check markers, $failures guard failures, [llength $reverts] sent back"
+  if {$markers} {
+    puts $record "  markers: [read_file $eco/$tag.markers]"
+  }
   puts $record [read_file $eco/$tag.rpt]
   flush $record
-  if {!$failures} break
-  if {![llength $reverts]} {
+  if {!$failures && !$markers} break
+  if {$failures && ![llength $timing_reverts]} {
     error "round $round fails the guard with no resized cell near the failure"
   }
   foreach name $reverts {

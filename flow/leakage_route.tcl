@@ -93,7 +93,33 @@ if {[file exists $drc_report]} {
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
-check_new_markers
+# A marker that the closed layout lacks sends back the resized cells within the reach of a patch of it.
+# One with no resized cell near stops the stage.
+set drc_suspects {}
+set markers [new_markers]
+foreach marker $markers {
+  lassign [marker_rect $marker] x0 y0 x1 y1
+  set near {}
+  foreach swap $swaps {
+    set inst [$block findInst [lindex $swap 0]]
+    set box [$inst getBBox]
+    if {[$box xMin] - $::patch_reach < $x1 && $x0 < [$box xMax] + $::patch_reach
+        && [$box yMin] - $::patch_reach < $y1 && $y0 < [$box yMax] + $::patch_reach} {
+      lappend near [$inst getName]
+    }
+  }
+  if {![llength $near]} {
+    error "the router's check finds a marker with no resized cell near it: $marker"
+  }
+  puts "marker $marker: sends back $near"
+  lappend drc_suspects {*}$near
+}
+set handle [open [file join $::env(ECO_DIR) $::env(TAG).markers] w]
+puts $handle [join $markers \n]
+close $handle
+set handle [open [file join $::env(ECO_DIR) $::env(TAG).drc_suspects] w]
+puts $handle [join [lsort -unique $drc_suspects] \n]
+close $handle
 if {[llength [$block getInsts]] != [dict size $places]} {
   error "the instance count changed from [dict size $places] to [llength [$block getInsts]]"
 }
