@@ -1,5 +1,7 @@
 set eco $::env(ECO_DIR)
-set stem [file rootname $::env(OUTPUT)]
+# Each session's settings pass through the environment and overwrite it, so the stage's own are kept.
+set output $::env(OUTPUT)
+set stem [file rootname $output]
 file delete -force $eco
 file mkdir $eco
 file copy $::env(INPUT) $eco/closed.odb
@@ -90,8 +92,8 @@ set input $eco/$tag.odb
 
 # FILL, DATABASE AND FINAL TIMING
 # The database is written before extraction, so that it keeps the router's patches.
-session flow/leakage_finish.tcl finish INPUT $input OUTPUT $::env(OUTPUT) PLACES $eco/closed.places
-session flow/leakage_time.tcl final INPUT $::env(OUTPUT) CLOSED_STATE $eco/closed.state SWAPPED $eco/$tag.resized
+session flow/leakage_finish.tcl finish INPUT $input OUTPUT $output PLACES $eco/closed.places
+session flow/leakage_time.tcl final INPUT $output CLOSED_STATE $eco/closed.state SWAPPED $eco/$tag.resized
 file copy -force $eco/final.spef $stem.spef
 if {[failure_count final]} {
   error "the final database fails the guard"
