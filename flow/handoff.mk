@@ -86,19 +86,24 @@ signoff-leakage: $(OUT)/7_leakage.gds
 	signoff run $(LEAKAGE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(LEAKAGE_SIGNOFF_OUT) -j $(THREADS)
 
 # HAND-OFF VIEWS
-# Each level hands off its closed layout from the level's sign-off run. The ASAP7 leakage ECO has not
-# met its guard (runs/leakage_recovery.rst), so its database is not a hand-off view. ASAP7 adds the Vt
-# mix of the handed-off netlist.
+# ASAP7 hands off the leakage ECO and IHP its final stage, each from the sign-off run of that database.
+# ASAP7 adds the Vt mix of the handed-off netlist.
 HANDOFF = $(OUT)/handoff
+ifeq ($(VT_SUFFIXES),)
 HANDOFF_STAGE = 6_final
 HANDOFF_SIGNOFF ?= $(SIGNOFF_RESULT)
-HANDOFF_EXTRAS = $(if $(VT_SUFFIXES),$(HANDOFF)/$(TOP)_vt_mix.txt)
+HANDOFF_EXTRAS =
+else
+HANDOFF_STAGE = 7_leakage
+HANDOFF_SIGNOFF ?= $(LEAKAGE_SIGNOFF_OUT)
+HANDOFF_EXTRAS = $(HANDOFF)/$(TOP)_vt_mix.txt
+endif
 HANDOFF_DB = $(OUT)/$(HANDOFF_STAGE).odb
 HANDOFF_VIEWS = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc \
   $(SIGNOFF_CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(SIGNOFF_CORNERS:%=$(HANDOFF)/$(TOP)_%.spef) $(HANDOFF_EXTRAS)
 
 $(HANDOFF_SIGNOFF)/report.json:
-	@echo "$@ is missing: sign off $(HANDOFF_DB) first (make signoff)"; exit 1
+	@echo "$@ is missing: sign off $(HANDOFF_DB) first (make signoff or make signoff-leakage)"; exit 1
 
 # Views are written only from the database that sign-off copied into its own folder and judged.
 $(HANDOFF)/signoff_report.json: $(HANDOFF_DB) $(HANDOFF_SIGNOFF)/report.json
@@ -114,9 +119,9 @@ $(HANDOFF)/$(TOP).gds: $(OUT)/$(HANDOFF_STAGE).gds $(HANDOFF)/signoff_report.jso
 $(HANDOFF)/$(TOP).v: $(OUT)/$(HANDOFF_STAGE).v $(HANDOFF)/signoff_report.json
 	cp $< $@
 
-$(HANDOFF)/$(TOP)_vt_mix.txt: $(OUT)/6_final.v scripts/vt_report.py scripts/liberty.py scripts/cell_library.py
+$(HANDOFF)/$(TOP)_vt_mix.txt: $(REPORTS)/7_leakage_vt.txt
 	@mkdir -p $(@D)
-	python3 scripts/vt_report.py $(LEAKAGE_CORNERS) --rvt-min $(VT_RVT_MIN) --slvt-max $(VT_SLVT_MAX) $< > $@
+	cp $< $@
 
 $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/signoff_report.json
 	cp $(HANDOFF_SIGNOFF)/parasitics/$*.spef $@
