@@ -191,9 +191,14 @@ or the run record under ``runs/``.
        another target wrote. Flops keep their masters, so no clock net is
        rerouted.
      - The ECO's record in ``runs/leakage_recovery.rst``: worst slack per
-       corner and mode after every round, and two runs at THREADS=8 from
-       the same closed database giving the same round databases byte for
-       byte. The rounds never met the guard, so no ECO database exists.
+       corner and mode after every round. Attempts 1 to 3 rerouted the
+       resized cells' nets and never met the guard, because the detailed
+       router routed the whole die again; attempt 4 takes only steps whose
+       new pins keep every wire, so nothing is rerouted and its rounds' timing
+       equals the selection's. Its sign-off in the release run passed
+       (frozen: 0 nets rerouted, 0 cells moved). Two runs at THREADS=8 from
+       the release run's closed database gave the same round databases and
+       ECO database byte for byte.
    * - L3
      - The scan-enable tree has no timed path in ``func`` (``scan_en`` at
        0), so it looks like slack and is resized first. The guard named only
@@ -203,8 +208,9 @@ or the run record under ``runs/``.
        and FF in both ``func`` and ``shift``, and a cell's slack is its worst
        over both modes.
      - The ECO's own timing of every round in both modes at every corner
-       (``runs/leakage_recovery.rst``). The ECO's sign-off did not run, since
-       no round met the guard.
+       (``runs/leakage_recovery.rst``), and the ECO's sign-off in the release
+       run, which met setup and hold in both modes at every corner. The
+       resized scan-enable buffers made shift setup better, not worse.
    * - L4
      - A mirrored cell resized in place. The swap keeps the origin, which for
        MY or R180 is the right edge, so the lower-left corner moves and the
@@ -213,8 +219,10 @@ or the run record under ``runs/``.
      - The ECO sets the lower-left corner and orientation again after each
        swap, and stops if any cell of the closed layout differs.
      - The ECO's own check of every start cell's corner and orientation,
-       which passed in every round of the three attempts. The frozen check's
-       placement item did not run, since no round met the guard.
+       which passed in every round of the four attempts, and the frozen
+       check's placement item in the ECO's sign-off of the release run (0
+       changes). The closed layout has no MY or R180 cell to resize, so the
+       restoring of a mirrored cell's corner was not exercised there.
    * - L5
      - Freezing every layer fails on the first rerouted net, and the rails
        and via stacks share M1 to M7 with the signals. Writing the database
@@ -224,6 +232,7 @@ or the run record under ``runs/``.
        IR drop and LVS. The database is written before extraction, in a
        session that never extracts, and the stage stops on any router
        violation.
-     - The frozen configuration (V7 and above) and the router's zero
-       violations in every round. The frozen check and the ECO's DRC, LVS
-       and IR results did not run, since no round met the guard.
+     - The frozen check in the ECO's sign-off of the release run (V7 to Pad,
+       0 changes each), with its DRC (36 windows), LVS and IR drop passing.
+       The router does not run in attempt 4; its check over the whole die
+       finds no marker that the closed layout lacks.

@@ -47,9 +47,9 @@ Hand-off views
 
 Each level is handed off as one set of views, written by ``make LEVEL=mrc_asap7
 handoff`` or ``make LEVEL=mrc_ihp handoff`` into ``handoff/`` of the level's
-build folder. Both come from the final stage (``6_final.odb``). The ASAP7
-leakage ECO has not met its guard (see "Vt mix and leakage (ASAP7)" below), so
-its database is not handed off.
+build folder. On ASAP7 they come from the leakage ECO's database
+(``7_leakage.odb``), and on IHP from the final stage (``6_final.odb``), which
+has no Vt choice and therefore no ECO.
 
 =================  ============================  ==========================================================
 View               File                          Written by
@@ -60,7 +60,7 @@ Timing model       ``chiavari_mrc_CORNER.lib``   ``write_timing_model``, one ses
 Netlist            ``chiavari_mrc.v``            the stage's netlist, without taps, fill and decap cells
 Parasitics         ``chiavari_mrc_CORNER.spef``  sign-off's extraction of the hand-off database
 Constraints        ``chiavari_mrc_MODE.sdc``     ``write_sdc`` after reading each mode of the level's SDC
-Vt mix (ASAP7)     ``chiavari_mrc_vt_mix.txt``   ``scripts/vt_report.py`` on the hand-off netlist
+Vt mix (ASAP7)     ``chiavari_mrc_vt_mix.txt``   ``scripts/vt_report.py``, before and after the ECO
 Sign-off report    ``signoff_report.json``       the sign-off run of the hand-off database
 Checksums          ``SHA256SUMS``                ``sha256sum`` over every file above
 =================  ============================  ==========================================================
@@ -70,8 +70,9 @@ typ_1p20V_25C and fast_1p32V_m40C on IHP.
 
 * Views are written only from the very database that sign-off copied into
   its own folder and judged, so a rebuilt layout must be signed off again
-  first, by ``make signoff``. The sign-off report goes with the views,
-  whatever its verdict.
+  first. ASAP7 takes the run of ``make signoff-leakage``, and IHP that of
+  ``make signoff``. The sign-off report goes with the views, whatever its
+  verdict.
 * The SDC and the timing models are in the units of the kit's Liberty files
   (ps on ASAP7, ns on IHP).
 * The timing models describe the ``func`` mode. Each is written in a session
@@ -164,17 +165,31 @@ Vt mix and leakage (ASAP7)
 --------------------------
 
 ASAP7 is built from RVT cells, and LVT and SLVT are released only to setup
-repair after the clock tree. The closed layout holds RVT cells only (49,835
-cells in the release run), which meets the Vt mix (RVT at 35% of cells or more, SLVT at 25% or
-less), and ``scripts/vt_report.py`` writes that mix with the views, by Vt
-and by drive strength (cells, cell area and Liberty leakage at SS and TT).
+repair after the clock tree. The closed layout holds RVT cells only (49,842
+cells in the release run), which meets the Vt mix (RVT at 35% of cells or
+more, SLVT at 25% or less).
 
 The leakage ECO (``make LEVEL=mrc_asap7 leakage``) takes cells one drive
 step down where the guard of the specification ("Leakage recovery") allows,
-in rounds of reroute, own extraction and full timing. In the release run it
-did not converge: rerouting a few hundred nets made the detailed router
-rework their neighbourhoods, and hold at FF moved on scan paths that lie
-within the guard's 10 ps margin, with no resized cell near them. The stage
-therefore stops, as it must, and the ECO has no signed-off database
-(``runs/leakage_recovery.rst``). The hand-off views are those of the closed
-layout, whose leakage at TT under the workload is 0.0063193 mW.
+only where the new master keeps every wire on its pin, so that no net is
+rerouted and no cell moves. In the release run it resized 243 cells, and its
+sign-off (``signoff/mrc_asap7_leakage.toml``, with a ``[frozen]`` table
+against ``6_final.odb``) passed with leakage at TT under the workload of
+0.0062776 mW, against 0.0063199 mW for the closed layout
+(``runs/leakage_recovery.rst``). Its timing is that of the closed layout in
+``func``; the views carry its own sign-off's SPEF and timing models.
+``scripts/vt_report.py`` writes the mix with the views, before and after the
+ECO, by Vt and by drive strength (cells, cell area and Liberty leakage at SS
+and TT). From the release run:
+
+==============  ======  ======  ======  =========  ============  ==========
+Netlist         Vt      Cells   Share   Area um2   Leakage SS    Leakage TT
+==============  ======  ======  ======  =========  ============  ==========
+closed layout   RVT     49,842  100%    6,648.0    118,309.1 nW  8,561.6 nW
+after the ECO   RVT     49,842  100%    6,635.5    117,668.4 nW  8,515.2 nW
+both            LVT     0       0%      0          0             0
+both            SLVT    0       0%      0          0             0
+==============  ======  ======  ======  =========  ============  ==========
+
+Leakage there is the Liberty average of each cell, so it differs from
+sign-off's ``leakage_power_mw``, which weighs the states by the workload.

@@ -526,8 +526,10 @@ through the resized cells. Three attempts that rerouted the nets of the
 resized cells moved hold at FF on scan paths that no resized cell touches,
 because the detailed router reroutes the whole die (see the run record of the
 leakage recovery). The router's own check (``drt::check_drc``) runs over the
-whole die on the closed layout and on every database of the ECO, and the
-stage stops on any marker that the closed layout lacks.
+whole die on the closed layout and on every database of the ECO. A marker
+that the closed layout lacks sends back the resized cells within 0.1 um of
+it, as a guard failure does; the stage stops on one with no resized cell
+near, and on any such marker in the filled final database.
 
 The buffers of the scan-enable tree are no longer kept for their own sake:
 with no rerouting, their nets keep their wires, and the guard judges them in
@@ -569,8 +571,8 @@ everything. A failure sends back the resized cells on its
 path, on its nets and on its gates' side inputs, or, where none of those is
 resized, those on the nets of the registers at its ends. The rounds end when
 one sends back nothing. The stage stops if a round fails with no resized cell
-near its failures, if four rounds do not converge, or if the router or its
-check reports any violation that the closed layout lacks. Fill goes into
+near its failures, if four rounds do not converge, or if the router reports
+any violation. Fill goes into
 the gaps that the narrower cells leave, and the database is written before
 the final extraction.
 

@@ -262,3 +262,21 @@ XOR2x2 to XOR2x1 and XNOR2x2 to XNOR2x1, it failed with exit status 1 and
 three violations: both smaller cells are wider (0.648 um against 0.594 um),
 and XNOR2x1 leaks more at SS (3.3236 nW against 3.2800 nW).
 
+Two checks of the ECO itself were seen to fail on real inputs in the release
+run of release 1.1 (``runs/leakage_recovery.rst``):
+
+* The rule that a step must keep every wire on its pin
+  (``flow/leakage_keep_routing.tcl``) refused 299 of the 576 candidates. For
+  one, ``load_slew3152`` (BUFx24 to BUFx16f), the via that lands on its
+  input pin lies on the stub that BUFx24's pin A has at mid-height and
+  BUFx16f's has not; for others the via on pin Y lies beyond the shorter
+  output strip. A first version that required the new master's pins to lie
+  within the old ones refused every step but 218, since BUFx16f's pin A
+  reaches 5 nm further; the rule was narrowed to the metal that the wires
+  touch. The rule reads a router patch as a 0.2 um square, since its extent
+  cannot be read from Tcl, so it may refuse a step that would keep its wires.
+* The comparison of the router's check with the closed layout's
+  (``flow/leakage_drc.tcl``) found two M1 spacing markers in round 1, at the
+  input pins of two resized BUFx3 cells, and sent them back; round 2 found
+  none. Its parser stops on any line that is not part of a three-line marker.
+

@@ -3,8 +3,8 @@ Leakage recovery on the closed ASAP7 layout
 
 The closed ASAP7 layout holds RVT cells only, so the leakage ECO takes cells
 one drive step down where the guard of the specification ("Leakage recovery")
-allows. This record covers the measurement before the ECO, the two attempts
-and the sign-off of the result.
+allows. This record covers the measurement before the ECO, four attempts,
+and the sign-off of the fourth, which is the release's.
 
 Measurement of the closed layout
 --------------------------------
@@ -124,10 +124,12 @@ Round 2 found no resized cell near any failure, so the stage stopped::
     round 2 fails the guard with no resized cell near the failure
 
 Of the 195 endpoints that failed in round 1, 163 had no resized cell on their
-path, on its nets or on the nets of its registers. The route of the 471 nets
-started from 6,665 violations, and the detailed router cleared them by
-rerouting the neighbourhoods, so scan paths that no resized cell touches got
-new wires too. Hold at FF is the check that shows it, because 162 endpoints
+path, on its nets or on the nets of its registers. The route log shows why:
+the detailed router read the guides of every net (414,742), assigned tracks
+to all of them and routed the whole die again, from 6,665 violations after
+its first pass to none, so scan paths that no resized cell touches got new
+wires too. (This record first read the log as a repair of the
+neighbourhoods; the track assignment of every guide says otherwise.) Hold at FF is the check that shows it, because 162 endpoints
 lie within its 10 ps margin, where the guard lets no endpoint lose more than
 0.01 ps::
 
@@ -137,14 +139,13 @@ lie within its 10 ps margin, where the guard lets no endpoint lose more than
 Both runs wrote the same round databases, byte for byte, and the same
 reports, so the stage repeats exactly at ``THREADS=8``.
 
-Before and after
-----------------
+Best round of attempt 3
+-----------------------
 
-The best database is round 1 of attempt 3. It is routed without a router
-violation and meets every check with positive slack, but it fails the guard,
-so it was not signed off and is not handed off. Figures from the ECO's own
-extraction and timing (leakage from ``report_power`` with the default
-activity, not sign-off's workload):
+Round 1 of attempt 3 was routed without a router violation and met every
+check with positive slack, but it failed the guard, so it was not signed off.
+Figures from the ECO's own extraction and timing (leakage from
+``report_power`` with the default activity, not sign-off's workload):
 
 =================================  ==============  ==============
 Figure                             Closed layout   Round 1
@@ -163,28 +164,151 @@ Slew, capacitance, fanout          0 violations    0 violations
 Router violations                  0               0
 =================================  ==============  ==============
 
-Weighted by sign-off's leakage of each cell, the 377 steps would take the
-closed layout's 0.0063193 mW to about 0.0062973 mW (0.35%), short of the goal
-of 0.006284 mW. DRC, LVS, antennas, IR drop and the frozen check were not run
-on any ECO database, because none passed the guard.
+Weighted by sign-off's leakage of each cell, the 377 steps would have taken
+the closed layout's 0.0063193 mW to about 0.0062973 mW (0.35%), short of the
+goal of 0.006284 mW, because the scan-enable tree, which holds two thirds of
+the predicted recovery, kept its masters. A probe routed round 2 of attempt 3
+with the fill removed first and placed again afterwards: the router still
+began from 6,579 violations (6,665 with the fill), so the fill was not the
+cause.
+
+Probe: routing only the changed nets
+------------------------------------
+
+Before a fourth attempt, a probe on the release run's closed layout took the
+swaps of attempt 3's round 2, destroyed the wires of their 680 nets, ran the
+incremental global route, and then cleared the guides of every other net
+(48,789), so that the detailed router had guides for the changed nets only.
+Track assignment then covered 18,793 vertical wires instead of 204,374, but
+the first pass still ended at 6,705 violations (1,487 shorts on M2, 1,187 on
+M3): the changed nets' new routes ran into the wires that were kept. The
+repair then stalled at 7 to 13 violations from its fifth pass to its
+fourteenth, and the probe was stopped. Routing the changed nets among fixed
+wires was not pursued further.
+
+Attempt 4
+---------
+
+The ECO of commit ccd49f0 (with the fixes of 002198c, below) reroutes no net.
+A cell takes its step only if the new master, at the same corner and
+orientation, keeps every wire on its pin: the part of each M1 shape of the
+cell's nets (a via's bottom, a wire, or a router patch counted as a 0.2 um
+square) that lies on a pin of the old master must lie on the same pin of the
+new one (``flow/leakage_keep_routing.tcl``). The smaller drives of ASAP7's
+buffers keep the input and output pins of the larger ones on the left, only
+shorter, so most vias stay on metal. With no rerouting, the scan-enable tree
+is no longer kept for its own sake. Since the router does not run, its own
+checker (``drt::check_drc``) runs over the whole die on the closed layout, in
+a session that has not extracted, and again on each round's database and on
+the filled final one. A marker that the closed layout lacks sends back the
+resized cells within 0.1 um of it, as a guard failure does; one with no
+resized cell near would stop the stage.
+
+The guard, the margins and the rounds are the specification's, unchanged.
+On the closed layout of the release run:
+
+=====  =============  ==============  =============  ==============  ==========
+Round  Cells resized  Nets rerouted   New markers    Guard failures  Sent back
+=====  =============  ==============  =============  ==============  ==========
+1      245            0               2              0               2
+2      243            0               0              0               0
+=====  =============  ==============  =============  ==============  ==========
+
+The router's check finds 211 markers on the closed layout of the release run
+(29 corner spacing, 126 end-of-line keep-out, 17 end-of-line spacing, 30
+metal spacing, 9 minimum width), and the same 211 on ``5_2_route.odb``, the
+database that detailed routing wrote with no violation of its own; the cause
+of the difference was not traced. The ECO is held to adding none.
+
+Of the 1,614 cells with an allowed step, 1,037 touch a clock net and one drives
+a port. Of the other 576, 299 would leave a wire off a pin and keep their
+masters (BUFx6f 111, BUFx3 86, BUFx5 74, BUFx24 22, six others), and 277 were
+candidates. The selection kept 245 on the closed extraction. Both new markers
+of round 1 were M1 spacing at the input pin of a resized BUFx3 driving the
+nets net2448 and net2234 (the cells ``place2448`` and ``place2234``); they went
+back, and round 2 found none. The worst slack of every check stayed at the
+closed layout's, to the femtosecond, in both modes and at every corner, and
+no endpoint within a margin lost slack: the wires did not move, so only the
+resized cells' own delays and pin loads changed timing. Fill took 325 new
+cells in the gaps; the 104,145 fill and tap cells of the closed layout stayed
+where they were. The stage took 16 minutes (969 s) at ``THREADS=8``.
+
+Resized cells, by step: BUFx3 to BUFx2 91, BUFx24 to BUFx16f 82, BUFx5 to
+BUFx4 47, BUFx6f to BUFx5 13, BUFx16f to BUFx12 6, INVx2 to INVx1 4. The
+list is ``runs/leakage/7_leakage_swaps.txt``, the stage's record
+``runs/leakage/7_leakage_eco.rpt``, and the Vt mix by Vt and by drive before
+and after ``runs/leakage/7_leakage_vt.txt``.
+
+Two faults of the stage were found and fixed on the way, in a first run on
+the closed layout of the first release run of 1.1 (commit 0d02041): the
+closed layout's check had run in the selection session,
+after extraction, which drops the router's patches in memory, and so counted
+71,292 markers (264 without extraction); and the finish and final sessions
+wrote their database under the last round's name, since each session's
+settings overwrite the stage's in the environment. On that closed layout the
+same rule selected 237 cells, sent one back for an M1 marker, and reached
+5.4879 uW at TT on the ECO's own timing, with no guard failure.
+
+The stage ran a second time from the release run's closed database, in a
+copy of that build with the ECO's outputs removed (``make LEVEL=mrc_asap7
+THREADS=8 build/mrc_asap7/7_leakage.odb``, which rebuilt nothing before it).
+Its selection, both round databases, ``7_leakage.odb``, the DEF, the netlist
+and the stage's record were the same byte for byte as the release run's, and
+the SPEF differed only in its date line, so the stage repeats exactly at
+``THREADS=8``.
+
+Before and after
+----------------
+
+From the release run's sign-off of both configurations (``signoff run
+signoff/mrc_asap7.toml`` on the closed layout, ``signoff run
+signoff/mrc_asap7_leakage.toml`` on the ECO's database):
+
+============================  =================================  =================================
+Figure                        Closed layout                      After the ECO
+============================  =================================  =================================
+Verdict                       SIGNOFF PASS (26)                  SIGNOFF PASS (27)
+Leakage, TT, workload         0.0063199 mW                       0.0062776 mW
+Leakage, SS / TT, Liberty     118.31 / 8.562 uW                  117.67 / 8.515 uW
+Leakage, SS / TT, ECO timing  77.770 / 5.529 uW                  77.023 / 5.489 uW
+Total power, workload         10.0149 mW                         10.0136 mW
+Cell area                     6,648.03 um2                       6,635.49 um2
+Cells resized                 --                                 243
+Cells moved, added, removed   --                                 0, 0, 0
+Nets rerouted                 --                                 0
+Setup, func, SS / TT / FF     +14.08 / +282.75 / +356.15 ps      +14.08 / +282.75 / +356.15 ps
+Hold, func, SS / TT / FF      +17.94 / +10.84 / +5.12 ps         +17.94 / +10.84 / +5.12 ps
+Setup, shift, SS / TT / FF    +4,688.6 / +4,959.4 / +5,118.5 ps  +4,748.1 / +5,009.4 / +5,161.9 ps
+Hold, shift, SS / TT / FF     +17.94 / +10.84 / +5.12 ps         +17.94 / +10.84 / +5.12 ps
+IR drop, worst rail           1.787%                             1.787%
+DRC markers judged            0 (36 windows)                     0 (36 windows)
+LVS                           clean                              clean
+Antennas                      no rules in the kit                no rules in the kit
+Frozen check                  --                                 13 of 13 items, 0 changes each
+Vt mix                        RVT 100%, SLVT 0%                  RVT 100%, SLVT 0%
+============================  =================================  =================================
+
+The leakage fell by 0.0000423 mW (0.67%), against the prediction of
+0.0000693 mW and the goal of at most 0.006284 mW, which it meets by
+0.0000064 mW. Sign-off's timing is the same before and after in ``func``,
+and setup in ``shift`` improved by 43 to 60 ps. Its worst path runs from
+``scan_en`` down the chain of scan-enable buffers, each of which drives the
+next one's input besides its flops; a BUFx16f in the chain loads its driver
+less than a BUFx24 did, and the stages became faster (0.0869 to 0.0782 ns for
+the first BUFx24 that changed, sign-off's report at SS).
+On the closed layout of the first release run of 1.1 (commit 0d02041, closed
+leakage 0.0063193 mW) the fixed stage resized 236 cells with no guard
+failure, and its sign-off (``make LEVEL=mrc_asap7 signoff-leakage``, run by
+hand next to the locked limits) gave SIGNOFF PASS, 29 passed with the lock
+and the record compared, at 0.0062771 mW. The two builds' results lie
+0.0000005 mW apart, and both below the goal by more than 0.000006 mW.
 
 What limits the recovery
 ------------------------
 
-* Two thirds of the predicted recovery lie in the 108 BUFx24 cells of the
-  scan-enable tree. Their nets pass every flop, and rerouting them moved hold
-  at FF on scan paths within the margin (attempts 1 and 2).
-* Without them, rerouting a few hundred nets still moves hold on untouched
-  scan paths through the detailed router's repair, and the guard accepts no
-  loss beyond 0.01 ps on the 162 endpoints within the hold margin.
-* The prediction counted only the slack through each cell, not the effect of
-  rerouting on its neighbours, so the goal that follows from it was too high.
-* The fill cells are not the cause. A probe routed round 2 of attempt 3 with
-  the fill removed first and placed again afterwards: the router still began
-  from 6,579 violations (6,665 with the fill), and the fill placed again
-  differed from the closed layout's (104,319 cells against 104,145), which the
-  frozen placement would refuse.
-
-The row of the ECO stands in ``signoff/pending``. A next attempt would have
-to hold the wires of every net that the ECO does not touch, for example by
-routing the changed nets in a session where the others are special nets.
+* Steps that would leave a wire off a pin are not taken (299 cells), since
+  every attempt that rerouted nets moved hold on untouched paths.
+* XNOR2x2 and XOR2x2, the largest contributors, have no allowed step.
+* The prediction took every cell with the slack for its step, 552 in all;
+  the rule of attempt 4 and the guard left 243, worth 61% of the predicted
+  recovery.

@@ -37,11 +37,14 @@ clean rebuild [7]      f613a39    asap7   6_final    +11.3 ps     0             
 clean run [8]          c031528    ihp     6_final    +0.154 ns    0             +61   0         844,449 um2  61.8%   50,592  --
 clean run [8]          c031528    asap7   6_final    +7.0 ps      0             +5    0         6,688 um2    62.0%   49,570  100% RVT
 leakage ECO [8]        c031528    asap7   7_leakage  +7.0 ps      0             +5    0         6,688 um2    62.0%   49,570  100% RVT
-release run [9]        0d02041    ihp     6_final    +0.159 ns    0             +61   0         844,454 um2  61.8%   50,592  --
-release run [9]        0d02041    asap7   6_final    +18.8 ps     0             +5    0         6,688 um2    62.0%   49,570  100% RVT
+first release [9]      0d02041    ihp     6_final    +0.159 ns    0             +61   0         844,454 um2  61.8%   50,592  --
+first release [9]      0d02041    asap7   6_final    +18.8 ps     0             +5    0         6,688 um2    62.0%   49,570  100% RVT
 leakage 1, round 1     dbc2c96    asap7   7_leakage  +9.6 ps      0             +4.8  --        --           --      --      469 resized
 leakage 2, round 2     c105b94    asap7   7_leakage  +9.1 ps      0             +4.8  --        --           --      --      412 resized
 leakage 3, round 1     eb89e24    asap7   7_leakage  +19.1 ps     0             +4.8  --        --           --      --      377 resized
+release run [10]       ccd49f0    ihp     6_final    +0.158 ns    0             +62   0         844,465 um2  61.8%   50,592  --
+release run [10]       ccd49f0    asap7   6_final    +14.1 ps     0             +5    0         6,689 um2    62.0%   49,570  100% RVT
+leakage 4 [10]         002198c    asap7   7_leakage  +14.1 ps     0             +5    0         6,677 um2    61.9%   49,570  243 resized
 =====================  =========  ======  =========  ===========  ============  ====  ========  ===========  ======  ======  ===========
 
 [1] The first ASAP7 placement timed the flow mode, in which every path from
@@ -81,13 +84,19 @@ commit c031528 with an empty HOME, both levels from synthesis to sign-off
 and hand-off views: SIGNOFF PASS on both (signoff.rst). The leakage ECO
 swapped no cell, and its database equals the closed one.
 
-[9] The release run of release 1.1: ``make -j2 signoff THREADS=8
+[9] The first release run of release 1.1: ``make -j2 signoff THREADS=8
 SIGNOFF_FLAGS=--record`` on a fresh clone of commit 0d02041 with an empty
 HOME, pulled to later commits before its leakage ECO (signoff.rst). SIGNOFF
 PASS on both levels. The leakage rows are the ECO's own timing of its round
 databases (leakage_recovery.rst), whose routes were clean; each failed the
 guard on hold at FF, with every slack still positive. Attempts 1 and 2 ran on
 the build of commit c031528, attempt 3 on the release run's.
+
+[10] The release run of release 1.1 as tagged: ``make -j2 signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit ccd49f0 with an empty
+HOME, pulled to 002198c before its leakage ECO (signoff.rst). SIGNOFF PASS on
+both levels and on the leakage ECO (attempt 4 in leakage_recovery.rst: no net
+rerouted, leakage 0.0062776 mW against the closed 0.0063199 mW).
 
 [2] 40,713 to 47,642 on ASAP7 and 42,577 to 49,691 on IHP over N_HYP = 4, 8
 and 12 (trial_synthesis.rst).

@@ -11,17 +11,18 @@ level `mrc_ihp` (IHP SG13G2, 183 MHz, 6 cycles per symbol).
 
 ![mrc_asap7, routed, one colour per unit](doc/images/mrc_asap7_final.png)
 
-Release 1.1 (tag `v1.1`). Both levels are signed off: SIGNOFF PASS from the
-`signoff` command, with the project's own checks passing, in one `make -j2
+Release 1.1 (tag `v1.1`). Both levels and the ASAP7 leakage ECO are signed
+off: SIGNOFF PASS from the `signoff` command for `mrc_asap7`, `mrc_ihp` and
+`mrc_asap7_leakage`, with the project's own checks passing, in one `make -j2
 signoff THREADS=8 SIGNOFF_FLAGS=--record` of a fresh clone with an empty HOME
-(the release run: commit 0d02041, pulled before its last steps to commits
-that change only the leakage ECO, the hand-off source and documents, as
-`runs/signoff.rst` describes), and SIGNOFF PASS again from `signoff run
---release` of both levels on that build, with the lock compared. ASAP7's
-leakage ECO is not signed off. In three attempts its rounds did not meet the
-guard that the specification states, so it writes no database, `make
-signoff` ends with an error on it, and ASAP7 hands off its closed layout (see
-Status). The IHP layout is in `doc/images/mrc_ihp_final.png`.
+(the release run: commit ccd49f0, pulled to 002198c while ASAP7 was being
+signed off, before its ECO started; the four commits change only the leakage
+ECO's scripts and the hand-off source, as `runs/signoff.rst` describes), and
+SIGNOFF PASS again from `signoff run --release` of the three configurations
+on that build, with the lock compared. ASAP7 hands off the ECO's database.
+The IHP layout is in `doc/images/mrc_ihp_final.png`. The tag `v1.1` was first
+set on commit 5a4cf01, whose leakage ECO did not sign off; it now names the
+release described here.
 
 ## Targets and results
 
@@ -30,34 +31,36 @@ Figures move between rebuilds of the same commit, on one machine and between
 machines, although no stage's input differs, and the record check passed on
 each rebuild. The closed ASAP7 layout met setup at SS by +7.0 ps in the clean
 run of release 1.0 (commit c031528), by +11.3 ps in a clean build of `v1.0`
-on another machine of the same kind, and by +18.8 ps in the release run.
-Hold at FF read +4.8, +4.9 and +5.1 ps, and IHP setup at slow +0.154, +0.169
-and +0.159 ns. The two runs on this machine differ from the clock tree on.
+on another machine of the same kind, by +18.8 ps in the first release run of
+1.1 (commit 0d02041) and by +14.1 ps in the release run. Hold at FF read
++4.8, +4.9, +5.1 and +5.1 ps, IHP setup at slow +0.154, +0.169, +0.159 and
++0.158 ns, and the closed ASAP7 leakage 0.0063189, 0.0063199, 0.0063193 and
+0.0063199 mW. The runs on this machine differ from the clock tree on.
 
 | Target | Specification | mrc_asap7 | mrc_ihp |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (closed layout and leakage ECO) | SIGNOFF PASS |
 | Throughput, cycles per 1000 symbols | 8000 / 6000 | 8000 | 6000 |
 | Testbench runs, RTL and gate level | all pass | 15 of 15 items, gatesim 24 of 24 | 15 of 15 items, gatesim 24 of 24 |
 | Mutants caught, all / control | 85% / 70% | 28/30, 19/20 | 28/30, 19/20 |
 | Coverage, lines and branches | 90% | 99.2%, 97.8% | 99.2%, 97.8% |
-| Setup WNS, func, slow / typical / fast | 0 | +18.8 ps / +285.2 ps / +359.2 ps | +0.159 ns / +1.362 ns / +1.909 ns |
-| Hold WNS, func, slow / typical / fast | 0 | +16.2 ps / +10.7 ps / +5.1 ps | +0.188 ns / +0.113 ns / +0.061 ns |
-| Setup WNS, shift, slow / typical / fast | 0 | +4.703 ns / +4.976 ns / +5.136 ns | +17.03 ns / +19.86 ns / +21.15 ns |
-| Hold WNS, shift, slow / typical / fast | 0 | +16.2 ps / +10.7 ps / +5.1 ps | +0.188 ns / +0.113 ns / +0.061 ns |
+| Setup WNS, func, slow / typical / fast | 0 | +14.1 ps / +282.8 ps / +356.1 ps | +0.158 ns / +1.353 ns / +1.902 ns |
+| Hold WNS, func, slow / typical / fast | 0 | +17.9 ps / +10.8 ps / +5.1 ps | +0.198 ns / +0.119 ns / +0.062 ns |
+| Setup WNS, shift, slow / typical / fast | 0 | +4.748 ns / +5.009 ns / +5.162 ns (closed layout: +4.689 / +4.959 / +5.119) | +17.27 ns / +19.99 ns / +21.15 ns |
+| Hold WNS, shift, slow / typical / fast | 0 | +17.9 ps / +10.8 ps / +5.1 ps | +0.198 ns / +0.119 ns / +0.062 ns |
 | Outline, die | 1.2:1, die area locked | 116.04 x 97.06 um, 11,262.8 um2 (at most 11,264) | 1,298.20 x 1,081.10 um, 1,403,484 um2 (at most 1,443,940) |
-| Utilization, fill and decap aside | 62% (61 to 63%) | 62.0% | 61.8% |
+| Utilization, fill and decap aside | 62% (61 to 63%) | 62.0% (61.9% after the ECO) | 61.8% |
 | Pins by edge (west / east / south / north) | interface page | 44 / 40 / 19 / 0, all 103 on their edges | 44 / 40 / 19 / 0, all 103 on their edges |
 | Signal layers, pin layers | M2 to M7 / Metal2 to Metal5 | M2 to M7, pins M4 (west, east) and M5 (south) | Metal2 to Metal5, pins Metal3 (west, east) and Metal2 (south) |
 | Power layers | M8, M9 / Metal5, TopMetal1 | rails M1, M2, straps M8 and M9 | rails Metal1, straps Metal5 and TopMetal1 |
-| Static IR drop, VDD / VSS | 3% per rail | 1.783% / 1.791% (12.5 mV) | 0.438% / 0.430% (5.26 mV) |
+| Static IR drop, VDD / VSS | 3% per rail | 1.777% / 1.787% (12.5 mV) | 0.438% / 0.430% (5.26 mV) |
 | DRC markers judged | 0 | 0 (36 of 120 windows) | 0 (main rules) |
 | LVS | clean | clean | clean |
 | Antennas | clean | no rules in the kit | clean |
-| Power, workload at the signed-off period | | 10.02 mW | 54.95 mW |
-| Leakage at TT, workload, after the ECO | below the closed layout's, at most 0.006284 mW | not met: no ECO database passed the guard; closed layout 0.0063193 mW, best ECO round about 0.0062973 mW (not signed off) | no Vt choice |
-| SLVT share of cells | at most 25% | 0 of 49,835 cells | no Vt choice |
-| RVT share after the leakage ECO | at least 35% | 100% (closed layout, handed off) | no Vt choice |
+| Power, workload at the signed-off period | | 10.01 mW | 54.93 mW |
+| Leakage at TT, workload, after the ECO | below the closed layout's, at most 0.006284 mW | 0.0062776 mW against the closed layout's 0.0063199 mW (-0.67%; 243 cells one drive step down, no net rerouted) | no Vt choice |
+| SLVT share of cells | at most 25% | 0 of 49,842 cells | no Vt choice |
+| RVT share after the leakage ECO | at least 35% | 100% (ECO database, handed off) | no Vt choice |
 | Cells, synthesized | about 48,000 / 50,000 (first estimates 46,000 / 30,000) | 49,570 (3% over; 8% over the first estimate) | 50,592 (1% over; 69% over the first estimate) |
 | RTL against netlist (rtl check) | proved | pass (4 of 14,069 points on random runs) | pass (4 of 13,579 points on random runs) |
 | Scan shift, every chain, final netlist | pass | 8 chains of 565 to 566, pass | 8 chains of 545 to 546, pass |
@@ -89,35 +92,40 @@ Closed:
 - Both levels signed off by `make -j2 signoff THREADS=8` from a clean
   checkout (the release run), with the grids on M8 and M9 and on Metal5 and
   TopMetal1.
+- The ASAP7 leakage ECO (`make LEVEL=mrc_asap7 leakage`): cells one drive
+  step down, from a list built from the LEF and the Liberty, only where the
+  new master keeps every wire on its pin, in rounds of the router's own check
+  and full timing on the ECO's own extraction against the guard that the
+  specification states ("Leakage recovery"). In the release run it resized
+  243 cells, rerouted no net, and moved no cell; its sign-off passed with the
+  frozen check judged (13 items, 0 changes each) and leakage 0.0062776 mW
+  against the closed 0.0063199 mW and the goal of at most 0.006284 mW. The
+  measurement before it, the prediction, the list and its record are in
+  `runs/leakage/`, and four attempts in `runs/leakage_recovery.rst`.
 - The hand-off views of both levels (`make LEVEL=... handoff`, run by `make
   signoff`): GDS, abstract LEF, netlist, SDC per mode, and SPEF and Liberty
-  per sign-off corner (doc/integration.rst). Both come from the closed
-  layouts, and ASAP7 adds the Vt-mix report of its netlist.
+  per sign-off corner (doc/integration.rst). ASAP7's come from the leakage
+  ECO's database and include its Vt-mix report before and after; IHP's from
+  its closed layout.
 
 Open:
 
-- The ASAP7 leakage ECO (`make LEVEL=mrc_asap7 leakage`) takes cells one
-  drive step down, from a list built from the LEF and the Liberty, in rounds
-  of reroute, own extraction and full timing against the guard that the
-  specification states ("Leakage recovery"). The measurement before it, the
-  prediction and the list are in `runs/leakage/`, and the stage repeats
-  exactly at `THREADS=8`. In the release run it stopped in round 2: rerouting
-  471 nets made the detailed router rework their neighbourhoods, and hold at
-  FF moved on scan paths within the guard's 10 ps margin (worst 4.84 ps
-  against the closed 5.09 ps), with no resized cell near most of them. Its
-  best round would have brought leakage from 0.0063193 mW to about 0.0062973
-  mW, short of the goal of at most 0.006284 mW, because the scan-enable tree,
-  which holds two thirds of the predicted recovery, keeps its masters. The
-  ECO's sign-off therefore has no database to judge, its release run fails,
-  `make signoff` ends with an error on these two steps, and both rows stand
-  in `signoff/pending`. Three attempts are recorded in
-  `runs/leakage_recovery.rst`.
 - Three surviving mutants, argued equivalent in doc/verification.rst.
 
 Weaknesses that are known and kept:
 
 - ASAP7 met setup at SS by 7.0 to 18.8 ps and hold at FF by 4.8 to 5.1 ps
-  over three rebuilds with the same stage inputs.
+  over four rebuilds with the same stage inputs.
+- The leakage ECO meets its goal by 0.0000064 mW (0.0062776 against
+  0.006284). On the closed layout of the first release run of 1.1 the same
+  stage resized 236 cells and signed off at 0.0062771 mW. The recovery is
+  61% of the prediction, since 299 candidates whose step would leave a wire
+  off a pin keep their masters.
+- The router's own check (`drt::check_drc`) finds 211 markers on the closed
+  ASAP7 layout of the release run, and the same 211 on the database that
+  detailed routing wrote, although the router ended that stage with no
+  violation. The cause was not traced. The ECO is held to adding none; the
+  markers themselves are judged only where sign-off's DRC windows fall.
 - The cell counts lie 3% (ASAP7) and 1% (IHP) over the planned sizes that the
   specification restates, and 8% and 69% over the first estimates.
 - The lower supply straps (M8, Metal5) join the top straps only. pdngen makes
