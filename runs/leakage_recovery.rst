@@ -288,6 +288,12 @@ Frozen check                  --                                 13 of 13 items,
 Vt mix                        RVT 100%, SLVT 0%                  RVT 100%, SLVT 0%
 ============================  =================================  =================================
 
+Sign-off's DRC draws 36 of the die's 120 windows. Run alone on the ECO's
+database with ``--seed 2`` and ``--seed 3`` (``signoff run
+signoff/mrc_asap7_leakage.toml --only drc``, each with its own ``--out``), it
+passed on the windows that each seed drew, again with no judged marker; how
+far those draws overlap was not counted.
+
 The leakage fell by 0.0000423 mW (0.67%), against the prediction of
 0.0000693 mW and the goal of at most 0.006284 mW, which it meets by
 0.0000064 mW. Sign-off's timing is the same before and after in ``func``,

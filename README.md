@@ -199,5 +199,8 @@ built with `THREADS=8`.
 checks the leakage ECO's drive-step list and its checker. The layout
 pictures in `doc/images/` are copies of `build/LEVEL/reports/6_final.png`,
 which `scripts/layout_image.py` draws from the final DEF in `make final`, one
-colour per unit, with fill cells in grey. Short excerpts of the reports
-(worst paths, congestion, drop) are in `runs/signoff.rst`.
+colour per unit, with fill cells in grey, both from the release run. The
+ASAP7 picture is the closed layout's; the leakage ECO's database differs from
+it only by 243 narrower cells and 325 fill cells in their gaps. Short
+excerpts of the reports (worst paths, congestion, drop) are in
+`runs/signoff.rst`.
