@@ -278,5 +278,9 @@ run of release 1.1 (``runs/leakage_recovery.rst``):
 * The comparison of the router's check with the closed layout's
   (``flow/leakage_drc.tcl``) found two M1 spacing markers in round 1, at the
   input pins of two resized BUFx3 cells, and sent them back; round 2 found
-  none. Its parser stops on any line that is not part of a three-line marker.
+  none. Its parser (``read_markers``, run in ``tclsh`` on copies of the
+  release run's report of the closed layout) read the whole report as 211
+  markers, and stopped with an error on a copy cut to five lines ("5 lines
+  do not make whole markers of three lines") and on one whose box line was
+  renamed ("unparsed marker").
 
