@@ -307,7 +307,10 @@ leakage 0.0063193 mW) the fixed stage resized 236 cells with no guard
 failure, and its sign-off (``make LEVEL=mrc_asap7 signoff-leakage``, run by
 hand next to the locked limits) gave SIGNOFF PASS, 29 passed with the lock
 and the record compared, at 0.0062771 mW. The two builds' results lie
-0.0000005 mW apart, and both below the goal by more than 0.000006 mW.
+0.0000005 mW apart, and both below the goal by more than 0.000006 mW. A
+third build, of the tag ``v1.1`` (``signoff.rst``, confirmation run),
+resized 244 cells and signed off at 0.0062774 mW against its closed
+0.0063194 mW.
 
 What limits the recovery
 ------------------------

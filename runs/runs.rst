@@ -45,6 +45,9 @@ leakage 3, round 1     eb89e24    asap7   7_leakage  +19.1 ps     0             
 release run [10]       ccd49f0    ihp     6_final    +0.158 ns    0             +62   0         844,465 um2  61.8%   50,592  --
 release run [10]       ccd49f0    asap7   6_final    +14.1 ps     0             +5    0         6,689 um2    62.0%   49,570  100% RVT
 leakage 4 [10]         002198c    asap7   7_leakage  +14.1 ps     0             +5    0         6,677 um2    61.9%   49,570  243 resized
+confirmation [11]      a708fcf    ihp     6_final    +0.156 ns    0             +62   0         844,471 um2  61.8%   50,592  --
+confirmation [11]      a708fcf    asap7   6_final    +11.4 ps     0             +5    0         6,689 um2    62.0%   49,570  100% RVT
+confirmation [11]      a708fcf    asap7   7_leakage  +11.4 ps     0             +5    0         6,676 um2    61.9%   49,570  244 resized
 =====================  =========  ======  =========  ===========  ============  ====  ========  ===========  ======  ======  ===========
 
 [1] The first ASAP7 placement timed the flow mode, in which every path from
@@ -97,6 +100,11 @@ SIGNOFF_FLAGS=--record`` on a fresh clone of commit ccd49f0 with an empty
 HOME, pulled to 002198c before its leakage ECO (signoff.rst). SIGNOFF PASS on
 both levels and on the leakage ECO (attempt 4 in leakage_recovery.rst: no net
 rerouted, leakage 0.0062776 mW against the closed 0.0063199 mW).
+
+[11] The tag ``v1.1`` built again by ``make -j2 signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a fresh clone with an empty HOME and no pull
+(signoff.rst): SIGNOFF PASS on both levels and on the leakage ECO (0.0062774
+mW against the closed 0.0063194 mW).
 
 [2] 40,713 to 47,642 on ASAP7 and 42,577 to 49,691 on IHP over N_HYP = 4, 8
 and 12 (trial_synthesis.rst).

@@ -47,6 +47,24 @@ layouts differ from the clock tree on. Setup at SS read +7.0, +18.8 and now
 +14.1 ps on ASAP7, and +0.154, +0.159 and +0.158 ns on IHP; the record check
 passed within its 2% each time.
 
+Confirmation run of the tag
+---------------------------
+
+Since the release run's clone was pulled while it ran, the tagged commit
+(``v1.1``) was built once more the same way, ``make -j2 signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a fresh clone with an empty HOME and no pull:
+67 minutes, exit status 0. mrc_asap7 SIGNOFF PASS (26), mrc_asap7_leakage
+SIGNOFF PASS (27; 244 cells resized, 0 nets rerouted, 0 cells moved, leakage
+0.0062774 mW against the closed 0.0063194 mW) and mrc_ihp SIGNOFF PASS (27),
+with scan shift, four-state, targets, Vt mix and hand-off passing. Its
+layouts differ from the release run's from the clock tree on: ASAP7 setup at
+SS +11.4 ps and hold at FF +5.0 ps, IHP setup at slow +0.156 ns and hold at
+fast +0.062 ns. ``signoff run --release`` of the three configurations on
+that build, from a checkout of the tag next to the locked limits:
+mrc_asap7 SIGNOFF PASS (28), mrc_asap7_leakage SIGNOFF PASS (29) and mrc_ihp
+SIGNOFF PASS (29), the record check within 2% of the release run's figures.
+The README's figures stay those of the release run.
+
 Timing
 ------
 

@@ -32,10 +32,14 @@ machines, although no stage's input differs, and the record check passed on
 each rebuild. The closed ASAP7 layout met setup at SS by +7.0 ps in the clean
 run of release 1.0 (commit c031528), by +11.3 ps in a clean build of `v1.0`
 on another machine of the same kind, by +18.8 ps in the first release run of
-1.1 (commit 0d02041) and by +14.1 ps in the release run. Hold at FF read
-+4.8, +4.9, +5.1 and +5.1 ps, IHP setup at slow +0.154, +0.169, +0.159 and
-+0.158 ns, and the closed ASAP7 leakage 0.0063189, 0.0063199, 0.0063193 and
-0.0063199 mW. The runs on this machine differ from the clock tree on.
+1.1 (commit 0d02041), by +14.1 ps in the release run and by +11.4 ps in a
+confirmation build of the tag without a pull (`runs/signoff.rst`). Hold at
+FF read +4.8, +4.9, +5.1, +5.1 and +5.0 ps, IHP setup at slow +0.154,
++0.169, +0.159, +0.158 and +0.156 ns, and the closed ASAP7 leakage
+0.0063189, 0.0063199, 0.0063193, 0.0063199 and 0.0063194 mW. After the
+leakage ECO it read 0.0062771, 0.0062776 and 0.0062774 mW on the last three
+builds, against the goal of at most 0.006284 mW. The runs on this machine
+differ from the clock tree on.
 
 | Target | Specification | mrc_asap7 | mrc_ihp |
 |---|---|---|---|
@@ -117,10 +121,9 @@ Weaknesses that are known and kept:
 - ASAP7 met setup at SS by 7.0 to 18.8 ps and hold at FF by 4.8 to 5.1 ps
   over four rebuilds with the same stage inputs.
 - The leakage ECO meets its goal by 0.0000064 mW (0.0062776 against
-  0.006284). On the closed layout of the first release run of 1.1 the same
-  stage resized 236 cells and signed off at 0.0062771 mW. The recovery is
-  61% of the prediction, since 299 candidates whose step would leave a wire
-  off a pin keep their masters.
+  0.006284); over three builds its result moved by 0.0000005 mW. The
+  recovery is 61% of the prediction, since 299 candidates whose step would
+  leave a wire off a pin keep their masters.
 - The router's own check (`drt::check_drc`) finds 211 markers on the closed
   ASAP7 layout of the release run, and the same 211 on the database that
   detailed routing wrote, although the router ended that stage with no
