@@ -11,6 +11,7 @@ MIN_FLOPS = 8
 MAX_LOAD = 0.5
 TILE_UM = 40.0
 MIN_SHARE = 0.05
+AGREEMENT = 0.02
 
 
 def fail(message):
@@ -258,6 +259,9 @@ def bank_table(signoff, cells, netlist, clock_internal, loads):
         row["data"] += signoff[register]["internal_w"] - clock_internal[register] + signoff[register]["switching_w"]
         clock_pin = next(pin for pin in netlist.inputs[register] if pin["clock"] == "1")
         row["clocked"] += clock_pin["density"] / clock_density
+        output = netlist.outputs[register][0]["density"] * 2 / clock_density
+        row["bits_max"] = max(row.get("bits_max", 0.0), output)
+        row["bits_sum"] = row.get("bits_sum", 0.0) + output
     for bank, row in rows.items():
         count = loads[bank]
         row["clocked"] /= row["flops"]
@@ -265,6 +269,11 @@ def bank_table(signoff, cells, netlist, clock_internal, loads):
         row["logic"] = logic[bank]
         row["load_payload"] = count["payload_loads"] / count["payload_cycles"]
         row["load_all"] = count["loads"] / count["cycles"]
+        # The RTL run and the gate-level activity are one workload, so a bank must change at
+        # least as often as its busiest flop and at most as often as all its flops together.
+        if not row["bits_max"] * (1 - AGREEMENT) - 1e-3 <= row["load_all"] <= row["bits_sum"] * (1 + AGREEMENT) + 1e-3:
+            fail(f"{bank} loads on {row['load_all']:.4f} of the cycles, and its flops toggle on "
+                 f"{row['bits_max']:.4f} to {row['bits_sum']:.4f} in the sign-off activity")
         row["gated"] = row["flops"] >= MIN_FLOPS and row["load_payload"] < MAX_LOAD
         keep = 1.0 - row["load_payload"]
         row["saving_clock"] = (row["clock"] + row["tree"]) * keep if row["gated"] else 0.0
@@ -274,7 +283,8 @@ def bank_table(signoff, cells, netlist, clock_internal, loads):
         kept = min(1.0, count["loads"] / clocked_cycles) if clocked_cycles > 0 else 1.0
         row["saving_clocked"] = (row["clock"] + row["tree"]) * (1.0 - kept) if row["gated"] else 0.0
     summary = dict(tree=sum(carried.values()) + root, clock_cells=tree_cells | set(dummies), unattributed=unattributed)
-    return sorted(rows.values(), key=lambda row: (-row["saving_clock"], -row["saving_logic"], row["bank"])), summary
+    order = sorted(rows.values(), key=lambda row: (-row["saving_clock"], -row["clock"] - row["tree"], row["bank"]))
+    return order, summary
 
 
 # ISLANDS
@@ -429,17 +439,22 @@ def write_banks(path, header, rows, summary, signoff, loads, level):
                   microwatts(row["clock"]), microwatts(row["data"]), microwatts(row["tree"]), microwatts(row["logic"])]
         values += [microwatts(row[key]) if row["gated"] else "-" for key in ("saving_clock", "saving_clocked", "saving_logic")]
         lines.append(f"{row['bank']:<42}" + "".join(f"{value:>15}" for value in values))
+    lines.append("")
+    lines.append(f"The load fractions agree with the sign-off activity within {AGREEMENT:.0%}: for every bank, load_all lies between")
+    lines.append("the toggle rate of its busiest flop and the sum over its flops.")
     path.write_text("\n".join(lines) + "\n")
 
 
 def write_islands(path, header, rows, signoff, level):
     total = sum(row["total_w"] for row in signoff.values())
     lines = [header, ""]
-    lines.append(f"Level {level}, total power {total * 1e3:.3f} mW. Islands are 40 um tiles of a unit joined at "
-                 f"edges or corners. A net crosses when the cells it joins, through repeaters, lie in two or more "
-                 f"islands of one unit.")
-    lines.append("The unit power is that of the cells named in the unit, without repeaters and clock tree. The large")
-    lines.append("columns count only nets that join two islands of at least 5% of the unit's cells.")
+    lines.append(f"Level {level}, total power {total * 1e3:.3f} mW.")
+    lines.append("")
+    lines.append(f"An island is a group of {TILE_UM:.0f} um tiles holding cells of one unit, joined at edges or corners. A net")
+    lines.append("crosses when the cells it joins, followed through repeaters, lie in two or more islands of one unit.")
+    lines.append("Its switching is the sign-off switching of its driver and repeaters. The unit power is that of the")
+    lines.append("cells named in the unit, without repeaters and clock tree. The large columns count only nets that")
+    lines.append(f"join two islands of at least {MIN_SHARE:.0%} of the unit's cells.")
     lines.append("")
     columns = ("unit", "cells", "islands", "large (>= 5%)", "unit mW", "nets", "cross mW", "of unit", "of total",
                "large mW", "of unit", "of total")

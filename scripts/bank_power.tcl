@@ -70,7 +70,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # INSTANCES AND PINS
-# The activity of the still register pins is not the workload's and is not written.
+# The still register pins are written with the workload's activity from the annotation.
 set unannotated 0
 foreach inst [sta::network_leaf_instances] {
   set name [plain $inst]
@@ -103,7 +103,7 @@ foreach inst [sta::network_leaf_instances] {
     }
     set density [lindex $activity 0]
     if {$kind eq "register" && !$clock} {
-      set density -
+      set density [lindex $::so::activity([string map {\\ {} / .} [get_full_name $pin]]) 0]
     }
     set cap -
     if {$direction eq "output"} {
