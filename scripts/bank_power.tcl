@@ -34,25 +34,29 @@ if {[dict size $registers] == 0} {
   exit 1
 }
 
+proc plain {object} {
+  string map {\\ {}} [get_full_name $object]
+}
+
+proc annotation {pin} {
+  set key [string map {/ .} [plain $pin]]
+  if {![info exists ::so::activity($key)]} {
+    puts "Error: no activity for $key in $::env(ACTIVITY)"
+    exit 1
+  }
+  return $::so::activity($key)
+}
+
 # REGISTER DATA PINS HELD STILL
-# Every pin of a register but the clock is set still, so that the internal power left is
-# the clock pin's own. This must come before the first power query, because afterwards
-# each change of activity makes the tool propagate again. The duty is kept from the
-# annotation, which state-dependent clock pin power reads.
+# Every pin of a register but the clock is set still, so that the internal power left, which
+# cells.tsv gives for registers, is the clock pin's own. This must come before the first power
+# query, because afterwards each change of activity makes the tool propagate again. The duty
+# is kept from the annotation, which state-dependent clock pin power reads.
 foreach inst [all_registers -cells -edge_triggered] {
   foreach pin [get_pins -quiet -of_objects $inst] {
     if {[$pin is_pwr_gnd] || [$pin net] eq "NULL" || [get_property $pin is_clock]} continue
-    set key [string map {\\ {} / .} [get_full_name $pin]]
-    if {![info exists ::so::activity($key)]} {
-      puts "Error: no activity for $key in $::env(ACTIVITY)"
-      exit 1
-    }
-    sta::set_power_pin_activity $pin 0 [lindex $::so::activity($key) 1]
+    sta::set_power_pin_activity $pin 0 [lindex [annotation $pin] 1]
   }
-}
-
-proc plain {object} {
-  string map {\\ {}} [get_full_name $object]
 }
 
 set block [ord::get_db_block]
@@ -103,7 +107,7 @@ foreach inst [sta::network_leaf_instances] {
     }
     set density [lindex $activity 0]
     if {$kind eq "register" && !$clock} {
-      set density [lindex $::so::activity([string map {\\ {} / .} [get_full_name $pin]]) 0]
+      set density [lindex [annotation $pin] 0]
     }
     set cap -
     if {$direction eq "output"} {
