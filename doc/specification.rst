@@ -359,6 +359,127 @@ Full scan uses 8 chains balanced to within one flop, stitched in placement
 order. The chains of ASAP7's scan flops invert, and the scan shift simulation
 accounts for it.
 
+Clock gating of register banks
+------------------------------
+
+In payload the block carries one symbol every ``SYM_CYCLES`` cycles, yet most
+pipeline registers of the loop, the derotators, the history and the output
+FIFO load on every cycle and are read in one. Each such register bank has a
+clock gate of its own, ``mrc_bank_gate``, which holds the bank's enable
+register and an ``mrc_clock_gate``. The measurement of release 1.1 that
+justifies the change is in ``runs/power_recovery.rst``.
+
+- A bank is one register, or the registers of a unit that load on the same
+  condition. A bank of at least eight flops gets a gate when its load
+  condition is false on most payload cycles.
+- The enable register is decoded one cycle ahead from stage valids, the
+  packet phase or a write pointer, never from the loop's datapath. It runs on
+  the root clock, so that it follows its condition while the unit's gate is
+  closed, and it is placed beside its gate.
+- The gate's clock is its unit's gated clock, so two gates are in series and
+  idle still stops the clock at the six unit gates. Banks of the output stage
+  take the root clock.
+- The registered reset copy is ORed into every enable after the enable
+  register, and each enable register resets to the value of its load
+  condition in the reset state. The one reset edge of a one-cycle reset then
+  reaches every gated flop, and no bank loads once more after the reset.
+- ``scan_en`` is the test enable of every gate, so in ``shift`` every flop
+  clocks on every edge and the chains are the same as without the gates.
+
+A bank that loaded on every cycle is gated by its stage's valid only where no
+reader uses its value in a cycle in which the gated and the ungated bank
+differ. Its inputs, h, d and the derotator's table registers, change only at
+edges that are followed by a load of the bank, so the two agree in every cycle
+in which a later stage reads them.
+
+The gated banks are listed below. Flops are from the synthesized netlists
+(ASAP7 / IHP), and a unit's valids are named as in its RTL.
+
+============================== =================================== ========= =================== =========================================
+Gate                           Registers                           Flops     Loads when          Enable register takes
+============================== =================================== ========= =================== =========================================
+u_lms.u_gate_multiples         h3, h5, h7, d3                      236 / 236 loop_valid          sym_start
+u_lms.u_gate_channel           h and its copy                      112 / 112 h_load or h_update  cut_valid, or the next phase is decision
+u_lms.u_gate_decision          update_cut, t                       300 / 300 dec_valid           the demapper's cmp_valid
+u_lms.u_gate_error             sum_stage, e_clipped, pd_cut        288 / 288 cut_valid           dec_valid
+u_lms.u_gate_pd_sum            pd_sum                              56 / 56   e_valid             t_valid
+u_lms.u_gate_pd_out            pd0, pd1                            36 / 36   pd_sum_valid        e_valid
+u_combiner.u_gate_tree         yi_cut, yq_cut, g_cut               471 / 471 loop_valid          sym_start
+u_combiner.u_gate_sum          sum pairs (ASAP7), sums (IHP)       161 / 64  tree_valid          loop_valid
+u_combiner.u_gate_output       y_i, y_q, g (ASAP7 only)            53 / none sum_valid           tree_valid
+u_demapper.u_gate_held         held_i, held_q, held_g, lane copies 86 / 86   cmp_valid           the combiner's next valid
+u_demapper.u_gate_beat         llr_beat                            36 / 36   slots_done          the last lane's sum
+u_derotatorN.u_gate_rows       i_rows, q_rows                      74 / 74   table_valid         rot_start
+u_derotatorN.u_gate_step       step_f, step_p, rounding bits       36 / 36   pd_valid            the loop's pd_sum_valid
+u_derotatorN.u_gate_oscillator theta, theta_prev, frequency        41 / 41   step_valid or clear pd_valid without clear, or decision phase
+u_history.g_slot[k]            sample[k], 4 slots                  40 each   a write to slot k   the next write pointer is k
+u_axis_out.g_slot[k]           slot[k], 6 slots                    38 each   a push to slot k    the next write pointer is k
+============================== =================================== ========= =================== =========================================
+
+The channel estimate h also takes the initial estimates in a cycle of the
+decision phase that is known only in that cycle, so its gate opens for the
+whole decision phase and h keeps its hold multiplexer. The oscillator clears
+in the same cycle. Its gate also opens for the decision phase, in which the
+derotator's unit gate passes only the clearing edge. The history and output
+slots keep their write multiplexers and are clocked while the write pointer
+rests on them. In all, 2,525 of 4,550 flops on ASAP7 and 2,375 of 4,389 on IHP
+are behind a bank gate.
+
+Banks left ungated, with the reason:
+
+- ``d`` of the loop loads on ``sym_start``, which is decoded in its own cycle
+  from the derotator's output valid and the symbol spacing count.
+- The error queue loads or shifts on 5 of 8 (ASAP7) or 5 of 6 (IHP) cycles,
+  and the squarer registers and the energy sum on 4 of them.
+- The demapper's lane pipeline runs six cycles of every symbol. Its compare,
+  sign and level registers are read in every lane cycle, and each LLR slot
+  has six flops.
+- The derotators' table registers load on ``rot_start``, which takes the
+  history's output handshake of the same cycle, and the history's output
+  register loads on a fetch that depends on that handshake.
+- The output stage's skid and output registers load on ``m_axis_tready`` of
+  the same cycle, and the input stage loads on the upstream handshake.
+- The configuration registers load on configuration beats, a port transfer of
+  the same cycle. The energy sums add in every payload cycle, and the decoded
+  copies of ``mu`` have 16 and 15 flops that load a new value only after a
+  configuration write.
+- The correlator is stopped by its unit gate outside search, and in search it
+  takes a sample every cycle.
+- Counters, valids and the packet state load on most cycles or have fewer
+  than eight flops.
+
+The saving was predicted before the RTL changed, from the release 1.1 final
+layouts with sign-off's workload activity (``runs/power_recovery.rst``). A
+gate saves its banks' clock-pin power and the leaf buffers' share of the tree
+in the cycles in which it is closed. The trunk above it keeps running, and
+each gate and enable register costs about two flops' clock power. The logic
+behind the banks that loaded on every cycle also switches less, which the
+prediction leaves out.
+
+========================== ============ ============
+Release 1.1, workload      mrc_asap7    mrc_ihp
+========================== ============ ============
+Clock network              3.793 mW     19.825 mW
+Flop clock pins            3.646 mW     22.049 mW
+Total                      10.015 mW    54.934 mW
+Predicted clock saving     3.318 mW     16.806 mW
+Predicted total            6.697 mW     38.128 mW
+Goal on the total          8.35 mW      46.53 mW
+========================== ============ ============
+
+The goal lies half of the predicted saving below the release 1.1 total.
+
+On IHP the release 1.1 placement splits the derotators and the configuration
+into islands (the LMS unit lies in one). The nets between islands of one unit
+carry 0.11% (derotator 0), 0.01% (derotator 1) and 0.14% (configuration) of
+the block's power, so no region guide is used.
+
+Each gate's enable check is timed at the functional period at every corner.
+The gate loses the insertion delay below it, so it is placed with its bank.
+The clock tree takes each gate as the root of a branch and balances the
+branches against the ungated flops, and the run records give insertion delay
+and skew per branch.
+
 Floorplan
 ---------
 
