@@ -8,6 +8,7 @@
     "rtl/mrc_carry_out.sv",
     "rtl/mrc_adder.sv",
     "rtl/mrc_register.sv",
+    "rtl/mrc_bank_gate.sv",
     "rtl/mrc_axis_in.sv",
     "rtl/mrc_config.sv",
     "rtl/mrc_correlator.sv",

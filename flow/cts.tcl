@@ -92,7 +92,8 @@ report_corners $handle flow
 close $handle
 
 read_mode func
-clock_report $::env(REPORTS)/4_cts_clock.txt $::env(CLOCK_GATES)
+clock_report $::env(REPORTS)/4_cts_clock.txt $::env(CLOCK_GATE_CELL)
+report_gate_enables $::env(REPORTS)/4_cts_gate_enables.txt $::env(CLOCK_GATE_CELL) $::env(CLOCK_GATE_ENABLE)
 report_clock_skew -setup -digits 3
 report_checks -scenes slow -path_delay max -group_path_count 10 -digits 3 >> $::env(REPORTS)/4_cts_timing.rpt
 report_checks -scenes fast -path_delay min -group_path_count 10 -digits 3 >> $::env(REPORTS)/4_cts_timing.rpt

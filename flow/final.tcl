@@ -61,4 +61,5 @@ set report $::env(REPORTS)/6_final_paths.rpt
 report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
 report_checks -scenes fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/6_final_drv.rpt
-clock_report $::env(REPORTS)/6_final_clock.txt $::env(CLOCK_GATES)
+clock_report $::env(REPORTS)/6_final_clock.txt $::env(CLOCK_GATE_CELL)
+report_gate_enables $::env(REPORTS)/6_final_gate_enables.txt $::env(CLOCK_GATE_CELL) $::env(CLOCK_GATE_ENABLE)

@@ -72,7 +72,8 @@ export CTS_CLUSTER_SIZE =
 export CTS_BUF_DISTANCE =
 export CTS_SINK_BUFFER =
 export CTS_DUMMY_LOADS = 1
-export CLOCK_GATES = u_gate_correlator.u_icg u_gate_history.u_icg u_gate_derotator0.u_icg u_gate_derotator1.u_icg u_gate_loop.u_icg u_gate_status.u_icg
+export CLOCK_GATE_ENABLE = ENA
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 # Margins are in the SDC's unit (ps). The first routed layout lost 42 ps of setup from the tree to
 # global route and ended 6 ps clear at sign-off, so the tree stage keeps 15 ps in hand.
 export SETUP_MARGIN = 15

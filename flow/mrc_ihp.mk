@@ -66,7 +66,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export CTS_SINK_BUFFER = sg13g2_buf_8
 export CTS_DUMMY_LOADS = 0
-export CLOCK_GATES = u_gate_correlator.u_icg u_gate_history.u_icg u_gate_derotator0.u_icg u_gate_derotator1.u_icg u_gate_loop.u_icg u_gate_status.u_icg
+export CLOCK_GATE_ENABLE = GATE
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
 # Setup is repaired with margin after the tree: sign-off's slow corner takes the nominal rules'
 # capacitance times 1.12, which cost 0.17 ns between the tree and sign-off on the first routed layout,
 # On the first layout's placement a margin of 0.25 ns left the tree stage at +0.20 ns and global route at

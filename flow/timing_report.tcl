@@ -24,3 +24,23 @@ proc report_area {handle} {
   puts $handle [format "cells %d, cell area %.1f um2, utilization %.1f%%" $count [expr {$area / $dbu / $dbu}] \
     [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
 }
+
+# Worst enable check of the clock gates at both corners, with the five worst gates of each.
+proc report_gate_enables {path cell pin} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $cell} {
+      lappend pins [get_pins "[string map {\\ {}} [$inst getName]]/$pin"]
+    }
+  }
+  if {![llength $pins]} {
+    error "no instance of the clock gate $cell"
+  }
+  set handle [open $path w]
+  puts $handle "enable checks of [llength $pins] clock gates ($cell/$pin), times in the unit of the SDC"
+  close $handle
+  foreach {scene side} {slow max fast min} {
+    report_checks -to $pins -scenes $scene -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+      -format end -digits 3 >> $path
+  }
+}

@@ -147,6 +147,7 @@ module chiavari_mrc #(
   logic        rot_theta_valid;
   logic        rot_d_valid;
   logic        h_load;
+  logic        decide_next;
   logic        sym_start;
   logic        dec_valid;
   logic [17:0] g;
@@ -205,6 +206,7 @@ module chiavari_mrc #(
     .rot_theta_valid  (rot_theta_valid),
     .rot_d_valid      (rot_d_valid),
     .h_load           (h_load),
+    .decide_next      (decide_next),
     .sym_start        (sym_start),
     .dec_valid        (dec_valid),
     .g                (g),
@@ -254,7 +256,9 @@ module chiavari_mrc #(
     .N_HYP (N_HYP)
   ) u_history (
     .clk        (history_clk),
+    .root_clk   (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .clear      (hist_clear),
     .wr_valid   (hist_wr_valid),
     .wr_data    (sample_data),
@@ -272,16 +276,21 @@ module chiavari_mrc #(
   logic [11:0] rot0_q;
   logic [11:0] rot1_i;
   logic [11:0] rot1_q;
+  logic        pd_next;
   logic        pd_valid;
   logic [17:0] pd0;
   logic [17:0] pd1;
 
   mrc_derotator u_derotator0 (
     .clk          (derotator0_clk),
+    .root_clk     (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .clear        (rot_clear),
+    .decide_next  (decide_next),
     .kp           (kp),
     .ki           (ki),
+    .pd_next      (pd_next),
     .pd_valid     (pd_valid),
     .pd           (pd0),
     .theta_valid  (rot_theta_valid),
@@ -296,10 +305,14 @@ module chiavari_mrc #(
 
   mrc_derotator u_derotator1 (
     .clk          (derotator1_clk),
+    .root_clk     (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .clear        (rot_clear),
+    .decide_next  (decide_next),
     .kp           (kp),
     .ki           (ki),
+    .pd_next      (pd_next),
     .pd_valid     (pd_valid),
     .pd           (pd1),
     .theta_valid  (),
@@ -318,7 +331,9 @@ module chiavari_mrc #(
   logic [11:0] d0_q;
   logic [11:0] d1_i;
   logic [11:0] d1_q;
+  logic        combined_next;
   logic        combined_valid;
+  logic        dec_next;
   logic [17:0] y_i;
   logic [17:0] y_q;
   logic [3:0]  lane_sign_i;
@@ -330,7 +345,10 @@ module chiavari_mrc #(
     .SYM_CYCLES (SYM_CYCLES)
   ) u_combiner (
     .clk       (loop_clk),
+    .root_clk  (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
+    .in_next   (sym_start),
     .in_valid  (loop_valid),
     .h0_i      (h0_i),
     .h0_q      (h0_q),
@@ -340,6 +358,7 @@ module chiavari_mrc #(
     .d0_q      (d0_q),
     .d1_i      (d1_i),
     .d1_q      (d1_q),
+    .out_next  (combined_next),
     .out_valid (combined_valid),
     .y_i       (y_i),
     .y_q       (y_q),
@@ -350,13 +369,17 @@ module chiavari_mrc #(
     .SYM_CYCLES (SYM_CYCLES)
   ) u_demapper (
     .clk          (loop_clk),
+    .root_clk     (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .modulation   (modulation),
     .llr_shift    (llr_shift),
+    .in_next      (combined_next),
     .in_valid     (combined_valid),
     .y_i          (y_i),
     .y_q          (y_q),
     .g            (g),
+    .dec_next     (dec_next),
     .dec_valid    (dec_valid),
     .lane_sign_i  (lane_sign_i),
     .lane_therm_i (lane_therm_i),
@@ -370,9 +393,12 @@ module chiavari_mrc #(
     .SYM_CYCLES (SYM_CYCLES)
   ) u_lms (
     .clk          (loop_clk),
+    .root_clk     (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .mu           (mu),
     .pll_en       (pll_en),
+    .decide_next  (decide_next),
     .load         (h_load),
     .init0_i      (init0_i),
     .init0_q      (init0_q),
@@ -392,11 +418,13 @@ module chiavari_mrc #(
     .d0_q         (d0_q),
     .d1_i         (d1_i),
     .d1_q         (d1_q),
+    .dec_next     (dec_next),
     .dec_valid    (dec_valid),
     .lane_sign_i  (lane_sign_i),
     .lane_therm_i (lane_therm_i),
     .lane_sign_q  (lane_sign_q),
     .lane_therm_q (lane_therm_q),
+    .pd_next      (pd_next),
     .pd_valid     (pd_valid),
     .pd0          (pd0),
     .pd1          (pd1),
@@ -411,6 +439,7 @@ module chiavari_mrc #(
     .clk           (clk),
     .rst_n         (rst_n),
     .rst           (rst),
+    .scan_en       (scan_en),
     .push_data     (push_data),
     .push_user     (push_user),
     .push_last     (push_last),

@@ -5,6 +5,7 @@ module mrc_axis_out #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       rst,
+  input  logic                       scan_en,
   input  logic [35:0]                push_data,
   input  logic                       push_user,
   input  logic                       push_last,
@@ -21,8 +22,9 @@ module mrc_axis_out #(
   localparam int PTR_W = (SLOTS > 1) ? $clog2(SLOTS) : 1;
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  logic [37:0]        slot [SLOTS];   // {last, user, data}
+  logic [SLOTS-1:0][37:0] slot;     // {last, user, data}, one register per slot
   logic [PTR_W-1:0]   write_ptr;
+  logic [PTR_W-1:0]   write_ptr_next;
   logic [PTR_W-1:0]   read_ptr;
   logic [COUNT_W-1:0] held;           // entries in slot
   logic [37:0]        head;
@@ -42,21 +44,46 @@ module mrc_axis_out #(
   assign head = slot[read_ptr];
   assign pop = held != '0 && !skid_valid;
 
+  always_comb begin
+    write_ptr_next = write_ptr;
+    if (rst)
+      write_ptr_next = '0;
+    else if (push_valid)
+      write_ptr_next = (write_ptr == PTR_W'(SLOTS - 1)) ? '0 : write_ptr + 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (push_valid) begin
-      slot[write_ptr] <= {push_last, push_user, push_data};
+    write_ptr <= write_ptr_next;
+  end
+
+  // Each slot is clocked while the write pointer rests on it, and keeps its
+  // write multiplexer, because a push is known only in its own cycle.
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic slot_clk;
+
+    mrc_bank_gate #(
+      .RESET_LOAD (k == 0)
+    ) u_gate_slot (
+      .clk       (clk),
+      .unit_clk  (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .load_next (write_ptr_next == PTR_W'(k)),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (push_valid && write_ptr == PTR_W'(k)) begin
+        slot[k] <= {push_last, push_user, push_data};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr <= '0;
       read_ptr <= '0;
       held <= '0;
     end else begin
-      if (push_valid) begin
-        write_ptr <= (write_ptr == PTR_W'(SLOTS - 1)) ? '0 : write_ptr + 1'b1;
-      end
       if (pop) begin
         read_ptr <= (read_ptr == PTR_W'(SLOTS - 1)) ? '0 : read_ptr + 1'b1;
       end

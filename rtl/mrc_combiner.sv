@@ -3,7 +3,10 @@ module mrc_combiner #(
   parameter int SYM_CYCLES = 6
 ) (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst,
+  input  logic        scan_en,
+  input  logic        in_next,               // in_valid of the next cycle
   input  logic        in_valid,              // cycle 0 of a symbol, h and d stable
   input  logic [13:0] h0_i,
   input  logic [13:0] h0_q,
@@ -13,6 +16,7 @@ module mrc_combiner #(
   input  logic [11:0] d0_q,
   input  logic [11:0] d1_i,
   input  logic [11:0] d1_q,
+  output logic        out_next,
   output logic        out_valid,
   output logic [17:0] y_i,
   output logic [17:0] y_q,
@@ -78,6 +82,33 @@ module mrc_combiner #(
     return {{(W-12){x[11]}}, x};
   endfunction
 
+  // BANK CLOCKS
+  // The tree cut, the sum stage and the output registers load once a symbol.
+  // Their readers take the value in the cycle after the load or hold it, and h
+  // and d stay unchanged until the next symbol's sums are loaded.
+  logic tree_clk;
+  logic sum_clk;
+  logic tree_valid;
+  logic sum_valid;
+
+  mrc_bank_gate u_gate_tree (
+    .clk       (root_clk),
+    .unit_clk  (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load_next (in_next),
+    .gated_clk (tree_clk)
+  );
+
+  mrc_bank_gate u_gate_sum (
+    .clk       (root_clk),
+    .unit_clk  (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load_next (in_valid),
+    .gated_clk (sum_clk)
+  );
+
   // PARTIAL PRODUCTS
   localparam int Y_ROWS = 28;
   localparam int G_ROWS = 36;
@@ -120,9 +151,8 @@ module mrc_combiner #(
   logic [Y_CUT-1:0][W-1:0] yi_cut;
   logic [Y_CUT-1:0][W-1:0] yq_cut;
   logic [G_CUT-1:0][W-1:0] g_cut;
-  logic                    tree_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tree_clk) begin
     yi_cut <= yi_rows[Y_CUT-1:0];
     yq_cut <= yq_rows[Y_CUT-1:0];
     g_cut <= g_rows[G_CUT-1:0];
@@ -163,14 +193,13 @@ module mrc_combiner #(
   logic [22:0] yq_q;
   logic [23:0] g_q;
   logic        g_over;                       // g saturates, registered in the 6-cycle table
-  logic        sum_valid;
 
   if (REG_OUTPUT) begin : g_rows_reg
     logic [1:0][27:0] yi_pair;
     logic [1:0][27:0] yq_pair;
     logic [1:0][28:0] g_pair;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sum_clk) begin
       yi_pair <= {yi_last[1][27:0], yi_last[0][27:0]};
       yq_pair <= {yq_last[1][27:0], yq_last[0][27:0]};
       g_pair <= {g_last[1][28:0], g_last[0][28:0]};
@@ -189,7 +218,7 @@ module mrc_combiner #(
     mrc_adder #(.W(28)) u_yq_sum (.a(yq_last[0][27:0]), .b(yq_last[1][27:0]), .cin(1'b0), .sum(yq_sum));
     mrc_adder #(.W(29)) u_g_sum (.a(g_last[0][28:0]), .b(g_last[1][28:0]), .cin(1'b0), .sum(g_sum));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sum_clk) begin
       yi_q <= yi_sum[27:5];
       yq_q <= yq_sum[27:5];
       g_q <= g_sum[28:5];
@@ -213,7 +242,18 @@ module mrc_combiner #(
   endfunction
 
   if (REG_OUTPUT) begin : g_output_reg
-    always_ff @(posedge clk) begin
+    logic output_clk;
+
+    mrc_bank_gate u_gate_output (
+      .clk       (root_clk),
+      .unit_clk  (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .load_next (tree_valid),
+      .gated_clk (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
       y_i <= sat_signed(yi_q);
       y_q <= sat_signed(yq_q);
       g <= g_over ? 18'h1ffff : {1'b0, g_q[16:0]};
@@ -225,11 +265,14 @@ module mrc_combiner #(
       else
         out_valid <= sum_valid;
     end
+
+    assign out_next = sum_valid;
   end else begin : g_output_wire
     assign y_i = sat_signed(yi_q);
     assign y_q = sat_signed(yq_q);
     assign g = g_over ? 18'h1ffff : {1'b0, g_q[16:0]};
     assign out_valid = sum_valid;
+    assign out_next = tree_valid;
   end
 
 endmodule

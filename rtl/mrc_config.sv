@@ -52,6 +52,7 @@ module mrc_config #(
 
   // Decision loop
   output logic        h_load,
+  output logic        decide_next,
   output logic        sym_start,
   input  logic        dec_valid,
   input  logic [17:0] g,
@@ -450,6 +451,7 @@ module mrc_config #(
   assign hist_seek_valid = state == DECIDE && corr_done;
   assign hist_seek_index = 7'(best_hyp) + twice_length;
   assign h_load = state == DECIDE && corr_done;
+  assign decide_next = state_next == DECIDE;
   assign rot_clear = state == DECIDE && corr_done;
 
   always_ff @(posedge clk) begin

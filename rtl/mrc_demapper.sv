@@ -3,13 +3,17 @@ module mrc_demapper #(
   parameter int SYM_CYCLES = 6
 ) (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [1:0]  modulation,            // 0 QPSK, 1 16-QAM, 2 64-QAM
   input  logic [3:0]  llr_shift,
+  input  logic        in_next,               // in_valid of the next cycle
   input  logic        in_valid,
   input  logic [17:0] y_i,
   input  logic [17:0] y_q,
   input  logic [17:0] g,
+  output logic        dec_next,
   output logic        dec_valid,
   output logic [3:0]  lane_sign_i,           // decision of each LMS component lane
   output logic [3:0][2:0] lane_therm_i,
@@ -120,6 +124,35 @@ module mrc_demapper #(
     assign cmp_valid = in_valid;
   end
 
+  // BANK CLOCKS
+  // The held operands and the lane copies of the decision load once a symbol,
+  // with the compare stage. The LLR beat loads when the last slot is written.
+  logic held_clk;
+  logic beat_clk;
+  logic cmp_next;
+  logic sum_run;
+  logic [2:0] sum_lane;
+
+  assign cmp_next = REG_COMPARE ? in_valid : in_next;
+
+  mrc_bank_gate u_gate_held (
+    .clk       (root_clk),
+    .unit_clk  (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load_next (cmp_next),
+    .gated_clk (held_clk)
+  );
+
+  mrc_bank_gate u_gate_beat (
+    .clk       (root_clk),
+    .unit_clk  (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load_next (sum_run && sum_lane == 3'd5),
+    .gated_clk (beat_clk)
+  );
+
   // DECIDE
   // QPSK keeps the inner level only, 16-QAM uses the 2g threshold only
   logic [2:0] level_mask;
@@ -151,7 +184,7 @@ module mrc_demapper #(
     mrc_register #(
       .W (8)
     ) u_decision (
-      .clk (clk),
+      .clk (held_clk),
       .d   ({cmp_sign_q, cmp_q & level_mask, cmp_sign_i, cmp_i & level_mask}),
       .q   ({lane_sign_q[c], lane_therm_q[c], lane_sign_i[c], lane_therm_i[c]})
     );
@@ -163,6 +196,8 @@ module mrc_demapper #(
     else
       dec_valid <= cmp_valid;
   end
+
+  assign dec_next = cmp_valid;
 
   // LLR OF ONE AXIS
   // Every LLR is p x + q g with small integer p and q that depend on the region
@@ -284,17 +319,13 @@ module mrc_demapper #(
   logic [2:0]    rows_lane;
   logic          rows_run;
   logic [LW-1:0] lane_sum;
-  logic [2:0]    sum_lane;
-  logic          sum_run;
   logic [5:0][5:0] slots;                    // {Q2, Q1, Q0, I2, I1, I0}
   logic          slots_done;
 
-  always_ff @(posedge clk) begin
-    if (cmp_valid) begin
-      held_i <= y_i;
-      held_q <= y_q;
-      held_g <= g;
-    end
+  always_ff @(posedge held_clk) begin
+    held_i <= y_i;
+    held_q <= y_q;
+    held_g <= g;
   end
 
   assign lane_run = dec_valid || lane != 3'd0;
@@ -376,7 +407,7 @@ module mrc_demapper #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     case (loop_modulation)
       2'd1:    llr_beat <= {12'd0, slots[4], slots[3], slots[1], slots[0]};
       2'd2:    llr_beat <= slots;

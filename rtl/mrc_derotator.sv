@@ -1,12 +1,16 @@
 // Per-branch oscillator and derotation of the on-time sample.
 module mrc_derotator (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        clear,                 // payload start, oscillator to zero
+  input  logic        decide_next,           // the packet enters or stays in the decision phase
   input  logic [3:0]  kp,
   input  logic [3:0]  ki,
 
   // Phase detector of the last decided symbol
+  input  logic        pd_next,
   input  logic        pd_valid,
   input  logic [17:0] pd,
   output logic        theta_valid,
@@ -24,6 +28,41 @@ module mrc_derotator (
   import mrc_pkg::*;
 
   localparam int W = 24;
+
+  // BANK CLOCKS
+  // The oscillator steps on step_valid and clears at the end of the decision
+  // phase, in a cycle known only in that cycle. Its gate opens for the whole
+  // decision phase, in which the unit's own gate passes only the clearing edge.
+  logic step_clk;
+  logic oscillator_clk;
+  logic rows_clk;
+
+  mrc_bank_gate u_gate_step (
+    .clk       (root_clk),
+    .unit_clk  (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load_next (pd_next),
+    .gated_clk (step_clk)
+  );
+
+  mrc_bank_gate u_gate_oscillator (
+    .clk       (root_clk),
+    .unit_clk  (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load_next ((pd_valid & ~clear) | decide_next),
+    .gated_clk (oscillator_clk)
+  );
+
+  mrc_bank_gate u_gate_rows (
+    .clk       (root_clk),
+    .unit_clk  (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load_next (start),
+    .gated_clk (rows_clk)
+  );
 
   // SINE TABLE
   // floor(511 sin(2 pi k / 256) + 0.5) for the first quarter turn
@@ -110,7 +149,7 @@ module mrc_derotator (
   logic        round_p;
   logic        step_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     logic [17:0] shifted;
     shifted = 18'(signed'(pd) >>> ki);
     step_f <= shifted;
@@ -183,12 +222,12 @@ module mrc_derotator (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge oscillator_clk) begin
     if (rst || clear) begin
       theta <= '0;
       theta_prev <= '0;
       frequency <= '0;
-    end else if (step_valid) begin
+    end else begin
       frequency <= f_next;
       theta_prev <= theta;
       theta <= theta_next;
@@ -242,7 +281,7 @@ module mrc_derotator (
   logic [1:0][W-1:0] q_rows;
   logic              rows_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rows_clk) begin
     rows_t               rows;
     logic [ROW_BITS-1:0] cos_w;
     logic [ROW_BITS-1:0] sin_w;

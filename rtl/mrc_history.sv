@@ -4,7 +4,9 @@ module mrc_history #(
   parameter int DEPTH = N_HYP
 ) (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        wr_valid,
   input  logic [39:0] wr_data,
@@ -18,8 +20,9 @@ module mrc_history #(
 
   localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
-  logic [39:0]              sample [DEPTH];
+  logic [DEPTH-1:0][39:0]   sample;      // one register per slot, each on its own gated clock
   logic [PTR_W-1:0]         write_ptr;
+  logic [PTR_W-1:0]         write_ptr_next;
   logic [PTR_W-1:0]         read_ptr;
   logic [6:0]               written;     // samples since clear, used up to the seek
   logic                     replaying;
@@ -35,9 +38,38 @@ module mrc_history #(
   assign wr_ready = !replaying || distance < 7'(DEPTH);
   assign write = wr_valid & wr_ready;
 
+  always_comb begin
+    write_ptr_next = write_ptr;
+    if (rst || clear)
+      write_ptr_next = '0;
+    else if (write)
+      write_ptr_next = (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (write) begin
-      sample[write_ptr] <= wr_data;
+    write_ptr <= write_ptr_next;
+  end
+
+  // Each slot is clocked while the write pointer rests on it, and keeps its
+  // write multiplexer, because a write is known only in its own cycle.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_slot
+    logic slot_clk;
+
+    mrc_bank_gate #(
+      .RESET_LOAD (k == 0)
+    ) u_gate_slot (
+      .clk       (root_clk),
+      .unit_clk  (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .load_next (write_ptr_next == PTR_W'(k)),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (write && write_ptr == PTR_W'(k)) begin
+        sample[k] <= wr_data;
+      end
     end
   end
 
@@ -61,13 +93,11 @@ module mrc_history #(
   // POINTERS AND COUNTS
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      write_ptr <= '0;
       written <= '0;
       replaying <= 1'b0;
       rd_valid <= 1'b0;
     end else begin
       if (write) begin
-        write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
         written <= written + 1'b1;
       end
 

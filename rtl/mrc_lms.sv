@@ -3,9 +3,12 @@ module mrc_lms #(
   parameter int SYM_CYCLES = 6
 ) (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [3:0]  mu,
   input  logic        pll_en,
+  input  logic        decide_next,           // the packet enters or stays in the decision phase
 
   // Initial estimates from the correlator
   input  logic        load,
@@ -33,12 +36,14 @@ module mrc_lms #(
   output logic [11:0] d1_q,
 
   // Decisions from the demapper
+  input  logic        dec_next,
   input  logic        dec_valid,
   input  logic [3:0]  lane_sign_i,           // one copy per component
   input  logic [3:0][2:0] lane_therm_i,
   input  logic [3:0]  lane_sign_q,
   input  logic [3:0][2:0] lane_therm_q,
 
+  output logic        pd_next,
   output logic        pd_valid,
   output logic [17:0] pd0,
   output logic [17:0] pd1,
@@ -90,6 +95,76 @@ module mrc_lms #(
       return '0;
   endfunction
 
+  // BANK CLOCKS
+  // Each bank is clocked only in the cycles in which a later stage reads what
+  // it loads. The enables come from the stage valids one cycle ahead.
+  logic multiples_clk;
+  logic channel_clk;
+  logic decision_clk;
+  logic error_clk;
+  logic pd_sum_clk;
+  logic pd_out_clk;
+  logic cut_valid;
+  logic t_valid;
+  logic e_valid;
+  logic pd_sum_valid;
+
+  mrc_bank_gate u_gate_multiples (
+    .clk       (root_clk),
+    .unit_clk  (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load_next (start),
+    .gated_clk (multiples_clk)
+  );
+
+  // h also loads the initial estimates, in a cycle of the decision phase that
+  // is known only in that cycle, so it keeps its hold multiplexer.
+  mrc_bank_gate u_gate_channel (
+    .clk       (root_clk),
+    .unit_clk  (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load_next (cut_valid | decide_next),
+    .gated_clk (channel_clk)
+  );
+
+  mrc_bank_gate u_gate_decision (
+    .clk       (root_clk),
+    .unit_clk  (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load_next (dec_next),
+    .gated_clk (decision_clk)
+  );
+
+  mrc_bank_gate u_gate_error (
+    .clk       (root_clk),
+    .unit_clk  (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load_next (dec_valid),
+    .gated_clk (error_clk)
+  );
+
+  mrc_bank_gate u_gate_pd_sum (
+    .clk       (root_clk),
+    .unit_clk  (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load_next (t_valid),
+    .gated_clk (pd_sum_clk)
+  );
+
+  mrc_bank_gate u_gate_pd_out (
+    .clk       (root_clk),
+    .unit_clk  (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load_next (e_valid),
+    .gated_clk (pd_out_clk)
+  );
+
   // SYMBOL REGISTERS
   logic [3:0][13:0] h;                       // {1Q, 1I, 0Q, 0I}
   logic [3:0][11:0] d;
@@ -123,9 +198,8 @@ module mrc_lms #(
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (loop_valid)
-      d3 <= triple;
+  always_ff @(posedge multiples_clk) begin
+    d3 <= triple;
   end
 
   logic [3:0][13:0] h_incoming;
@@ -133,7 +207,7 @@ module mrc_lms #(
 
   assign h_incoming = load ? {init1_q, init1_i, init0_q, init0_i} : (h_update ? h_next : h);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge channel_clk) begin
     h <= h_incoming;
   end
 
@@ -142,18 +216,17 @@ module mrc_lms #(
   mrc_register #(
     .W (56)
   ) u_h_copy (
-    .clk (clk),
+    .clk (channel_clk),
     .d   (h_incoming),
     .q   (h_copy)
   );
 
-  always_ff @(posedge clk) begin
-    if (loop_valid)
-      for (int c = 0; c < 4; c++) begin
-        h3[c] <= 16'(signed'(h[c])) * 16'sd3;
-        h5[c] <= 17'(signed'(h[c])) * 17'sd5;
-        h7[c] <= 17'(signed'(h[c])) * 17'sd7;
-      end
+  always_ff @(posedge multiples_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      h3[c] <= 16'(signed'(h[c])) * 16'sd3;
+      h5[c] <= 17'(signed'(h[c])) * 17'sd5;
+      h7[c] <= 17'(signed'(h[c])) * 17'sd7;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -230,9 +303,8 @@ module mrc_lms #(
 
   // UPDATE CUT
   logic [3:0][1:0][W-1:0] update_cut;
-  logic                   cut_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk) begin
     update_cut <= update_rows;
   end
 
@@ -259,7 +331,7 @@ module mrc_lms #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge error_clk) begin
     sum_stage <= update_sum;
   end
 
@@ -306,7 +378,6 @@ module mrc_lms #(
   // PRODUCT T = H S
   // tI = hI aI - hQ aQ and tQ = hI aQ + hQ aI
   logic [3:0][17:0] t;
-  logic             t_valid;
 
   logic [3:0][1:0][17:0] t_rows;
   logic [3:0][17:0]      t_next;
@@ -339,7 +410,7 @@ module mrc_lms #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk) begin
     t <= t_next;
   end
 
@@ -353,7 +424,6 @@ module mrc_lms #(
   // ERROR AND PHASE DETECTOR ROWS
   logic [3:0][11:0]       e_clipped;
   logic [1:0][1:0][31:0]  pd_cut;
-  logic                   e_valid;
 
   logic [3:0][18:0] e_full;
 
@@ -368,7 +438,7 @@ module mrc_lms #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge error_clk) begin
     logic [18:0] e;
     for (int c = 0; c < 4; c++) begin
       e = e_full[c];
@@ -379,7 +449,7 @@ module mrc_lms #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge error_clk) begin
     rows_t rows;
     for (int b = 0; b < 2; b++) begin
       // dQ tI - dI tQ, with the rounding constant of the shift by 4
@@ -400,7 +470,6 @@ module mrc_lms #(
 
   // PHASE DETECTOR
   logic [1:0][31:0] pd_sum;
-  logic             pd_sum_valid;
 
   logic [1:0][31:0] pd_total;
 
@@ -415,11 +484,11 @@ module mrc_lms #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pd_sum_clk) begin
     pd_sum <= pd_total;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pd_out_clk) begin
     logic [17:0] value [2];
     logic [31:0] sum;
     for (int b = 0; b < 2; b++) begin
@@ -442,6 +511,8 @@ module mrc_lms #(
       pd_valid <= pd_sum_valid;
     end
   end
+
+  assign pd_next = pd_sum_valid;
 
   // ERROR ENERGY
   // One squarer serves the four error components in turn. The next symbol's

@@ -1,4 +1,5 @@
 # Latency of every register clock pin at each corner, for the whole tree and for the branch behind each clock gate.
+# A branch ends at the next clock gate, so a bank gate's registers are not counted in its unit gate's branch.
 # Latencies come from the mean-arrival helper that the SDC sources, midway between early and late.
 proc gated_sinks {gate registers} {
   set sinks {}
@@ -29,7 +30,17 @@ proc gated_sinks {gate registers} {
   return $sinks
 }
 
-proc clock_report {path gates} {
+proc clock_report {path gate_cell} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $gate_cell} {
+      lappend gates [$inst getName]
+    }
+  }
+  if {![llength $gates]} {
+    error "no instance of the clock gate $gate_cell"
+  }
+  set gates [lsort $gates]
   set latencies [dict get [::clock_arrival::latencies] clk]
   set registers {}
   dict for {pin corners} $latencies {
@@ -46,7 +57,7 @@ proc clock_report {path gates} {
   dict set branches ungated [lmap name [dict keys $registers] {expr {$name in $gated ? [continue] : $name}}]
 
   set handle [open $path w]
-  puts $handle [format "%-28s %-5s %6s %9s %9s %9s %9s" branch corner sinks "min ns" "mean ns" "max ns" "skew ns"]
+  puts $handle [format "%-44s %-5s %6s %9s %9s %9s %9s" branch corner sinks "min ns" "mean ns" "max ns" "skew ns"]
   dict for {branch names} $branches {
     foreach corner {slow fast} {
       set values [lmap name $names {expr {[dict get $registers $name $corner] * 1e9}}]
@@ -56,7 +67,7 @@ proc clock_report {path gates} {
       set low [tcl::mathfunc::min {*}$values]
       set high [tcl::mathfunc::max {*}$values]
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      puts $handle [format "%-28s %-5s %6d %9.3f %9.3f %9.3f %9.3f" $branch $corner [llength $values] $low $mean $high [expr {$high - $low}]]
+      puts $handle [format "%-44s %-5s %6d %9.3f %9.3f %9.3f %9.3f" [string map {\\ {}} $branch] $corner [llength $values] $low $mean $high [expr {$high - $low}]]
     }
   }
   close $handle
