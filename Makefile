@@ -319,6 +319,7 @@ ci: $(CI_CHECKS)
 ci-model:
 	python3 -m pytest -q model/tests
 	python3 model/gen_vectors.py --check
+	python3 model/gen_stress_vectors.py --check
 
 $(LEVELS:%=ci-function-%):
 	signoff run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,coverage,mutants \
