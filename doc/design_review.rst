@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements, and a second reading later added two cases (C1 and C2).
 Verification added a third (C3). The plan of the ASAP7 leakage recovery was
-read against the same cases before its first run (L1 to L5). Each row gives the failing case, its
+read against the same cases before its first run (L1 to L5), and the plan of
+the clock gating of register banks before its RTL changed (P1 to P3). Each row gives the failing case, its
 severity, the fix that was taken and the test or run that covers it. Runs are
 named by the testbench run (``+test=NAME``), the model test (``model/tests``)
 or the run record under ``runs/``.
@@ -236,3 +237,48 @@ or the run record under ``runs/``.
        0 changes each), with its DRC (36 windows), LVS and IR drop passing.
        The router does not run in attempt 4; its check over the whole die
        finds no marker that the closed layout lacks.
+   * - P1
+     - The output register loads once per symbol, so the rule would give it a
+       gate, but it loads on ``m_axis_tready`` of the same cycle. An enable
+       registered from the cycle before either overwrites beat k when tready
+       drops (a lost beat) or holds it while tvalid stays high (a beat sent
+       twice).
+     - high
+     - A bank whose load condition is known only in its own cycle keeps its
+       enable multiplexer: the output and skid registers, the input stage,
+       the loop's ``d``, the derotators' table registers and the history's
+       output register. The history and output slots keep their write
+       multiplexers and are gated by the write pointer, which is known one
+       cycle ahead.
+     - The specification's list of gated and ungated banks (Clock gating of
+       register banks). The bench's output backpressure runs (``qpsk``,
+       ``qam64`` and the others with ``out_stall``) at RTL and gate level in
+       sign-off's bench and gatesim checks of the release run.
+   * - P2
+     - One-cycle reset in payload: the registered enable of the cycle after
+       the reset was decoded while the reset copy was high, so a closed bank
+       misses the only reset edge, keeps its contents and loads once after
+       the reset ends.
+     - high
+     - The registered reset copy is ORed into each gate's enable after the
+       enable register (``mrc_bank_gate``), inside the timed enable check, and
+       each enable register resets to its load condition's value in the reset
+       state.
+     - The bench's ``reset`` runs (seeds 7 and 8: resets of one cycle and
+       longer in mid-traffic, and a transfer in the first cycle after each
+       reset), compared bit for bit with the model at RTL and gate level in
+       sign-off's bench and gatesim checks of the release run, and the
+       four-state run.
+   * - P3
+     - The outline would be kept or changed from the final utilization, a
+       figure that exists only after routing, so a result outside 61 to 63%
+       would change a frozen outline after hand-off. The ASAP7 leakage ECO
+       lowers the cell area again after the layout on which it was judged.
+     - medium
+     - The new netlist was placed and its tree built at the release 1.1
+       outline before the RTL was frozen, and the outline was decided there
+       with the growth that release 1.1 measured from the tree to the
+       hand-off database. The window is judged on the hand-off databases.
+     - The placement and tree run in ``runs/power_recovery.rst`` (62.5% and
+       62.3% after the tree, against 61.9% and 61.4% in release 1.1), and the
+       targets script on the hand-off databases in the release run.

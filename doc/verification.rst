@@ -143,43 +143,77 @@ on IHP a lost reset of ``square_last`` in the LMS survived.
 Results
 -------
 
-With this testbench, ``signoff run --only design,bench,coverage,mutants``
-passes on both levels, on the RTL with the registered compares of the sample
-count (R9 in the design review). The lock check was not run.
+With the bank gates of release 1.2, ``signoff run --only
+design,bench,coverage,mutants`` passes on both levels. The figures below are
+from that run on commit c84a7f3, the first column of each level counting the
+bench's twelve runs alone, which is what binds at a release, and the second
+adding the extra bench of the next section.
 
-=============================  ==============  ==============
-Figure                         mrc_asap7       mrc_ihp
-=============================  ==============  ==============
-cycles per 1000 symbols        8000            6000
-lines covered                  99.2%           99.2%
-branches covered               97.8%           97.8%
-mutants caught, all            28 of 30        28 of 30
-mutants caught, control        19 of 20        19 of 20
-=============================  ==============  ==============
+=============================  ===========  ===========  ===========  ===========
+Figure                         mrc_asap7    with extra   mrc_ihp      with extra
+=============================  ===========  ===========  ===========  ===========
+cycles per 1000 symbols        8000                      6000
+lines covered                  99.1%        99.3%        99.0%        99.3%
+branches covered               96.8%        98.5%        96.8%        98.5%
+mutants caught, all            28 of 30     28 of 30     28 of 30     28 of 30
+mutants caught, control        19 of 20     19 of 20     19 of 20     19 of 20
+=============================  ===========  ===========  ===========  ===========
 
-The decision sweep now catches the correlator's ``s4_valid`` without its reset
-(96), which survived before. A lost reset of ``square_last`` in the LMS (109)
-is still caught by the payload sweep, because the extra error term that it
-leaves hangs the packet after the cut.
+Release 1.1 read 99.2% of lines and 97.8% of branches with the twelve runs.
+The saturation of the h update and the negative saturation of the phase
+detector were reached there only by the values that the pipeline registers
+of the loop loaded between symbols, which no stage read. Behind their gates
+these registers load only the symbol's own values, and the twelve runs never
+drive the loop to those limits. The extra bench does.
 
-Three mutants survive on both levels (numbers as in that run's draw). The
-clean run of commit c031528, on the final RTL, drew the same mutants, caught
-28 of 30 and 19 of 20 control mutants on both levels, and left the same three
-survivors, with 99.2% of lines and 97.8% of branches covered. We consider all
-three equivalent for every legal input:
+Extra bench
+~~~~~~~~~~~
 
-* 25, ``searching`` reset to 1 in the correlator. The correlator reads it only
+``model/gen_stress_vectors.py`` writes ``tests/stress/extremes`` with the
+same model, and checks with ``--check`` that the case still reaches its
+limits. It holds two 64-QAM packets at MU = 0 whose search samples come from
+a copy 20 dB quieter, so the first estimates are small and the payload drives
+h to +8191 and -8192, the combined output to both limits and the phase
+detector to -131072, then a header with tlast straight from idle (16-QAM,
+N = 5) and one with N = 0, each followed by a normal packet. It runs as
+sign-off's ``[[extra_bench]]`` with the same testbench, because the bench
+holds twelve runs at most and they stay as they are. It counts for coverage
+and mutants but not at a release.
+
+Six branch points stay unreached on both levels:
+
+* ``sat_sample`` in the derotator, both signs. A sample is at most 512 per
+  axis and ``|c| + |s|`` of the sine table at most 722, so the derotated
+  sample is at most 1,444 in magnitude, inside the 12-bit range.
+* ``seek_slot < 0`` and ``seek_slot >= DEPTH`` in the history. At N_HYP = 4
+  the search writes N_HYP + 2L - 2 samples into four slots, and 2L is a
+  multiple of 4, so the first payload sample always lies in slot H. Both
+  branches serve other values of N_HYP.
+* The ``default`` of the packet state machine, which holds one of its nine
+  states from reset on.
+* The ``default`` arm of the lane select in the demapper's ``bit_llr``, which
+  serves lane index 2 (lanes 2 and 5 of every symbol). The 64-QAM runs pass
+  on its LLRs, and we did not find why the tool does not count the arm.
+
+Three mutants survive on both levels (numbers as in that run's draw). We
+consider them equivalent for every legal input:
+
+* 4, a constant bit of the derotator's saturation inverted. The saturation is
+  never reached, as the first point above shows.
+* 24, ``searching`` reset to 1 in the correlator. The correlator reads it only
   together with ``corr_valid``, which is high only in the search, and every
   path from reset into the search passes the setup cycle, whose
   ``corr_start`` sets it to 1 anyway.
-* 32, bit 19 left out of the overflow mask of the h update at MU = 5 and 6.
-  That bit matters only once the unsaturated estimate reaches 2^13, while a
-  derotated sample is at most 1,446 in magnitude and the greedy search of the
-  model tests found no component above 1,022 at either step.
-* 97, the loop clock-gate enable held high. The payload ends only after the
+* 100, the loop's unit gate enable held high. The payload ends only after the
   error energy of its last symbol, the last stage of the loop, so outside the
-  payload every valid bit of the loop is low, and the extra edges change only
-  data registers that are read under a valid bit after the next decision.
+  payload every valid bit of the loop is low. The bank gates then stay
+  closed, except the channel gate in the decision phase, where h keeps its
+  multiplexer, and the extra edges change only registers that are read under
+  a valid bit after the next decision.
+
+Release 1.1 left survivors of the same kind (``searching`` reset to 1 and the
+loop enable held high) and a third on the overflow mask of the h update, which
+the extra bench now reaches.
 
 The earlier survivor ``last_needed`` never written is not in the current draw.
 From the all-ones start of the mutant runs it moves only the cycle at which
