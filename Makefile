@@ -157,7 +157,7 @@ stitch: $(OUT)/3_5_scan_stitch.odb
 CTS_VARS = $(PLACE_VARS) CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_SINK_BUFFER CTS_DUMMY_LOADS CLOCK_GATE_CELL CLOCK_GATE_ENABLE SETUP_MARGIN HOLD_MARGIN \
   CTS_VT_RELEASE CTS_DONT_USE_CELLS
 
-$(STAMPS)/4_cts: FORCE $(OUT)/3_5_scan_stitch.odb $(SDC) flow/cts.tcl flow/load.tcl flow/timing_report.tcl flow/check_supply.tcl \
+$(STAMPS)/4_cts: FORCE $(OUT)/3_5_scan_stitch.odb $(SDC) flow/cts.tcl flow/load.tcl flow/timing_report.tcl flow/rebuffer_chains.tcl flow/check_supply.tcl \
   scripts/clock_report.tcl
 	$(call stamp,$(CTS_VARS))
 
@@ -293,6 +293,8 @@ signoff-level: $(OUT)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_area
 	$(if $(VT_SUFFIXES),-$(MAKE) --no-print-directory leakage > $(OWN)/$(LEVEL).leakage.log 2>&1; echo $$? > $(OWN)/$(LEVEL).leakage.rc)
 	$(if $(VT_SUFFIXES),-$(MAKE) --no-print-directory signoff-leakage > $(OWN)/$(LEVEL).leakage_signoff.log 2>&1; \
 	  echo $$? > $(OWN)/$(LEVEL).leakage_signoff.rc)
+	$(if $(VT_SUFFIXES),-CHECK_UTILIZATION="$(FINAL_UTILIZATION)" $(ODB_PYTHON) scripts/check_targets.py $(LEVEL) $(OUT)/7_leakage.odb \
+	  > $(OWN)/$(LEVEL).leakage_targets.log 2>&1; echo $$? > $(OWN)/$(LEVEL).leakage_targets.rc)
 	-$(MAKE) --no-print-directory handoff > $(OWN)/$(LEVEL).handoff.log 2>&1; echo $$? > $(OWN)/$(LEVEL).handoff.rc
 
 # ENGINEERING SESSION

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/timing_report.tcl
+source flow/rebuffer_chains.tcl
 source scripts/clock_report.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -55,24 +56,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 optimize_mirroring
 
-# Setup repair strings buf_1 rebuffer cells on side paths, which miss by up to 0.7 ns once legalized.
-# Every rebuffer cell driven by another is removed, and setup is repaired again on the legal placement.
+# Chains of rebuffer cells are removed, and setup is repaired again on the legal placement.
 estimate_parasitics -placement
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match rebuffer* [$inst getName]]} continue
-  foreach pin [$inst getITerms] {
-    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
-    set driver [[$pin getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-      lappend chained [$inst getName]
-    }
-  }
-}
-puts "removing [llength $chained] chained rebuffer cells"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-}
+remove_rebuffer_chains
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering
 detailed_placement
 check_placement -verbose

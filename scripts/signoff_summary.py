@@ -3,8 +3,8 @@ import pathlib
 import sys
 
 OWN_CHECKS = ("make", "scan_shift", "xcheck", "targets", "handoff")
-# A level with a Vt choice also builds, judges and checks its leakage ECO.
-ECO_CHECKS = {"mrc_asap7": ("leakage", "leakage_signoff")}
+# A level with a Vt choice also builds, judges and checks its leakage ECO, whose database it hands off.
+ECO_CHECKS = {"mrc_asap7": ("leakage", "leakage_signoff", "leakage_targets")}
 ECO_REPORTS = {"mrc_asap7": "mrc_asap7_leakage"}
 FIGURES = ("setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "power_mw", "leakage_power_mw",
            "ir_drop_pct", "utilisation_pct", "cell_area_um2", "core_area_um2", "die_area_um2", "router_violations",
