@@ -21,7 +21,7 @@ export SDC = sdc/$(LEVEL).sdc
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: ci-drive-steps ci-drive-steps-level FORCE session signoff signoff-level $(LEVELS:%=signoff-build-%) synth floorplan scan gpl resize dpl place stitch cts grt route eco final early check image unit ci ci-model ci-flow ci-mrc_asap7 ci-mrc_ihp ci-level clean-level \
+.PHONY: ci-drive-steps ci-drive-steps-level FORCE router-check session signoff signoff-level $(LEVELS:%=signoff-build-%) synth floorplan scan gpl resize dpl place stitch cts grt route eco final early check image unit ci ci-model ci-flow ci-mrc_asap7 ci-mrc_ihp ci-level clean-level \
   $(LEVELS:%=ci-function-%) $(LEVELS:%=ci-xcheck-%)
 
 # DESIGN FILE
@@ -256,6 +256,33 @@ early: $(OUT)/3_4_dpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_OUT) -j $(THREADS)
 
 image: $(REPORTS)/3_4_dpl.png
+
+# ROUTER CHECK
+# The router's own check on a routed database, each marker confirmed in a window of its own, then the
+# die's markers measured on the GDS and judged by the kit's deck. The deck asks for 8 threads, so it
+# is held to THREADS cores.
+ROUTER_CHECK_DB ?= $(OUT)/6_final.odb
+ROUTER_CHECK_GDS ?= $(OUT)/6_final.gds
+ROUTER_CHECK_OUT ?= $(OUT)/router_check
+
+router-check:
+	@mkdir -p $(ROUTER_CHECK_OUT)
+	INPUT=$(ROUTER_CHECK_DB) OUTPUT=$(ROUTER_CHECK_OUT)/markers.rpt $(OPENROAD) flow/router_check.tcl \
+	  > $(ROUTER_CHECK_OUT)/check.log 2>&1 || { tail -n 20 $(ROUTER_CHECK_OUT)/check.log; exit 1; }
+	python3 scripts/router_markers.py count --layers $(ROUTER_CHECK_OUT)/markers.die.rpt $(ROUTER_CHECK_OUT)/markers.rpt \
+	  | tee $(ROUTER_CHECK_OUT)/counts.txt
+	python3 scripts/router_markers.py windows $(ROUTER_CHECK_OUT)/markers.die.rpt > $(ROUTER_CHECK_OUT)/windows.txt
+	@if [ ! -s $(ROUTER_CHECK_OUT)/windows.txt ]; then echo "no markers over the die, nothing for the deck"; exit 0; fi; \
+	set -e; \
+	GDS=$(ROUTER_CHECK_GDS) WINDOWS=$(ROUTER_CHECK_OUT)/windows.txt MEASURE=$(ROUTER_CHECK_OUT)/measure.tsv \
+	  OUTPUT=$(ROUTER_CHECK_OUT)/windows.gds klayout -zz -r scripts/marker_windows.py; \
+	taskset -c 0-$$(( $(THREADS) - 1 )) klayout -b -rd in_gds=$(ROUTER_CHECK_OUT)/windows.gds \
+	  -rd report_file=$(ROUTER_CHECK_OUT)/deck.lyrdb -r $(KLAYOUT_DRC) > $(ROUTER_CHECK_OUT)/deck.log 2>&1; \
+	python3 scripts/router_markers.py judge $(ROUTER_CHECK_OUT)/markers.die.rpt $(ROUTER_CHECK_OUT)/deck.lyrdb \
+	  > $(ROUTER_CHECK_OUT)/deck_judge.txt; \
+	python3 scripts/router_markers.py measured $(ROUTER_CHECK_OUT)/measure.tsv; \
+	tail -n 7 $(ROUTER_CHECK_OUT)/deck_judge.txt
+	@test ! -s $(ROUTER_CHECK_OUT)/markers.rpt || { echo "confirmed markers in $(ROUTER_CHECK_OUT)/markers.rpt"; exit 1; }
 
 $(OUT)/3_4_dpl.def: $(OUT)/3_4_dpl.odb flow/write_def.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/write_def.tcl > $(LOGS)/write_def.log 2>&1

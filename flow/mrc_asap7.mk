@@ -96,6 +96,7 @@ export PHYSICAL_CELLS = TAPCELL_* FILLER* DECAP*
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export KLAYOUT_MAP =
+export KLAYOUT_DRC = $(PLATFORM_DIR)/drc/asap7.lydrc
 export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # ECO
