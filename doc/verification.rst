@@ -284,3 +284,13 @@ run of release 1.1 (``runs/leakage_recovery.rst``):
   do not make whole markers of three lines") and on one whose box line was
   renamed ("unparsed marker").
 
+* Each marker of the router's check over the die is now checked again in a
+  window of its own (``confirm_markers`` in ``flow/leakage_drc.tcl``, run
+  record "Router check on the closed ASAP7 layout"). On copies of the release
+  run's ``5_2_route.odb``, ``6_final.odb`` and ``7_leakage.odb`` it confirmed
+  none of the 211 markers. With an M3 wire planted 9 nm from a signal wire it
+  confirmed the two markers of that wire, and ``make router-check`` failed on
+  them. The report scripts ``scripts/router_markers.py`` and
+  ``scripts/marker_windows.py`` stopped with an error on a missing report, on
+  a report cut to seven lines, on a box line renamed, on a measurement line
+  with an unknown value and on a missing GDS.

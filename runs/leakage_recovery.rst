@@ -217,8 +217,10 @@ Round  Cells resized  Nets rerouted   New markers    Guard failures  Sent back
 The router's check finds 211 markers on the closed layout of the release run
 (29 corner spacing, 126 end-of-line keep-out, 17 end-of-line spacing, 30
 metal spacing, 9 minimum width), and the same 211 on ``5_2_route.odb``, the
-database that detailed routing wrote with no violation of its own; the cause
-of the difference was not traced. The ECO is held to adding none.
+database that detailed routing wrote with no violation of its own. The ECO is
+held to adding none. The run record "Router check on the closed ASAP7 layout"
+traces the difference to the checker's tiling, and none of the 211 is
+confirmed in a window of its own.
 
 Of the 1,614 cells with an allowed step, 1,037 touch a clock net and one drives
 a port. Of the other 576, 299 would leave a wire off a pin and keep their
