@@ -24,9 +24,11 @@ tee -file $::env(REPORTS)/5_1_grt_congestion.txt {
 if {$::env(GRT_SETUP_MARGIN) ne ""} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  # Buffering here strung 30 rebuffer cells within 20 um on one IHP path (3.3 ns), and removing such
-  # chains inside the incremental route took 38 GB, so setup is repaired by sizing and cloning alone.
-  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffering -skip_buffer_removal
+  set repair_args [list -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffer_removal]
+  if {$::env(GRT_SKIP_BUFFERING)} {
+    lappend repair_args -skip_buffering
+  }
+  repair_timing -setup {*}$repair_args
   read_mode flow
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
   read_mode func

@@ -79,6 +79,10 @@ export CTS_DONT_USE_CELLS = $(DONT_USE_CELLS)
 
 # GLOBAL ROUTE
 export GRT_SETUP_MARGIN = 0.2
+# Buffering at global route strung 30 rebuffer cells within 20 um on one path (3.3 ns, -0.522 ns at
+# global route), and removing the chains inside the incremental route took 38 GB. Sizing and cloning
+# alone gave -0.205 ns there.
+export GRT_SKIP_BUFFERING = 1
 export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_DIODE = sg13g2_antennanp
