@@ -31,7 +31,10 @@ def scan_output(inst):
     return iterm
 
 
-# SERPENTINE ORDER
+# ORDER BY CLOCK BRANCH, THEN SERPENTINE
+# The flops of one clock net follow each other, so that a shift path crosses from one gated branch to
+# another only at a group boundary. Across branches the tree leaves tens of picoseconds of skew, which
+# hold repair otherwise pays for with buffers on most scan inputs.
 flops = [inst for inst in block.getInsts() if inst.getMaster().getName() in twins]
 if not flops:
     sys.exit("no scan flop in " + os.environ["INPUT"])
@@ -44,7 +47,28 @@ def serpentine(inst):
     return (row, x if row % 2 == 0 else -x)
 
 
-flops.sort(key=serpentine)
+# Both kits' scan flops name their clock pin CLK, and IHP's LEF marks it as a signal pin.
+def clock_net(inst):
+    nets = [iterm.getNet() for iterm in inst.getITerms()
+            if iterm.getMTerm().getName() == "CLK" and iterm.getNet() is not None]
+    if len(nets) != 1:
+        sys.exit(f"{inst.getName()} has {len(nets)} connected clock pins")
+    return nets[0].getName()
+
+
+groups = {}
+for inst in flops:
+    groups.setdefault(clock_net(inst), []).append(inst)
+for members in groups.values():
+    members.sort(key=serpentine)
+
+
+def centre(members):
+    rows = sorted(serpentine(inst)[0] for inst in members)
+    return rows[len(rows) // 2]
+
+
+flops = [inst for name in sorted(groups, key=lambda name: (centre(groups[name]), name)) for inst in groups[name]]
 base, extra = divmod(len(flops), CHAINS)
 chains = []
 start = 0
