@@ -647,8 +647,11 @@ through the resized cells. Three attempts that rerouted the nets of the
 resized cells moved hold at FF on scan paths that no resized cell touches,
 because the detailed router reroutes the whole die (see the run record of the
 leakage recovery). The router's own check (``drt::check_drc``) runs over the
-whole die on the closed layout and on every database of the ECO. A marker
-that the closed layout lacks sends back the resized cells within 0.1 um of
+whole die on the closed layout and on every database of the ECO, and each of
+its markers counts only when a second check in a window 1 um around it gives
+it again, because the whole-die check reports gaps at the edges of its tiles
+that the layout does not have (the record of the router check). A confirmed
+marker that the closed layout lacks sends back the resized cells within 0.1 um of
 it, as a guard failure does; the stage stops on one with no resized cell
 near, and on any such marker in the filled final database.
 

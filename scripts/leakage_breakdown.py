@@ -157,6 +157,8 @@ with open(arguments.slacks) as handle:
             sys.exit(f"{arguments.slacks}:{number}: unparsed line {line.strip()!r}")
         if not re.fullmatch(r"-|\w+", kept):
             sys.exit(f"{arguments.slacks}:{number}: kept is {kept!r}, not - or a reason word")
+        # OpenDB escapes the brackets of names that it writes, and the netlist does not.
+        instance = instance.replace("\\", "")
         if instance not in master_of:
             sys.exit(f"{arguments.slacks}:{number}: instance {instance} is not in {arguments.netlist}")
         if master != master_of[instance]:
