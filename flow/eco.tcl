@@ -169,8 +169,20 @@ dict for {name terms} [net_pins] {
 }
 puts $handle "ECO: $moved nets touched by repair, $changed nets rerouted"
 global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1]
 if {$changed} {
-  detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  detailed_route {*}$route_args
+}
+
+# ANTENNAS
+# The rerouted nets can break the antenna rules again (IHP, Metal4 at a ratio of 233 against 200 on
+# one output register's net in the first release run), so the route stage's rounds are repeated here.
+if {$changed && $::env(ANTENNA_DIODE) ne ""} {
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas $::env(ANTENNA_DIODE)
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS)/5_3_eco_antenna.txt
 }
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -29,6 +29,11 @@ if {$::env(GRT_SETUP_MARGIN) ne ""} {
     lappend repair_args -skip_buffering
   }
   repair_timing -setup {*}$repair_args
+
+  # Without buffering, long nets near the capacitance limit are left to the design-rule repair.
+  if {$::env(GRT_CAP_MARGIN) ne ""} {
+    repair_design -cap_margin $::env(GRT_CAP_MARGIN) -slew_margin $::env(GRT_CAP_MARGIN)
+  }
   read_mode flow
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
   read_mode func

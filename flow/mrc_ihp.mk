@@ -83,6 +83,8 @@ export GRT_SETUP_MARGIN = 0.2
 # global route), and removing the chains inside the incremental route took 38 GB. Sizing and cloning
 # alone gave -0.205 ns there.
 export GRT_SKIP_BUFFERING = 1
+# The first release run left one output register's net at 303 fF against 300 fF at the slow corner.
+export GRT_CAP_MARGIN = 10
 export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_DIODE = sg13g2_antennanp
@@ -103,7 +105,9 @@ export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 # read worse after a repair on the nominal extraction with 0.35 ns of margin, which resized far more
 # cells (runs/closure.rst). Design rules are not repaired here, because rebuffering from the routed
 # guides stops with RSZ-0074, but a clock buffer above the Liberty fanout limit of 8 gets a twin.
-export ECO_SETUP_MARGIN = 0.05
+# The first release run's ECO met +0.058 ns on its scaled extraction where sign-off read -0.041 ns
+# (from u_lms.u_h_copy into the combiner's tree cut), so the ECO repairs to 0.15 ns.
+export ECO_SETUP_MARGIN = 0.15
 export ECO_SLEW_MARGIN =
 export ECO_SLOW_CAP_SCALE = 1.12
 export ECO_CLOCK_FANOUT = 8
