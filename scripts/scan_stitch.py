@@ -68,14 +68,42 @@ def centre(members):
     return rows[len(rows) // 2]
 
 
-flops = [inst for name in sorted(groups, key=lambda name: (centre(groups[name]), name)) for inst in groups[name]]
-base, extra = divmod(len(flops), CHAINS)
+# CHAIN ENDS
+# The first and last flop of a chain face a scan port, so sign-off counts them among the port
+# registers, whose clock arrivals it holds close to their mean. Each chain starts and ends on a flop
+# of the root clock, where the interface's own port registers lie, the one nearest its scan port.
+root = block.findBTerm("clk").getNet().getName()
+if root not in groups or len(groups[root]) < 2 * CHAINS:
+    sys.exit(f"fewer than {2 * CHAINS} flops on the root clock net {root}")
+
+
+def nearest(port_name, candidates):
+    box = block.findBTerm(port_name).getBBox()
+    return min(candidates, key=lambda inst: abs(inst.getLocation()[0] - box.xMin()) + abs(inst.getLocation()[1] - box.yMin()))
+
+
+ends = []
+free = list(groups[root])
+for chain in range(CHAINS):
+    first = nearest(f"scan_in[{chain}]", free)
+    free.remove(first)
+    last = nearest(f"scan_out[{chain}]", free)
+    free.remove(last)
+    ends.append((first, last))
+taken = {inst.getName() for pair in ends for inst in pair}
+
+flops = [inst for name in sorted(groups, key=lambda name: (centre(groups[name]), name)) for inst in groups[name]
+         if inst.getName() not in taken]
+base, extra = divmod(len(flops) + len(taken), CHAINS)
 chains = []
 start = 0
 for chain in range(CHAINS):
-    length = base + (1 if chain < extra else 0)
-    chains.append(flops[start:start + length])
+    length = base + (1 if chain < extra else 0) - 2
+    first, last = ends[chain]
+    chains.append([first] + flops[start:start + length] + [last])
     start += length
+if start != len(flops):
+    sys.exit(f"{len(flops) - start} flops left out of the chains")
 
 # STITCHING
 old_nets = set()
