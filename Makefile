@@ -154,10 +154,10 @@ $(OUT)/3_5_scan_stitch.odb: $(STAMPS)/3_5_scan_stitch
 stitch: $(OUT)/3_5_scan_stitch.odb
 
 # CLOCK TREE
-CTS_VARS = $(PLACE_VARS) CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_SINK_BUFFER CTS_DUMMY_LOADS CLOCK_GATE_CELL CLOCK_GATE_ENABLE SETUP_MARGIN HOLD_MARGIN \
+CTS_VARS = $(PLACE_VARS) CLOCK_FANOUT CTS_BUF_LIST CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_SINK_BUFFER CTS_DUMMY_LOADS CLOCK_GATE_CELL CLOCK_GATE_ENABLE SETUP_MARGIN HOLD_MARGIN \
   CTS_VT_RELEASE CTS_DONT_USE_CELLS
 
-$(STAMPS)/4_cts: FORCE $(OUT)/3_5_scan_stitch.odb $(SDC) flow/cts.tcl flow/load.tcl flow/timing_report.tcl flow/rebuffer_chains.tcl flow/check_supply.tcl \
+$(STAMPS)/4_cts: FORCE $(OUT)/3_5_scan_stitch.odb $(SDC) flow/cts.tcl flow/load.tcl flow/timing_report.tcl flow/rebuffer_chains.tcl flow/clock_fanout.tcl flow/check_supply.tcl \
   scripts/clock_report.tcl
 	$(call stamp,$(CTS_VARS))
 
@@ -199,14 +199,15 @@ $(STAMPS)/5_2_route_rc: FORCE $(OUT)/5_2_route.odb flow/extract.tcl flow/load.tc
 $(OUT)/5_2_route_rc.spef: $(STAMPS)/5_2_route_rc
 	$(call run_stage,$(OPENROAD) flow/extract.tcl,$(OUT)/5_2_route.odb)
 
-ECO_VARS = $(ROUTE_VARS) ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_SLOW_CAP_SCALE ECO_CLOCK_FANOUT HOLD_MARGIN CTS_VT_RELEASE CTS_DONT_USE_CELLS
+ECO_VARS = $(ROUTE_VARS) ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_SLOW_CAP_SCALE CLOCK_FANOUT HOLD_MARGIN CTS_VT_RELEASE CTS_DONT_USE_CELLS
 
-$(STAMPS)/5_3_eco: FORCE $(OUT)/5_2_route.odb $(OUT)/5_2_route_rc.spef $(SDC) flow/eco.tcl flow/load.tcl flow/timing_report.tcl \
-  flow/parasitics.tcl flow/check_supply.tcl
+$(STAMPS)/5_3_eco: FORCE $(OUT)/5_2_route.odb $(OUT)/5_2_route_rc.spef $(SDC) flow/eco.tcl flow/eco_retry.sh flow/load.tcl \
+  flow/timing_report.tcl flow/parasitics.tcl flow/check_supply.tcl flow/clock_fanout.tcl
 	$(call stamp,$(ECO_VARS))
 
 $(OUT)/5_3_eco.odb: $(STAMPS)/5_3_eco
-	$(call run_stage,SPEF=$(OUT)/5_2_route_rc.spef SLOW_SPEF=$(OUT)/5_2_route_rc_slow.spef $(OPENROAD) flow/eco.tcl,$(OUT)/5_2_route.odb)
+	$(call run_stage,SPEF=$(OUT)/5_2_route_rc.spef SLOW_SPEF=$(OUT)/5_2_route_rc_slow.spef ECO_ACCESS_PINS=$(REPORTS)/5_3_eco_access_pins.txt \
+	  flow/eco_retry.sh $(OPENROAD) flow/eco.tcl,$(OUT)/5_2_route.odb)
 	$(call vt_mix,$@)
 
 eco: $(OUT)/5_3_eco.odb

@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/timing_report.tcl
 source flow/rebuffer_chains.tcl
+source flow/clock_fanout.tcl
 source scripts/clock_report.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -20,6 +21,9 @@ if {!$::env(CTS_DUMMY_LOADS)} {
   lappend cts_args -dont_use_dummy_load
 }
 clock_tree_synthesis {*}$cts_args
+if {$::env(CLOCK_FANOUT) ne ""} {
+  split_clock_fanout $::env(CLOCK_FANOUT)
+}
 
 # The SDC is read again once the tree exists, so the port budgets follow the propagated arrivals.
 set ::clock_tree_built 1

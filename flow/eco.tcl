@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/timing_report.tcl
 source flow/parasitics.tcl
 source flow/check_supply.tcl
+source flow/clock_fanout.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -52,40 +53,10 @@ remove_fillers
 global_route -start_incremental
 
 # CLOCK FANOUT
-# The top buffer of a small gated branch can drive more leaf buffers than the Liberty fanout limit
-# allows. Such a buffer gets a twin on the same input net, which takes the loads on the far side of
-# their median, so that both halves keep the depth and nearly the delay of the branch.
-set twins 0
-if {$::env(ECO_CLOCK_FANOUT) ne ""} {
-  foreach net [[ord::get_db_block] getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] <= $::env(ECO_CLOCK_FANOUT)} continue
-    set buffer [$driver getInst]
-    set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] 0]}]]
-    set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
-    set twin [odb::dbInst_create [ord::get_db_block] [$buffer getMaster] "[$buffer getName]_twin"]
-    set twin_net [odb::dbNet_create [ord::get_db_block] "[$net getName]_twin"]
-    $twin_net setSigType [$net getSigType]
-    [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
-    [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-      set iterm [lindex $entry 0]
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $twin setPlacementStatus PLACED
-    puts "clock net [$net getName]: [llength $loads] loads, [llength $far] moved to [$twin getName]"
-    incr twins
-  }
+# The tree stage splits clock buffers above the fanout limit (flow/clock_fanout.tcl). Repair here adds
+# no clock load, so this finds none, and it stays as a guard.
+if {$::env(CLOCK_FANOUT) ne ""} {
+  split_clock_fanout $::env(CLOCK_FANOUT)
 }
 
 if {$::env(ECO_SLEW_MARGIN) ne ""} {
@@ -167,11 +138,56 @@ dict for {name terms} [net_pins] {
     incr changed
   }
 }
+if {[file exists $::env(ECO_ACCESS_PINS)]} {
+  set file [open $::env(ECO_ACCESS_PINS)]
+  foreach pin [lsort -unique [split [string trim [read $file]] \n]] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr changed
+    }
+    puts $handle "routing stopped earlier on $pin without an access point: net [$net getName] rerouted"
+  }
+  close $file
+}
 puts $handle "ECO: $moved nets touched by repair, $changed nets rerouted"
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1]
+
+# The router can stop on a pin that it finds without an access point (DRT-1231), on a net whose pins
+# did not change: on the ASAP7 layout of commit d0239df it stopped on the scan enable of
+# u_correlator.s2_magnitude[6], 37 um from the nearest moved cell. A second detailed_route in the same
+# session then only repeats the stopped run's violations, so the stage ends with exit status 3 and the
+# pins in ECO_ACCESS_PINS, and flow/eco_retry.sh runs it again, with those pins' nets unrouted before
+# the route.
+proc route_eco {route_args handle} {
+  set log $::env(REPORTS)/5_3_eco_route.log
+  if {![catch {tee -file $log [list detailed_route {*}$route_args]} message]} {
+    return
+  }
+  set file [open $log]
+  set output [read $file]
+  close $file
+  set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {set pin}]]
+  if {$pins eq ""} {
+    error $message
+  }
+  set file [open $::env(ECO_ACCESS_PINS) a]
+  foreach pin $pins {
+    puts $file $pin
+    puts "routing stopped on $pin without an access point"
+  }
+  close $file
+  exit 3
+}
 if {$changed} {
-  detailed_route {*}$route_args
+  route_eco $route_args $handle
 }
 
 # ANTENNAS
@@ -180,7 +196,7 @@ if {$changed} {
 if {$changed && $::env(ANTENNA_DIODE) ne ""} {
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas $::env(ANTENNA_DIODE)
-    detailed_route {*}$route_args
+    route_eco $route_args $handle
   }
   check_antennas -report_file $::env(REPORTS)/5_3_eco_antenna.txt
 }

@@ -107,7 +107,7 @@ export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 export ECO_SETUP_MARGIN = 5
 export ECO_SLEW_MARGIN = 5
 export ECO_SLOW_CAP_SCALE =
-export ECO_CLOCK_FANOUT =
+export CLOCK_FANOUT =
 
 # LEAKAGE RECOVERY
 # Margins in ps below which no endpoint may lose slack (specification, Leakage recovery).

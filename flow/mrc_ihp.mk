@@ -66,6 +66,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export CTS_SINK_BUFFER = sg13g2_buf_8
 export CTS_DUMMY_LOADS = 0
+# The Liberty fanout limit of 8 binds the tree too: a tree buffer above it gets a twin before the tree
+# stage repairs timing (flow/clock_fanout.tcl).
+export CLOCK_FANOUT = 8
 export CLOCK_GATE_ENABLE = GATE
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 # Setup is repaired with margin after the tree: sign-off's slow corner takes the nominal rules'
@@ -83,8 +86,11 @@ export GRT_SETUP_MARGIN = 0.2
 # global route), and removing the chains inside the incremental route took 38 GB. Sizing and cloning
 # alone gave -0.205 ns there.
 export GRT_SKIP_BUFFERING = 1
-# The first release run left one output register's net at 303 fF against 300 fF at the slow corner.
-export GRT_CAP_MARGIN = 10
+# Design rules are repaired again with a margin of 25% on capacitance and slew: sign-off's slow corner
+# takes the nominal capacitance times 1.12, and routing added 8% to the estimate of global route. With
+# 10%, the layout of commit d0239df read 328 fF against 300 fF on u_axis_out.out_beat[9]/Q, whose net
+# runs 1.2 mm to the scan input of the next flop of its chain.
+export GRT_CAP_MARGIN = 25
 export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_DIODE = sg13g2_antennanp
@@ -110,4 +116,3 @@ export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 export ECO_SETUP_MARGIN = 0.15
 export ECO_SLEW_MARGIN =
 export ECO_SLOW_CAP_SCALE = 1.12
-export ECO_CLOCK_FANOUT = 8
