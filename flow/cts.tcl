@@ -22,7 +22,7 @@ if {!$::env(CTS_DUMMY_LOADS)} {
 }
 clock_tree_synthesis {*}$cts_args
 if {$::env(CLOCK_FANOUT) ne ""} {
-  split_clock_fanout $::env(CLOCK_FANOUT)
+  split_clock_fanout $::env(CLOCK_FANOUT) $::env(CTS_BUF_LIST)
 }
 
 # The SDC is read again once the tree exists, so the port budgets follow the propagated arrivals.

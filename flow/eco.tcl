@@ -56,7 +56,7 @@ global_route -start_incremental
 # The tree stage splits clock buffers above the fanout limit (flow/clock_fanout.tcl). Repair here adds
 # no clock load, so this finds none, and it stays as a guard.
 if {$::env(CLOCK_FANOUT) ne ""} {
-  split_clock_fanout $::env(CLOCK_FANOUT)
+  split_clock_fanout $::env(CLOCK_FANOUT) $::env(CTS_BUF_LIST)
 }
 
 if {$::env(ECO_SLEW_MARGIN) ne ""} {
