@@ -199,7 +199,7 @@ $(STAMPS)/5_2_route_rc: FORCE $(OUT)/5_2_route.odb flow/extract.tcl flow/load.tc
 $(OUT)/5_2_route_rc.spef: $(STAMPS)/5_2_route_rc
 	$(call run_stage,$(OPENROAD) flow/extract.tcl,$(OUT)/5_2_route.odb)
 
-ECO_VARS = $(ROUTE_VARS) ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_SLOW_CAP_SCALE CLOCK_FANOUT CTS_BUF_LIST HOLD_MARGIN CTS_VT_RELEASE CTS_DONT_USE_CELLS
+ECO_VARS = $(ROUTE_VARS) ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SLOW_CAP_SCALE CLOCK_FANOUT CTS_BUF_LIST HOLD_MARGIN CTS_VT_RELEASE CTS_DONT_USE_CELLS
 
 $(STAMPS)/5_3_eco: FORCE $(OUT)/5_2_route.odb $(OUT)/5_2_route_rc.spef $(SDC) flow/eco.tcl flow/eco_retry.sh flow/load.tcl \
   flow/timing_report.tcl flow/parasitics.tcl flow/check_supply.tcl flow/clock_fanout.tcl

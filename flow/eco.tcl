@@ -62,6 +62,79 @@ if {$::env(CLOCK_FANOUT) ne ""} {
 if {$::env(ECO_SLEW_MARGIN) ne ""} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 }
+
+# CAPACITANCE
+# Sign-off judges capacitance on the routed nets at the slow corner. On IHP the global-route repair
+# works from estimates, which fall short on long nets, and it left three output registers' Q pins at 304
+# to 320 fF against their limit of 300 (nets of 1.5 to 1.7 mm to the east port buffers and a scan hop,
+# commit fe1279a). Rebuffering is not used here (RSZ-0074, see REPAIR below), so a driver whose load at
+# the slow scene is above (100 - ECO_CAP_MARGIN)% of its limit takes the next larger drive of its
+# family. Such a cell is then legalised and its nets rerouted like any cell that repair resizes.
+proc upsize_loaded_drivers {margin handle} {
+  set log $::env(REPORTS)/5_3_eco_capacitance.log
+  tee -file $log {report_check_types -max_capacitance -max_count 1000000 -digits 4}
+  set file [open $log]
+  set lines [split [read $file] \n]
+  close $file
+  set upsized 0
+  set checked 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max capacitance|Pin\s+Limit|-+$|Scene)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit cap slack]} {
+      error "unparsed line in the capacitance report: $line"
+    }
+    incr checked
+    if {$cap <= $limit * (100.0 - $margin) / 100.0} {
+      continue
+    }
+    set split [string last / $pin]
+    if {$split < 0} {
+      puts $handle "capacitance: port $pin at $cap of $limit is left to the port's budget"
+      continue
+    }
+    # OpenDB keeps the brackets of a register's index escaped in its instance names.
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance for pin $pin in the capacitance report"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    set master [[$inst getMaster] getName]
+    if {[$net getSigType] eq "CLOCK" || ![regexp {^(.*_)([0-9]+)$} $master -> base size]} {
+      puts $handle "capacitance: $pin ($master) at $cap of $limit is not resized"
+      continue
+    }
+    set larger {}
+    foreach cell [lsort -unique [lmap lib_cell [get_lib_cells */${base}*] {get_name $lib_cell}]] {
+      set drive [string range $cell [string length $base] end]
+      if {[string first $base $cell] == 0 && [string is digit -strict $drive] && $drive > $size
+          && [lsearch -glob $::env(DONT_USE_CELLS) $cell] < 0} {
+        lappend larger [list $drive $cell]
+      }
+    }
+    if {$larger eq ""} {
+      puts $handle "capacitance: $pin ($master) at $cap of $limit has no larger drive"
+      continue
+    }
+    set cell [lindex [lsort -integer -index 0 $larger] 0 1]
+    replace_cell [$inst getName] $cell
+    puts $handle "capacitance: $pin at $cap of $limit, $master replaced by $cell"
+    incr upsized
+  }
+  if {$checked == 0} {
+    error "the capacitance report lists no pin"
+  }
+  puts $handle "capacitance: $checked pins read, $upsized drivers upsized"
+}
+if {$::env(ECO_CAP_MARGIN) ne ""} {
+  upsize_loaded_drivers $::env(ECO_CAP_MARGIN) $handle
+}
 if {$hold < $margin_hold} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 }

@@ -106,6 +106,7 @@ export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 # One set of extraction rules serves both flow and sign-off, so a small setup margin is enough.
 export ECO_SETUP_MARGIN = 5
 export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN =
 export ECO_SLOW_CAP_SCALE =
 export CLOCK_FANOUT =
 

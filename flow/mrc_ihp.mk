@@ -110,9 +110,13 @@ export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 # slow corner takes it, with a margin for the rest of the gap. The rerouted layout of commit e4038eb
 # read worse after a repair on the nominal extraction with 0.35 ns of margin, which resized far more
 # cells (runs/closure.rst). Design rules are not repaired here, because rebuffering from the routed
-# guides stops with RSZ-0074, but a clock buffer above the Liberty fanout limit of 8 gets a twin.
+# guides stops with RSZ-0074, but a clock buffer above the Liberty fanout limit of 8 gets a twin
+# (in the tree stage), and a driver loaded above 85% of its capacitance limit at the slow scene takes
+# the next larger drive: the release run of commit fe1279a read three output registers' Q at 304 to
+# 320 fF against 300 at sign-off, after the global-route repair with 25% margin.
 # The first release run's ECO met +0.058 ns on its scaled extraction where sign-off read -0.041 ns
 # (from u_lms.u_h_copy into the combiner's tree cut), so the ECO repairs to 0.15 ns.
 export ECO_SETUP_MARGIN = 0.15
 export ECO_SLEW_MARGIN =
+export ECO_CAP_MARGIN = 15
 export ECO_SLOW_CAP_SCALE = 1.12
