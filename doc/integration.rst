@@ -193,3 +193,26 @@ both            SLVT    0       0%      0          0             0
 
 Leakage there is the Liberty average of each cell, so it differs from
 sign-off's ``leakage_power_mw``, which weighs the states by the workload.
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 gates register banks by their load condition (specification,
+"Clock gating of register banks"). The function at the ports, the pins, the
+outline, the layers, the supply, the modes and the port budgets are those of
+release 1.1. What reaches the chip:
+
+* The block's clock insertion delay grew, because most registers now sit
+  behind two gates in series (table under Modes). The chip's tree must
+  allow for the new figures.
+* The workload power fell from 10.01 to @A_POWER@ mW on ASAP7 and from 54.93
+  to @I_POWER@ mW on IHP, and the static drop with it (Power).
+* The block holds 33 integrated clock gates on ASAP7 and 32 on IHP, against
+  6. ``scan_en`` is the test enable of every one, so in ``shift`` every flop
+  is clocked on every edge.
+* The eight chains are stitched by clock branch and start and end on flops of
+  the root clock. They hold @A_CHAINS@ flops on ASAP7 and @I_CHAINS@ on IHP;
+  the chain report lists their first and last flops.
+* The timing views, netlist, SPEF and GDS are new. ASAP7's closed leakage rose
+  by about 3% with the gates and their enable registers, and its leakage ECO
+  resized @L_RESIZED@ cells.

@@ -242,10 +242,16 @@ Gate level and scan shift
 
 Every full signoff run runs each testbench run on the synthesized and on the
 final netlist of each level, from three random starts and from all ones (the
-gatesim check), with cells from Liberty and no delays. In the clean run of
-commit c031528 the gatesim check passed on both levels (24 of 24 items, C3
-and the decision sweep included), on the netlists of the layouts that were
-signed off.
+gatesim check), with cells from Liberty and no delays. In the release run of
+release 1.2 the gatesim check passed on both levels (24 of 24 items, C3 and
+the decision sweep included), on the netlists of the layouts that were signed
+off, so no bank behind its own gate raced with a flop of another branch in
+the simulation without delays. Every register that captures from another
+branch does so at the same edge as its source, and in the netlist the gated
+clock reaches it later in the same time step. The gates' models pass the
+edge in the active region, before the flops' nonblocking updates, so the
+capturing flop still reads the old value. The four-state run and the scan
+shift simulation passed on the same netlists.
 
 ``scripts/scan_shift.py`` shifts every chain of the final netlist in Icarus,
 with every cell of the netlist and the kits' cell models: all zeros, a walking
@@ -259,14 +265,15 @@ netlist with one flop skipped in a chain, with a chain link left open, with two
 =========  ==============  ==========  ================  ========
 Level      Chains          Flops       Cycles compared   Result
 =========  ==============  ==========  ================  ========
-mrc_asap7  8 of 565, 566   4,523       2,927 to 2,928    pass
-mrc_ihp    8 of 545, 546   4,363       2,827 to 2,828    pass
+mrc_asap7  8 of 568, 569   4,549       @A_CYCLES@        pass
+mrc_ihp    8 of 548, 549   4,388       @I_CYCLES@        pass
 =========  ==============  ==========  ================  ========
 
-The figures are from the clean run of commit c031528. The simulation has no
+The figures are from the release run of release 1.2. The chains are stitched
+by clock branch and start and end on flops of the root clock. The simulation has no
 delays, so it checks the chains' logic and wiring, and shift timing is left to
 the signoff run's shift mode. Every ASAP7 scan flop (SDFH) has only QN, so a
-chain of 565 flops inverts its data and one of 566 does not, as the chain
+chain of 569 flops inverts its data and one of 568 does not, as the chain
 report's inversion count says.
 
 Checks of the hand-off views

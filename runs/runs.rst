@@ -48,6 +48,15 @@ leakage 4 [10]         002198c    asap7   7_leakage  +14.1 ps     0             
 confirmation [11]      a708fcf    ihp     6_final    +0.156 ns    0             +62   0         844,471 um2  61.8%   50,592  --
 confirmation [11]      a708fcf    asap7   6_final    +11.4 ps     0             +5    0         6,689 um2    62.0%   49,570  100% RVT
 confirmation [11]      a708fcf    asap7   7_leakage  +11.4 ps     0             +5    0         6,676 um2    61.9%   49,570  244 resized
+1.1 outline [12]       --         ihp     4_cts      +0.231 ns    0             +30   --        852,093 um2  62.3%   --      --
+1.1 outline [12]       --         asap7   4_cts      +17 ps       0             +5    --        6,738 um2    62.5%   --      100% RVT
+first gated [13]       c84a7f3    asap7   6_final    +6.4 ps      0             +5    0         6,753 um2    63.0%   48,666  100% RVT
+first gated [13]       e5ecaeb    ihp     6_final    +0.004 ns    0             +22   0         848,201 um2  62.0%   50,254  --
+branch stitch [14]     02c7a0b    asap7   6_final    +11 ps       0             +5    --        6,678 um2    61.9%   48,666  100% RVT
+branch stitch [14]     02c7a0b    ihp     6_final    +0.114 ns    0             +57   --        846,165 um2  61.9%   50,254  --
+1.2 release 1 [15]     30f9179    asap7   6_final    +13.7 ps     0             +5    0         6,636 um2    61.9%   48,666  100% RVT
+1.2 release 1 [15]     30f9179    asap7   7_leakage  +13.7 ps     0             +5    0         6,624 um2    61.8%   48,666  236 resized
+1.2 release 1 [15]     30f9179    ihp     6_final    -0.041 ns    -0.173 ns     +27   0         845,866 um2  61.9%   50,254  --
 =====================  =========  ======  =========  ===========  ============  ====  ========  ===========  ======  ======  ===========
 
 [1] The first ASAP7 placement timed the flow mode, in which every path from
@@ -105,6 +114,26 @@ rerouted, leakage 0.0062776 mW against the closed 0.0063199 mW).
 SIGNOFF_FLAGS=--record`` on a fresh clone with an empty HOME and no pull
 (signoff.rst): SIGNOFF PASS on both levels and on the leakage ECO (0.0062774
 mW against the closed 0.0063194 mW).
+
+[12] The gated RTL placed and its tree built at the release 1.1 outline
+before the RTL was frozen (``make cts`` at 4 threads in the working tree,
+power_recovery.rst). That RTL still had the oscillator's hold multiplexer,
+which commit 1aa8a65 left out. Hold is the fast-corner slack in ps.
+
+[13] ``make -j2 signoff THREADS=6 SIGNOFF_FLAGS=--record`` on a clone of
+commit c84a7f3: SIGNOFF PASS on both levels. IHP was stopped at detailed
+routing and built again from the tree with the global-route change of commit
+e5ecaeb (power_recovery.rst).
+
+[14] ``make final`` of both levels at 4 threads in the working tree with the
+chains stitched by clock branch. Slack and hold are the flow's own view of
+the extracted final layout. Sign-off's power check on the ASAP7 layout gave
+the closed leakage from which the leakage ECO's goal was derived.
+
+[15] The first release run of release 1.2: ``make -j2 signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit 30f9179 with an empty
+HOME. SIGNOFF PASS on ASAP7 and its leakage ECO, SIGNOFF FAIL on IHP (setup,
+one antenna ratio, one load and one port skew, power_recovery.rst).
 
 [2] 40,713 to 47,642 on ASAP7 and 42,577 to 49,691 on IHP over N_HYP = 4, 8
 and 12 (trial_synthesis.rst).
