@@ -253,7 +253,9 @@ or the run record under ``runs/``.
      - The specification's list of gated and ungated banks (Clock gating of
        register banks). The bench's output backpressure runs (``qpsk``,
        ``qam64`` and the others with ``out_stall``) at RTL and gate level in
-       sign-off's bench and gatesim checks of the release run.
+       sign-off's bench and gatesim checks of the release run of release 1.2
+       (commit d15d77b, runs/signoff.rst): 12 of 12 runs and 24 of 24 on
+       both levels.
    * - P2
      - One-cycle reset in payload: the registered enable of the cycle after
        the reset was decoded while the reset copy was high, so a closed bank
@@ -267,8 +269,9 @@ or the run record under ``runs/``.
      - The bench's ``reset`` runs (seeds 7 and 8: resets of one cycle and
        longer in mid-traffic, and a transfer in the first cycle after each
        reset), compared bit for bit with the model at RTL and gate level in
-       sign-off's bench and gatesim checks of the release run, and the
-       four-state run.
+       sign-off's bench and gatesim checks of the release run of release 1.2
+       (commit d15d77b), and the four-state run of the same run (the xcheck
+       script, passing on both levels).
    * - P3
      - The outline would be kept or changed from the final utilization, a
        figure that exists only after routing, so a result outside 61 to 63%
@@ -281,4 +284,6 @@ or the run record under ``runs/``.
        hand-off database. The window is judged on the hand-off databases.
      - The placement and tree run in ``runs/power_recovery.rst`` (62.5% and
        62.3% after the tree, against 61.9% and 61.4% in release 1.1), and the
-       targets script on the hand-off databases in the release run.
+       targets script on the hand-off databases in the release run of release
+       1.2 (commit d15d77b): 61.9% on IHP and 61.8% on ASAP7's leakage ECO
+       database.

@@ -126,8 +126,8 @@ lists under ``[power]``.
 =====  ===================  ===================  ==============================================
 Level  Static drop, VDD     Static drop, VSS     Run
 =====  ===================  ===================  ==============================================
-ASAP7  1.780% (12.5 mV)     1.789% (12.5 mV)     clean ``make -j2 signoff`` of commit c031528
-IHP    0.438% (5.25 mV)     0.430% (5.16 mV)     clean ``make -j2 signoff`` of commit c031528
+ASAP7  1.208% (8.46 mV)     1.345% (9.41 mV)     release run of release 1.2, commit d15d77b
+IHP    0.318% (3.82 mV)     0.304% (3.65 mV)     release run of release 1.2, commit d15d77b
 =====  ===================  ===================  ==============================================
 
 Modes
@@ -153,8 +153,8 @@ is given below.
 =====  ========  ========  ========  ====================================================
 Level  slow      typical   fast      Run
 =====  ========  ========  ========  ====================================================
-ASAP7  0.344 ns  0.240 ns  0.181 ns  clean ``make -j2 signoff`` of commit c031528
-IHP    1.644 ns  1.045 ns  0.702 ns  clean ``make -j2 signoff`` of commit c031528
+ASAP7  0.544 ns  0.379 ns  0.284 ns  release run of release 1.2, commit d15d77b
+IHP    2.226 ns  1.415 ns  0.952 ns  release run of release 1.2, commit d15d77b
 =====  ========  ========  ========  ====================================================
 
 ``rst_n`` is timed like any other input in both modes and is registered once
@@ -165,17 +165,17 @@ Vt mix and leakage (ASAP7)
 --------------------------
 
 ASAP7 is built from RVT cells, and LVT and SLVT are released only to setup
-repair after the clock tree. The closed layout holds RVT cells only (49,842
-cells in the release run), which meets the Vt mix (RVT at 35% of cells or
+repair after the clock tree. The closed layout holds RVT cells only (49,180
+cells in the release run of release 1.2), which meets the Vt mix (RVT at 35% of cells or
 more, SLVT at 25% or less).
 
 The leakage ECO (``make LEVEL=mrc_asap7 leakage``) takes cells one drive
 step down where the guard of the specification ("Leakage recovery") allows,
 only where the new master keeps every wire on its pin, so that no net is
-rerouted and no cell moves. In the release run it resized 243 cells, and its
+rerouted and no cell moves. In the release run of release 1.2 it resized 241 cells, and its
 sign-off (``signoff/mrc_asap7_leakage.toml``, with a ``[frozen]`` table
 against ``6_final.odb``) passed with leakage at TT under the workload of
-0.0062776 mW, against 0.0063199 mW for the closed layout
+0.0064723 mW, against 0.0065117 mW for the closed layout
 (``runs/leakage_recovery.rst``). Its timing is that of the closed layout in
 ``func``; the views carry its own sign-off's SPEF and timing models.
 ``scripts/vt_report.py`` writes the mix with the views, before and after the
@@ -185,8 +185,8 @@ and TT). From the release run:
 ==============  ======  ======  ======  =========  ============  ==========
 Netlist         Vt      Cells   Share   Area um2   Leakage SS    Leakage TT
 ==============  ======  ======  ======  =========  ============  ==========
-closed layout   RVT     49,842  100%    6,648.0    118,309.1 nW  8,561.6 nW
-after the ECO   RVT     49,842  100%    6,635.5    117,668.4 nW  8,515.2 nW
+closed layout   RVT     49,180  100%    6,638.5    119,144.4 nW  8,617.3 nW
+after the ECO   RVT     49,180  100%    6,626.6    118,534.8 nW  8,573.2 nW
 both            LVT     0       0%      0          0             0
 both            SLVT    0       0%      0          0             0
 ==============  ======  ======  ======  =========  ============  ==========
@@ -203,16 +203,17 @@ outline, the layers, the supply, the modes and the port budgets are those of
 release 1.1. What reaches the chip:
 
 * The block's clock insertion delay grew, because most registers now sit
-  behind two gates in series (table under Modes). The chip's tree must
-  allow for the new figures.
-* The workload power fell from 10.01 to @A_POWER@ mW on ASAP7 and from 54.93
-  to @I_POWER@ mW on IHP, and the static drop with it (Power).
+  behind two gates in series (table under Modes: 0.544 ns against 0.344 ns
+  on ASAP7 and 2.226 ns against 1.644 ns on IHP at the slow corner). The
+  chip's tree must allow for the new figures.
+* The workload power fell from 10.01 to 5.999 mW on ASAP7 and from 54.93
+  to 35.816 mW on IHP, and the static drop with it (Power).
 * The block holds 33 integrated clock gates on ASAP7 and 32 on IHP, against
   6. ``scan_en`` is the test enable of every one, so in ``shift`` every flop
   is clocked on every edge.
 * The eight chains are stitched by clock branch and start and end on flops of
-  the root clock. They hold @A_CHAINS@ flops on ASAP7 and @I_CHAINS@ on IHP;
+  the root clock. They hold 4,549 flops on ASAP7 and 4,388 on IHP;
   the chain report lists their first and last flops.
 * The timing views, netlist, SPEF and GDS are new. ASAP7's closed leakage rose
   by about 3% with the gates and their enable registers, and its leakage ECO
-  resized @L_RESIZED@ cells.
+  resized 241 cells.

@@ -265,8 +265,8 @@ netlist with one flop skipped in a chain, with a chain link left open, with two
 =========  ==============  ==========  ================  ========
 Level      Chains          Flops       Cycles compared   Result
 =========  ==============  ==========  ================  ========
-mrc_asap7  8 of 568, 569   4,549       @A_CYCLES@        pass
-mrc_ihp    8 of 548, 549   4,388       @I_CYCLES@        pass
+mrc_asap7  8 of 568, 569   4,549       2,942 to 2,943    pass
+mrc_ihp    8 of 548, 549   4,388       2,842 to 2,843    pass
 =========  ==============  ==========  ================  ========
 
 The figures are from the release run of release 1.2. The chains are stitched

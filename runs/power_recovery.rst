@@ -271,3 +271,82 @@ Fixes:
   the slow scene (``ECO_CAP_MARGIN``) the next larger drive of its family,
   and reroutes its nets; the output registers become ``sg13g2_sdfrbpq_2``,
   whose limit is 600 fF.
+
+Release run
+-----------
+
+The release run of release 1.2 (``make -j2 signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit d15d77b with an empty
+HOME, no pull) signed off both levels and the leakage ECO, with the
+project's own scripts passing. IHP's ECO gave five output and configuration
+registers ``sg13g2_sdfrbpq_2``, and sign-off's worst capacitance at the slow
+corner read 241.9 fF (``u_axis_out.out_beat[28]/Q``) against 300 fF.
+
+Clock power fell by 1.66 mW on ASAP7 and 5.96 mW on IHP, and the power of
+the flops behind the gates (sequential) by 2.18 and 12.25 mW, since a closed
+gate stops the flops' clock pins as well as the leaf buffers. The prediction
+counted both under clock saving: 3.318 mW predicted against 3.84 mW measured
+on ASAP7, and 16.806 against 18.20 mW on IHP. Logic power fell by 0.17 and
+0.91 mW, which the prediction left out. Each level meets its goal.
+
+Before and after, sign-off's figures of the release runs of 1.1 and 1.2
+(power: workload at the signed-off period, typical corner; slack in ns):
+
+==============================  ====================  ====================  ====================  ====================
+Figure                          ASAP7, 1.1            ASAP7, 1.2            IHP, 1.1              IHP, 1.2
+==============================  ====================  ====================  ====================  ====================
+Power, total                    10.015 mW             5.999 mW              54.934 mW             35.816 mW
+Clock network                   3.793 mW              2.134 mW              19.825 mW             13.869 mW
+Registers (sequential)          4.120 mW              1.936 mW              26.252 mW             14.006 mW
+Logic (combinational)           2.096 mW              1.929 mW              8.847 mW              7.941 mW
+Leakage                         0.0063 mW             0.0065 mW             0.0112 mW             0.0115 mW
+Goal, power_mw                  --                    at most 8.35 mW       --                    at most 46.53 mW
+Clock gates                     6                     33                    6                     32
+Clock tree cells                not recorded          1,136 (194.1 um2)     not recorded          1,081 (37,212 um2)
+Flops behind a bank gate        0                     2,525                 0                     2,375
+Flops behind a unit gate only   not recorded          1,557                 not recorded          1,547
+Flops on the root clock         not recorded          467                   not recorded          466
+Flops, total                    4,523                 4,549                 4,363                 4,388
+Cell area                       6,648.0 um2           6,638.5 um2           844,465 um2           845,997 um2
+Utilization                     62.0%                 61.9%                 61.8%                 61.9%
+Outline (die)                   116.04 x 97.06 um     same                  1,298.20 x 1,081.10   same
+Setup, func, slow/typ/fast      +0.014/+0.283/+0.356  +0.011/+0.258/+0.337  +0.158/+1.353/+1.902  +0.030/+1.435/+1.974
+Hold, func, slow/typ/fast       +0.018/+0.011/+0.005  +0.024/+0.013/+0.004  +0.198/+0.119/+0.062  +0.226/+0.106/+0.015
+Setup, shift, slow/typ/fast     +4.689/+4.959/+5.119  +4.677/+4.984/+5.158  +17.27/+19.99/+21.15  +17.27/+19.91/+21.01
+Hold, shift, slow/typ/fast      +0.018/+0.011/+0.005  +0.024/+0.013/+0.004  +0.198/+0.119/+0.062  +0.226/+0.106/+0.015
+Enable checks, setup slow       not recorded          +0.040                not recorded          +0.534
+Enable checks, hold fast        not recorded          +0.085                not recorded          +0.372
+Insertion delay, slow / fast    0.344 / 0.181         0.544 / 0.284         1.644 / 0.702         2.226 / 0.952
+Skew, slow                      0.046                 0.086                 0.306                 0.508
+IR drop, VDD / VSS              1.777% / 1.787%       1.208% / 1.345%       0.438% / 0.430%       0.318% / 0.304%
+DRC, LVS, antennas              0, clean, no rules    0, clean, no rules    0, clean, clean       0, clean, clean
+==============================  ====================  ====================  ====================  ====================
+
+The 1.1 registers and logic figures are the bank measurement's groups
+(flop clock pins and flop data; logic fed by banks and by none), which
+reproduce sign-off's total. The 1.1 records kept neither the tree's cells
+nor the split of the flops by gate. Insertion delay is the mean clock
+arrival at the registers and skew sign-off's, both from sign-off; the
+enable checks are the final stage's (``6_final_gate_enables.txt``, setup at
+the slow corner and hold at the fast one, the corners where each binds).
+The branch table of the final stage, with insertion and skew per gate at
+both corners, is ``runs/power_recovery/mrc_asap7_6_final_clock.txt`` and
+``mrc_ihp_6_final_clock.txt``.
+
+Skew grew because every bank gate is a branch of its own, and the tree
+builder balances gated against free branches only coarsely. At the slow
+corner IHP's registers see the clock between 1.81 and 2.32 ns. Hold at the fast
+corner is the margin that this costs on IHP (+0.015 ns, against +0.062 ns in
+1.1), and the hold repair covers it.
+
+The leakage ECO on the new closed layout: in the release run it
+resized 241 cells one drive step down (two sent back in round 1 for markers
+of the router's check on M1 that their window check repeated), rerouted no
+net and moved no cell. Sign-off read 0.0064723 mW of leakage at TT under the
+workload, against 0.0065117 mW on the closed layout and the goal of at most
+0.006486 mW, which was derived from the closed figure of commit 02c7a0b
+(0.0065114 mW) and its predicted recovery of 0.0000496 mW. The recovery,
+0.0000394 mW, is 79% of the prediction. Its frozen check passed with 13
+items at 0 changes, and its power read 5.997 mW. Its record and the Vt mix
+before and after are ``runs/power_recovery/leakage/7_leakage_eco.rpt`` and
+``7_leakage_vt_mix.txt``.

@@ -162,6 +162,58 @@ The two confirmed markers of the planted wire are ``Metal Spacing`` against
 ``_09621_`` and ``Short`` against ``clknet_leaf_8_loop_clk``. The windows of
 one database take about 80 s after the die check (about 70 s).
 
+The closed layout of release 1.2
+--------------------------------
+
+``make LEVEL=mrc_asap7 router-check THREADS=4`` ran on ``6_final.odb`` and
+``6_final.gds`` of the release run of release 1.2 (commit d15d77b), the
+closed layout that the leakage ECO starts from. The whole-die check found 260
+markers in 92 windows, and the window check confirmed none of them.
+
+=======================  ====  ====  ====  =====  =========
+Rule                     M2    M3    M4    Total  Confirmed
+=======================  ====  ====  ====  =====  =========
+End-of-line keep-out     32    112   9     153    0
+Metal spacing            10    27    0     37     0
+Corner spacing           22    22    3     47     0
+End-of-line spacing      2     13    3     18     0
+Minimum width            0     5     0     5      0
+=======================  ====  ====  ====  =====  =========
+
+Every source is a routed net (207 markers with one net, 53 with two; three
+name a clock net), and no marker names a cell, a pin, an obstruction or fill.
+All 260 lie within 30 nm of a line 2 um outside an edge of the checker's
+3.99 um tiles; with the tile grid shifted by 0.1, 0.5, 1.0, 1.5, 2.5 and
+3.0 um, 4, 4, 0, 8, 5 and 19 of them do. The cause is the one traced above
+on release 1.1: the tile's load margin cuts a net's shapes. The count
+differs from 1.1's 211 because the layout is new.
+
+On the GDS, 112 markers lie in solid metal of their net and 100 of the
+end-of-line keep-out markers on edges of metal. The last one
+(``net1633``, M2, (13.932, 37.890) um) lies in the 18 nm gap between a via
+pad of the net and a wire of the same net, which is the minimum spacing. The
+47 corner spacing markers lie between two nets. Within 30 nm of any
+marker no metal is narrower than 18 nm, no two edges are closer than 18 nm
+and no corners are closer than 20 nm. The kit's deck, on the same windows,
+flags two sites within 50 nm of a marker:
+
+- V5.M6.AUX.2 at (88.655, 53.838) um (three markers on ``h1_q[13]``), a via
+  rule that the deck gives at sites without a marker too (69 results in the
+  windows).
+- M4.S.5 at (104.933, 41.880) um, at a corner spacing marker between
+  ``_00501_`` and ``_00533_``. Read from the whole GDS, the two wires lie on
+  adjacent M4 tracks (y = 41.856 to 41.880 um and 41.904 to 41.928 um) and
+  overlap in x by 1 nm (one ends at 104.933 um, the other starts at 104.932
+  um), where the kit's rule asks for a parallel run of 44 nm or none. The
+  geometry is real. The router's rules (the technology LEF) do not have this
+  rule, and its window check does not repeat the marker. M4.S.5 is one of
+  the 18 rules that sign-off does not judge because stock blocks break them
+  too: its drc check of the same release run lists 396 M4.S.5 results in its
+  36 windows. It is listed with those rules in the README.
+
+So none of the 260 markers is a fault of the router's rules in the layout,
+and no flow change follows from them.
+
 What was not checked
 --------------------
 
@@ -184,3 +236,6 @@ What was not checked
 - A check over the die needs about 20 GB in one session. Three at once on
   this 47 GB machine ran out of memory, and one was killed.
 - ``mrc_ihp`` was not checked.
+- On release 1.2 the markers' layers, tiles, measurements and deck results
+  were read; the boxed runs and the repeated route of release 1.1 were not
+  run again.

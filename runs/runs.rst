@@ -57,6 +57,14 @@ branch stitch [14]     02c7a0b    ihp     6_final    +0.114 ns    0             
 1.2 release 1 [15]     30f9179    asap7   6_final    +13.7 ps     0             +5    0         6,636 um2    61.9%   48,666  100% RVT
 1.2 release 1 [15]     30f9179    asap7   7_leakage  +13.7 ps     0             +5    0         6,624 um2    61.8%   48,666  236 resized
 1.2 release 1 [15]     30f9179    ihp     6_final    -0.041 ns    -0.173 ns     +27   0         845,866 um2  61.9%   50,254  --
+1.2 release 2 [16]     d0239df    asap7   5_3_eco    --           --            --    0         --           --      48,666  --
+1.2 release 2 [16]     d0239df    ihp     6_final    -0.097 ns    --            --    0         --           --      50,254  --
+1.2 release 3 [17]     fe1279a    asap7   7_leakage  --           --            --    0         --           --      48,666  --
+1.2 release 3 [17]     fe1279a    ihp     6_final    --           --            --    0         --           --      50,254  --
+cap upsizing [18]      e2787b6    ihp     6_final    +0.106 ns    0             +23   0         845,997 um2  61.9%   50,254  --
+1.2 release [19]       d15d77b    asap7   6_final    +11.4 ps     0             +4    0         6,639 um2    61.9%   48,666  100% RVT
+1.2 release [19]       d15d77b    asap7   7_leakage  +11.4 ps     0             +4    0         6,627 um2    61.8%   48,666  241 resized
+1.2 release [19]       d15d77b    ihp     6_final    +0.030 ns    0             +15   0         845,997 um2  61.9%   50,254  --
 =====================  =========  ======  =========  ===========  ============  ====  ========  ===========  ======  ======  ===========
 
 [1] The first ASAP7 placement timed the flow mode, in which every path from
@@ -134,6 +142,27 @@ the closed leakage from which the leakage ECO's goal was derived.
 SIGNOFF_FLAGS=--record`` on a fresh clone of commit 30f9179 with an empty
 HOME. SIGNOFF PASS on ASAP7 and its leakage ECO, SIGNOFF FAIL on IHP (setup,
 one antenna ratio, one load and one port skew, power_recovery.rst).
+
+[16] The second release run, the same command on a fresh clone of commit
+d0239df on a new machine of the same kind. ASAP7 stopped in its ECO on a pin
+without an access point (DRT-1231); IHP failed setup (3 endpoints) and
+capacitance on three output registers (power_recovery.rst).
+
+[17] The third release run, on a fresh clone of commit fe1279a: SIGNOFF PASS
+on ASAP7 and its leakage ECO, SIGNOFF FAIL on IHP on capacitance alone (three
+output registers' Q at up to 319.7 fF against 300 fF). The machine was
+replaced before the figures were copied, so only the verdicts and the
+failing figures, noted during the run, remain.
+
+[18] ``make LEVEL=mrc_ihp final`` at 8 threads in the working tree, with the
+flow of commit e2787b6 (the half-size twins of commit a8b0d46 and the ECO's
+driver upsizing), then sign-off's slack, electrical, clocks, power and
+antenna checks (``signoff run --only``): all passed, with 35.816 mW.
+
+[19] The release run of release 1.2: ``make -j2 signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit d15d77b with an empty
+HOME and no pull. SIGNOFF PASS on both levels and on the leakage ECO
+(signoff.rst).
 
 [2] 40,713 to 47,642 on ASAP7 and 42,577 to 49,691 on IHP over N_HYP = 4, 8
 and 12 (trial_synthesis.rst).
