@@ -22,8 +22,8 @@ SIGNOFF_FLAGS=--record` of a fresh clone of commit d15d77b with an empty HOME
 and no pull (the release run), and SIGNOFF PASS again from `signoff run
 --release` of the three configurations on that build, with the lock
 compared. ASAP7 hands off the ECO's database. The IHP layout is in
-`doc/images/mrc_ihp_final.png`. Release 1.1 stays buildable from the tag
-`v1.1`.
+`doc/images/mrc_ihp_final.png`. Release 1.1 is the tag `v1.1` (commit
+a708fcf), with its own records.
 
 ## Targets and results
 
