@@ -119,6 +119,19 @@ for name in ("VDD", "VSS"):
 verdict(supply_pins == {setting("PDN_PIN_LAYER")} and all(layers.findLayer(name).getRoutingLevel() <= top_supply.getRoutingLevel() for name in straps),
         f"grid pins on {sorted(supply_pins)}, nothing above {top_supply.getName()}")
 
+# TOP STRAPS
+# Every top strap runs north to south across the whole die, so that the chip's straps of the same layer
+# and pitch join it at both edges (integration notes, Power).
+for name in ("VDD", "VSS"):
+    net = block.findNet(name)
+    tops = [box for wire in (net.getSWires() if net else []) for box in wire.getWires()
+            if not box.isVia() and box.getTechLayer().getName() == setting("PDN_PIN_LAYER")
+            and str(box.getWireShapeType()) not in ("DRCFILL", "FOLLOWPIN")]
+    short = [box for box in tops if box.yMin() != die.yMin() or box.yMax() != die.yMax()]
+    inside = max((max(box.yMin() - die.yMin(), die.yMax() - box.yMax()) for box in short), default=0)
+    verdict(tops and not short, f"{len(tops) - len(short)} of {len(tops)} {setting('PDN_PIN_LAYER')} straps of {name} reach the south and north die edges"
+            + (f"; ends up to {inside / dbu:.2f} um inside them" if short else ""))
+
 # FEED POINTS
 # The sign-off configuration's power sources are written from the floorplan by scripts/feed_points.py,
 # and must still be the feed points of this layout's top straps, which move when the die does.
