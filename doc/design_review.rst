@@ -152,6 +152,11 @@ or the run record under ``runs/``.
      - high
      - Every packet starts with the header at address 0. Idle drops any
        packet that does not, up to tlast, and flags it in the next status.
+       A tail whose first beat is a configuration beat at address 0 (a
+       repeated header, or such a beat among the samples) is still taken as
+       a new packet, since a reset leaves no record of the cut packet; the
+       interface's Reset section therefore has an upstream that repeats the
+       header drop the rest of a packet cut by a reset of the block.
      - Testbench runs ``reset`` (reset after the header beat) and
        ``idle_drop``, and the model tests.
    * - C3

@@ -18,9 +18,16 @@ Upstream buffer
   the chosen preamble length. The reference model's ``check_pattern`` applies
   it.
 * The buffer is not reset with the block. A packet cut by a reset is dropped
-  up to its ``s_axis_tlast`` and reported in the next status record.
+  up to its ``s_axis_tlast`` and reported in the next status record, unless
+  the tail's first beat is a configuration beat at address 0 (a repeated
+  header, or such a beat among the samples): that tail is taken as a new
+  packet, with the registers it does not write at their reset values and no
+  flag. A buffer that repeats the header must therefore drop the rest of a
+  packet cut by a reset of the block (interface, Reset).
 * The block drains the buffer in bursts of up to one beat per cycle, and
-  stalls it during the timing decision and when its own buffers are full.
+  stalls it for two cycles at the third sample of each packet while it sets
+  up the packet, during the timing decision, and when its own buffers are
+  full.
 
 Decoder
 -------

@@ -182,7 +182,8 @@ beat                                  no samples, all are taken as zero, and TLA
                                       up to ``s_axis_tlast``, whatever they hold.
                                       TLAST_LATE is set.
 Reserved MOD or PLEN                  Processed as QPSK or L = 8, with the flag set.
-Header sent twice in one packet       The later value holds.
+Header sent twice in one packet       The later value holds, also for MOD_RESERVED and
+                                      PLEN_RESERVED.
 Beat in idle that is not a header     Dropped, with every beat up to and including the
                                       next ``s_axis_tlast``. DROPPED is set in the status
                                       record of the next packet.
@@ -195,8 +196,9 @@ Input starvation                      Processing waits for the samples it needs.
 
 The status record of a packet is sent after its last LLR beat, and only once
 the input has reached sample S - 1 or an early ``s_axis_tlast``, because both
-tlast flags are known only then. A late packet's extra beats are drained after
-its status.
+tlast flags are known only then. A late packet's extra beats are accepted and
+dropped once its four status beats are in the output buffer, whether or not the
+decoder has taken them.
 
 Reset
 -----
@@ -223,10 +225,14 @@ the decoder is expected to be reset with the block. Beats that the output holds
 when the reset comes are discarded, also while ``m_axis_tready`` is low and for
 a reset of one cycle, so no beat of the cut packet appears on ``m_axis`` after
 the reset. The upstream buffer is not
-reset, so it can go on sending the rest of the cut packet. That tail does not
-start with a header, so it is dropped up to its ``s_axis_tlast`` and the next
-status record sets DROPPED. This holds for a reset in any phase, the
-configuration beats included.
+reset, so it can go on sending the rest of the cut packet. That tail is
+dropped up to its ``s_axis_tlast`` and the next status record sets DROPPED,
+for a reset in any phase. A tail whose first beat is a configuration beat at
+address 0 (a repeated header, or such a beat among the samples) is taken as a
+new packet instead, with the registers it does not write at their reset values
+and no flag; with a beat from among the samples, its N comes from that beat's
+sample data, up to 4,095 LLR beats. So an upstream that repeats the header
+must drop the rest of a packet cut by a reset of the block.
 
 Scan
 ----

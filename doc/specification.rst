@@ -246,6 +246,16 @@ cannot overflow at 4095 symbols. Their ratio is the SNR estimate: the signal
 power of a symbol is about 32 g times the mean of ``|s|^2`` over the constellation, and
 its error power about 256 times the error term.
 
+The estimate holds while the error term of a symbol stays well above its
+rounding step. On the model and its channel (QPSK, L = 16, branch gains of 1,
+0.0005 turns per symbol, 400 symbols, five packets a point) it read 0.1 to 0.7
+dB below the channel's SNR from 15 to 25 dB at a preamble of 60 LSB per axis,
+and within 1.4 dB of it from 15 to 40 dB at 150 LSB. Where the error per
+symbol rounds toward zero (small signals at high SNR) it reads high: at 60 LSB
+it read 32.2 to 34.5 dB at 30 dB and 46.5 to 49.5 dB at 35 dB, and from 35 dB
+on some packets, at 40 dB all five, had an error sum of zero (model accuracy
+run, ``runs/model_accuracy.txt``).
+
 Status
 ~~~~~~
 
@@ -287,10 +297,11 @@ one payload symbol every ``SYM_CYCLES`` cycles in steady state. The figure
 LLR beat of a packet, times 1000, divided by N - 1. It is at most 8000 on
 ASAP7 and 6000 on IHP.
 
-The input accepts up to one beat per cycle. The search takes
-N_HYP + 2L - 2 samples, the decision stalls the input for a few cycles, and
-the payload then needs two samples per symbol, which the input provides with
-room to spare.
+The input accepts up to one beat per cycle. At the third sample of each
+packet it stalls for two cycles while the block sets up the packet, also from
+idle with nothing else in flight. The search takes N_HYP + 2L - 2 samples, the
+decision stalls the input for a few cycles, and the payload then needs two
+samples per symbol, which the input provides with room to spare.
 
 Size
 ----

@@ -177,5 +177,7 @@ commit both levels pass the targets script and ``signoff run --early``.
 Records: trial_synthesis.rst (N_HYP), loop_timing.rst (the loop alone at IHP
 slow), placement.rst (placed timing), cts_grt.rst (the first tree and global
 route), first_route.rst (the engineering routes and what they found), closure.rst
-(the runs after the first sign-off and the clean rebuild) and signoff.rst
-(the full sign-off).
+(the runs after the first sign-off and the clean rebuild), signoff.rst
+(the full sign-off) and model_accuracy.txt (the model's SNR estimate and the
+phase loop's tracking range on the channel model, written by
+``model/accuracy.py``).
