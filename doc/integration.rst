@@ -134,7 +134,7 @@ lists under ``[power]``.
 Level  Static drop, VDD     Static drop, VSS     Run
 =====  ===================  ===================  ==============================================
 ASAP7  1.208% (8.46 mV)     1.345% (9.41 mV)     release run of release 1.2, commit d15d77b
-IHP    0.318% (3.82 mV)     0.304% (3.65 mV)     release run of release 1.2, commit d15d77b
+IHP    0.324% (3.88 mV)     0.310% (3.72 mV)     IHP sign-off run of commit 6ad655f
 =====  ===================  ===================  ==============================================
 
 Modes
@@ -161,7 +161,7 @@ is given below.
 Level  slow      typical   fast      Run
 =====  ========  ========  ========  ====================================================
 ASAP7  0.544 ns  0.379 ns  0.284 ns  release run of release 1.2, commit d15d77b
-IHP    2.226 ns  1.415 ns  0.952 ns  release run of release 1.2, commit d15d77b
+IHP    2.231 ns  1.417 ns  0.953 ns  IHP sign-off run of commit 6ad655f
 =====  ========  ========  ========  ====================================================
 
 ``rst_n`` is timed like any other input in both modes and is registered once
@@ -211,16 +211,21 @@ release 1.1. What reaches the chip:
 
 * The block's clock insertion delay grew, because most registers now sit
   behind two gates in series (table under Modes: 0.544 ns against 0.344 ns
-  on ASAP7 and 2.226 ns against 1.644 ns on IHP at the slow corner). The
+  on ASAP7 and 2.231 ns against 1.644 ns on IHP at the slow corner). The
   chip's tree must allow for the new figures.
 * The workload power fell from 10.01 to 5.999 mW on ASAP7 and from 54.93
-  to 35.816 mW on IHP, and the static drop with it (Power).
+  to 35.82 mW on IHP, and the static drop with it (Power).
 * The block holds 33 integrated clock gates on ASAP7 and 32 on IHP, against
   6. ``scan_en`` is the test enable of every one, so in ``shift`` every flop
   is clocked on every edge.
 * The eight chains are stitched by clock branch and start and end on flops of
   the root clock. They hold 4,549 flops on ASAP7 and 4,388 on IHP;
   the chain report lists their first and last flops.
+* On IHP the TopMetal1 straps, and the ``VDD`` and ``VSS`` pins of the
+  abstract on them, span the die from the south to the north edge, where the
+  chip's straps join them (Power); in releases 1.1 and 1.2 they ended 6.9 to
+  7.4 um inside those edges. The sign-off feed points moved with them to 1 um
+  inside the edges.
 * The timing views, netlist, SPEF and GDS are new. ASAP7's closed leakage rose
   by about 3% with the gates and their enable registers, and its leakage ECO
   resized 241 cells.

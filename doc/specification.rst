@@ -572,9 +572,9 @@ of its net by a via stack at the crossing. The lower straps run parallel to
 the rails and cross the top straps, and each crossing of one net gets a via
 array. On ASAP7 the stacks hold two cuts a level at a 0.114 um cut pitch, so
 that they block few M3 to M7 tracks, and the M8 arrays (seven V8 cuts) keep
-the same cut pitch. On IHP a Metal5 crossing has two TopVia1 cuts. The M9
-straps run to the die edge, and the M8 straps end at the outermost M9 strap of
-their net.
+the same cut pitch. On IHP a Metal5 crossing has two TopVia1 cuts. The top
+straps (M9, TopMetal1) run across the die to its north and south edges, and
+the lower straps (M8, Metal5) end at the outermost top strap of their net.
 
 The lower straps are joined to the top straps only. pdngen makes no via
 between parallel shapes, so the rails reach the grid through the stacks to

@@ -65,6 +65,7 @@ cap upsizing [18]      e2787b6    ihp     6_final    +0.106 ns    0             
 1.2 release [19]       d15d77b    asap7   6_final    +11.4 ps     0             +4    0         6,639 um2    61.9%   48,666  100% RVT
 1.2 release [19]       d15d77b    asap7   7_leakage  +11.4 ps     0             +4    0         6,627 um2    61.8%   48,666  241 resized
 1.2 release [19]       d15d77b    ihp     6_final    +0.030 ns    0             +15   0         845,997 um2  61.9%   50,254  --
+IHP straps [20]        6ad655f    ihp     6_final    +0.048 ns    0             +23   0         845,960 um2  61.9%   50,254  --
 =====================  =========  ======  =========  ===========  ============  ====  ========  ===========  ======  ======  ===========
 
 [1] The first ASAP7 placement timed the flow mode, in which every path from
@@ -163,6 +164,13 @@ antenna checks (``signoff run --only``): all passed, with 35.816 mW.
 SIGNOFF_FLAGS=--record`` on a fresh clone of commit d15d77b with an empty
 HOME and no pull. SIGNOFF PASS on both levels and on the leakage ECO
 (signoff.rst).
+
+[20] The IHP sign-off run: ``make signoff-build-mrc_ihp THREADS=8
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6ad655f with an empty
+HOME, whose TopMetal1 straps run to the north and south die edges. SIGNOFF
+PASS with the project's own checks, and again from ``signoff run --release``
+with the lock compared (signoff.rst, "IHP with the top straps at the die
+edges").
 
 [2] 40,713 to 47,642 on ASAP7 and 42,577 to 49,691 on IHP over N_HYP = 4, 8
 and 12 (trial_synthesis.rst).

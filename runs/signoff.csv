@@ -26,15 +26,15 @@ mrc_asap7_leakage,synth_cells,48666
 mrc_asap7_leakage,timed_endpoints,22934
 mrc_asap7_leakage,wire_length_um,218388
 mrc_ihp,bench_cycles_per_ksym,6000
-mrc_ihp,cell_area_um2,845997
+mrc_ihp,cell_area_um2,845960
 mrc_ihp,core_area_um2,1.36716e+06
 mrc_ihp,die_area_um2,1.40348e+06
 mrc_ihp,excepted_endpoints,0
 mrc_ihp,exceptions,1
-mrc_ihp,hold_slack_ns,0.015212
+mrc_ihp,hold_slack_ns,0.022657
 mrc_ihp,period_ns,5.464
-mrc_ihp,power_mw,35.8164
-mrc_ihp,setup_slack_ns,0.030381
+mrc_ihp,power_mw,35.821
+mrc_ihp,setup_slack_ns,0.048463
 mrc_ihp,synth_cells,50254
 mrc_ihp,timed_endpoints,22126
-mrc_ihp,wire_length_um,2.45478e+06
+mrc_ihp,wire_length_um,2.45536e+06

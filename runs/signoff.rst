@@ -7,8 +7,11 @@ HOME and no build folder, with no pull while it ran. It built both levels
 side by side from synthesis to GDS, judged each with the ``signoff`` command
 and the project's own checks, built ASAP7's leakage ECO, judged it, and wrote
 both levels' hand-off views, in 178 minutes with exit status
-0. The figures below are from that run (``runs/signoff.csv``,
-``build/signoff/summary.txt``).
+0. The figures below are from that run (``build/signoff/summary.txt``).
+IHP was built and signed off again afterwards on commit 6ad655f, with its
+top straps at the die edges; its current figures, and ``runs/signoff.csv``'s
+IHP rows, are from that run (section "IHP with the top straps at the die
+edges").
 
 Verdicts of the release run:
 
@@ -148,6 +151,99 @@ SIGNOFF PASS with the frozen check's 13 items at 0 changes and leakage
 the Vt mix before and after (100% RVT, 49,180 cells; 6,638.5 and 6,626.6
 um2).
 
+IHP with the top straps at the die edges
+----------------------------------------
+
+The IHP grid script laid its TopMetal1 straps without extending them to the
+boundary, so in releases 1.1 and 1.2 every strap ended at the core, 6.9 to
+7.4 um inside the south and north die edges (feed points at y = 8.34 and
+1,072.74 um on VDD and 7.93 and 1,073.15 um on VSS, on a die 1,081.10 um
+high), although the integration notes and the specification's Power grid
+section have the chip join its straps to the block's at those edges. No
+check compared the strap ends with the die. Commit 6ad655f extends the
+TopMetal1 stripes to the boundary, writes the feed points again from the new
+floorplan (y = 1.0 and 1,080.1 um on both rails), and adds to the targets
+script a check that every strap on the pin layer of each supply net spans
+the die. No ECO or metal patch was used: the layout is a new run of the flow
+from synthesis, so no script or patch is left that it no longer needs.
+
+The new check on three placed databases (``make LEVEL=... check
+CHECK_DB=...``), each at global placement:
+
+* the old flow (a checkout of commit 74ec21e, ``make LEVEL=mrc_ihp
+  THREADS=4 build/mrc_ihp/3_2_gpl.odb``), judged by the new script::
+
+    FAIL 0 of 17 TopMetal1 straps of VDD reach the south and north die edges; ends up to 7.36 um inside them
+    FAIL 0 of 17 TopMetal1 straps of VSS reach the south and north die edges; ends up to 6.95 um inside them
+    FAIL 34 feed points of VDD in signoff/mrc_ihp.toml differ from the 34 of this layout's straps
+    FAIL 34 feed points of VSS in signoff/mrc_ihp.toml differ from the 34 of this layout's straps
+
+  and every other target passed;
+* IHP of commit 6ad655f (the sign-off run's ``3_2_gpl.odb``): 17 of 17
+  straps per rail reach both edges, every target met;
+* ASAP7 of the same tree (``make LEVEL=mrc_asap7 THREADS=3
+  build/mrc_asap7/3_2_gpl.odb``): 11 of 11 M9 straps per rail, every target
+  met.
+
+The IHP sign-off run was ``make signoff-build-mrc_ihp THREADS=8
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6ad655f with an empty
+HOME and no build folder, in 63 minutes on a machine faster than the release
+run's (stage times in seconds: synthesis 92, global placement 265, tree 288,
+global route 178, detailed route 1,238, ECO 808, final 76). It gave SIGNOFF
+PASS with 27 checks passed, and the scan shift (8 chains of 548 to 549
+flops), four-state, targets (17 of 17 TopMetal1 straps per rail at both
+edges on ``6_final.odb``) and hand-off checks passed. The abstract LEF's
+``VDD`` and ``VSS`` pins run from y = 0 to 1,081.1 um. ``signoff run
+--release`` on that build, from a checkout of 6ad655f next to the locked
+limits with the run's ``runs/signoff.csv``, gave SIGNOFF PASS with 29 checks
+passed, the lock, goals and record among them.
+
+=================================  ===============================  ===============================
+Figure (signoff)                   release run of 1.2 (d15d77b)     IHP sign-off run (6ad655f)
+=================================  ===============================  ===============================
+func setup, slow / typ / fast      +0.030 / +1.435 / +1.974 ns      +0.048 / +1.433 / +1.973 ns
+func hold, slow / typ / fast       +0.226 / +0.106 / +0.015 ns      +0.211 / +0.102 / +0.023 ns
+shift setup, slow / typ / fast     +17.27 / +19.91 / +21.01 ns      +17.24 / +19.89 / +21.00 ns
+Clock latency (slow / typ / fast)  2.226 / 1.415 / 0.952 ns         2.231 / 1.417 / 0.953 ns
+Skew, slow                         0.508 ns                         0.507 ns
+Drop, VDD / VSS                    0.318% / 0.304%                  0.324% / 0.310%
+Worst drop                         3.82 mV                          3.88 mV
+Power, workload / clock            35.816 / 13.869 mW               35.821 / 13.874 mW
+Leakage                            0.0115 mW                        0.0115 mW
+Cell area, utilization             845,997 um2, 61.9%               845,960 um2, 61.9%
+Antenna diodes                     68                               69
+=================================  ===============================  ===============================
+
+The drop rose by 0.006 points on each rail, since the feed points now lie
+7 um further from the core at both ends of every strap, and its worst
+places are those of the release run::
+
+    drop/VDD  0.32358 % (at most 3), 3.88 mV at clkbuf_leaf_58_clk_regs (1283.48, 336.872)
+    drop/VSS  0.30983 % (at most 3), 3.72 mV at wire15328 (1280.6, 325.382)
+
+Global route read func setup at slow -0.157 ns and flow-mode TNS -6049.877
+ns, the figures of the working-tree build of release 1.2 (commit e2787b6);
+the TopMetal1 straps carry no signal, so the stages saw the same placement
+problem. Metal2 to Metal5 usage was 63.7%, 59.3%, 20.9% and 17.2%, with no
+overflow. The worst setup path at slow is again the combiner's overflow
+flag, from ``u_combiner.g_cut[71]`` (19 cells between the flops), captured
+behind the bank gate of the sum::
+
+    u_combiner.g_cut[71]/CLK (sg13g2_sdfrbpq_1)                 2.3506 ^
+    u_combiner.g_cut[71]/Q (sg13g2_sdfrbpq_1)         0.4400    2.7906 ^
+    ...
+    u_combiner.g_over/D (sg13g2_sdfrbpq_1)                      7.1693 v
+    u_combiner.u_gate_sum.u_clock_gate.u_icg/GCLK     0.2239    7.2046 ^
+    clkbuf_0_u_combiner.sum_clk/X (sg13g2_buf_8)      0.2283    7.4330 ^
+    u_combiner.g_over/CLK (sg13g2_sdfrbpq_1)                    7.6158 ^
+    clock uncertainty                                -0.1650    7.4508
+    clock reconvergence pessimism                     0.1345    7.5853
+    library setup time                               -0.3675    7.2178
+    slack (MET)                                                 0.0485
+
+ASAP7 and its leakage ECO were not built again: their grid, inputs and
+figures are the release run's.
+
 Figures across rebuilds
 -----------------------
 
@@ -172,7 +268,9 @@ on the layouts differ (flow-mode TNS at global route -6049.877 against
 -6049.832 ns). Sign-off read setup at slow +0.106 ns on the working-tree
 layout and +0.030 ns on the release run's, hold at fast +0.023 and +0.015
 ns, and power 35.816 mW on both. The ECO upsized six output and
-configuration registers in one and five in the other.
+configuration registers in one and five in the other. The IHP sign-off run of
+commit 6ad655f, whose stages differ from those builds only in the TopMetal1
+strap ends, read +0.048 ns and +0.023 ns.
 
 Not run or not judged
 ---------------------

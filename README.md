@@ -21,13 +21,21 @@ the project's own checks passing, in one `make -j2 signoff THREADS=8
 SIGNOFF_FLAGS=--record` of a fresh clone of commit d15d77b with an empty HOME
 and no pull (the release run), and SIGNOFF PASS again from `signoff run
 --release` of the three configurations on that build, with the lock
-compared. ASAP7 hands off the ECO's database. The IHP layout is in
-`doc/images/mrc_ihp_final.png`. Release 1.1 is the tag `v1.1` (commit
-a708fcf), with its own records.
+compared. ASAP7 hands off the ECO's database. The IHP layout was built and
+signed off again after release 1.2 on commit 6ad655f, whose TopMetal1 straps
+run to the north and south die edges as the integration notes (Power) state
+(the IHP sign-off run: `make signoff-build-mrc_ihp THREADS=8
+SIGNOFF_FLAGS=--record` on a fresh clone with an empty HOME, SIGNOFF PASS
+with the project's own checks, then SIGNOFF PASS from `signoff run
+--release` with the lock compared). The tag `v1.2` holds the earlier IHP
+layout, whose straps end 6.9 to 7.4 um inside those edges. The IHP layout
+is in `doc/images/mrc_ihp_final.png`.
+Release 1.1 is the tag `v1.1` (commit a708fcf), with its own records.
 
 ## Targets and results
 
-Every figure is from the release run of release 1.2, except where a note
+The ASAP7 figures are from the release run of release 1.2 and the IHP
+figures from the IHP sign-off run of commit 6ad655f, except where a note
 names another run. Figures move between rebuilds of the same commit although
 no stage's input differs; `runs/signoff.rst` ("Figures across rebuilds")
 gives the spread seen so far.
@@ -39,18 +47,18 @@ gives the spread seen so far.
 | Testbench runs, RTL and gate level | all pass | 15 of 15 items, gatesim 24 of 24 | 15 of 15 items, gatesim 24 of 24 |
 | Mutants caught, all / control | 85% / 70% | 28/30, 19/20 | 28/30, 19/20 |
 | Coverage, lines and branches | 90% | 99.3%, 98.5% with the extra bench; 99.1%, 96.8% with the bench alone | 99.3%, 98.5% with the extra bench; 99.0%, 96.8% with the bench alone |
-| Setup WNS, func, slow / typical / fast | 0 | +11.4 ps / +258.3 ps / +336.7 ps | +0.030 ns / +1.435 ns / +1.974 ns |
-| Hold WNS, func, slow / typical / fast | 0 | +23.8 ps / +12.6 ps / +4.2 ps | +0.226 ns / +0.106 ns / +0.015 ns |
-| Setup WNS, shift, slow / typical / fast | 0 | +4.677 ns / +4.984 ns / +5.158 ns | +17.27 ns / +19.91 ns / +21.01 ns |
-| Hold WNS, shift, slow / typical / fast | 0 | +23.8 ps / +12.6 ps / +4.2 ps | +0.226 ns / +0.106 ns / +0.015 ns |
-| Clock gate enables, setup slow / hold fast (flow's final stage) | 0 | +39.8 ps / +85.1 ps, 33 gates | +0.534 ns / +0.372 ns, 32 gates |
-| Clock insertion delay and skew, slow | | 0.544 ns, 0.086 ns | 2.226 ns, 0.508 ns |
+| Setup WNS, func, slow / typical / fast | 0 | +11.4 ps / +258.3 ps / +336.7 ps | +0.048 ns / +1.433 ns / +1.973 ns |
+| Hold WNS, func, slow / typical / fast | 0 | +23.8 ps / +12.6 ps / +4.2 ps | +0.211 ns / +0.102 ns / +0.023 ns |
+| Setup WNS, shift, slow / typical / fast | 0 | +4.677 ns / +4.984 ns / +5.158 ns | +17.24 ns / +19.89 ns / +21.00 ns |
+| Hold WNS, shift, slow / typical / fast | 0 | +23.8 ps / +12.6 ps / +4.2 ps | +0.211 ns / +0.102 ns / +0.023 ns |
+| Clock gate enables, setup slow / hold fast (flow's final stage) | 0 | +39.8 ps / +85.1 ps, 33 gates | +0.530 ns / +0.371 ns, 32 gates |
+| Clock insertion delay and skew, slow | | 0.544 ns, 0.086 ns | 2.231 ns, 0.507 ns |
 | Outline, die | 1.2:1, die area locked | 116.04 x 97.06 um, 11,262.8 um2 (at most 11,264) | 1,298.20 x 1,081.10 um, 1,403,484 um2 (at most 1,443,940) |
 | Utilization, fill and decap aside | 62% (61 to 63%) | 61.9% (61.8% after the ECO) | 61.9% |
 | Pins by edge (west / east / south / north) | interface page | 44 / 40 / 19 / 0, all 103 on their edges | 44 / 40 / 19 / 0, all 103 on their edges |
 | Signal layers, pin layers | M2 to M7 / Metal2 to Metal5 | M2 to M7, pins M4 (west, east) and M5 (south) | Metal2 to Metal5, pins Metal3 (west, east) and Metal2 (south) |
-| Power layers | M8, M9 / Metal5, TopMetal1 | rails M1, M2, straps M8 and M9 | rails Metal1, straps Metal5 and TopMetal1 |
-| Static IR drop, VDD / VSS | 3% per rail | 1.208% / 1.345% (9.41 mV) | 0.318% / 0.304% (3.82 mV) |
+| Power layers | M8, M9 / Metal5, TopMetal1 | rails M1, M2, straps M8 and M9 (M9 from the south to the north die edge) | rails Metal1, straps Metal5 and TopMetal1 (TopMetal1 from the south to the north die edge) |
+| Static IR drop, VDD / VSS | 3% per rail | 1.208% / 1.345% (9.41 mV) | 0.324% / 0.310% (3.88 mV) |
 | DRC markers judged | 0 | 0 (36 of 120 windows) | 0 (main rules) |
 | LVS | clean | clean | clean |
 | Antennas | clean | no rules in the kit | clean |
@@ -63,8 +71,8 @@ gives the spread seen so far.
 | RTL against netlist (rtl check) | proved | pass (2 of 14,147 points on random runs) | pass (2 of 13,654 points on random runs) |
 | Scan shift, every chain, final netlist | pass | 8 chains of 568 to 569, pass | 8 chains of 548 to 549, pass |
 
-The pins, layers, utilization, outline and feed points are the targets
-script's (`scripts/check_targets.py` on `build/LEVEL/6_final.odb` in `make
+The pins, layers, strap ends, utilization, outline and feed points are the
+targets script's (`scripts/check_targets.py` on `build/LEVEL/6_final.odb` in `make
 signoff`), the scan shift is `scripts/scan_shift.py` on the final netlist,
 and the Vt shares are `scripts/vt_report.py`. The activity of the power
 figures comes from sign-off's workload run on the final netlist, without cell
@@ -97,7 +105,10 @@ Closed:
   SPEF.
 - Both levels signed off by `make -j2 signoff THREADS=8` from a clean
   checkout (the release run), with the grids on M8 and M9 and on Metal5 and
-  TopMetal1.
+  TopMetal1, and IHP signed off again with its TopMetal1 straps at the north
+  and south die edges (the IHP sign-off run of commit 6ad655f). The targets
+  script checks that every top strap of each level spans the die from the
+  south to the north edge.
 - The ASAP7 leakage ECO (`make LEVEL=mrc_asap7 leakage`): cells one drive
   step down, from a list built from the LEF and the Liberty, only where the
   new master keeps every wire on its pin, in rounds of the router's own check
@@ -131,12 +142,13 @@ Open:
 
 Weaknesses that are known and kept:
 
-- Setup margins are thin: ASAP7 +11.4 ps at SS, IHP +0.030 ns at slow. A
-  build of the same IHP inputs in the working tree read +0.106 ns, and the
+- Setup margins are thin: ASAP7 +11.4 ps at SS, IHP +0.048 ns at slow.
+  Two IHP builds of release 1.2, whose inputs differed from this one's only
+  in the strap ends, read +0.030 and +0.106 ns, and the
   ASAP7 figures of release 1.1 moved by 12 ps over rebuilds
   (`runs/signoff.rst`). Hold at the fast corner is +4.2 ps on ASAP7 and
-  +0.015 ns on IHP.
-- Skew grew with the bank branches: 0.086 ns on ASAP7 and 0.508 ns on IHP at
+  +0.023 ns on IHP.
+- Skew grew with the bank branches: 0.086 ns on ASAP7 and 0.507 ns on IHP at
   the slow corner, against 0.046 and 0.306 ns in release 1.1. The tree
   builder balances gated against free branches only coarsely.
 - On IHP, a clock buffer that the tree builder leaves above the fanout limit
@@ -223,8 +235,9 @@ builds of the same inputs at 8 threads differed from global route on
 checks the leakage ECO's drive-step list and its checker. The layout
 pictures in `doc/images/` are copies of `build/LEVEL/reports/6_final.png`,
 which `scripts/layout_image.py` draws from the final DEF in `make final`, one
-colour per unit, with fill cells in grey, both from the release run. The
-ASAP7 picture is the closed layout's; the leakage ECO's database differs from
+colour per unit, with fill cells in grey, ASAP7's from the release run and
+IHP's from the IHP sign-off run of commit 6ad655f. The ASAP7 picture is the
+closed layout's; the leakage ECO's database differs from
 it only by 241 narrower cells and 319 fill cells in their gaps. Short
 excerpts of the reports (worst paths, congestion, drop) are in
 `runs/signoff.rst`.
