@@ -2,9 +2,11 @@
 
     python3 model/accuracy.py snr        # the status word's SNR estimate against the channel's SNR
     python3 model/accuracy.py tracking   # symbol errors against the carrier offset, per modulation and L
+    python3 model/accuracy.py edges      # symbol errors at the largest offset that the tracking part found clean
 
 Each packet has a seed of its own, so a run repeats exactly. The output is the run record
-runs/model_accuracy.txt (both parts, in that order).
+runs/model_accuracy.txt (all three parts, in that order). The edges part takes its offsets from the
+tracking part's packets and runs them first (without printing) when the tracking part is not asked for.
 """
 import math
 import multiprocessing
@@ -20,7 +22,7 @@ MODULATIONS = {mrc.QPSK: "QPSK", mrc.QAM16: "16-QAM", mrc.QAM64: "64-QAM"}
 # SNR ESTIMATE
 SNR_AMPLITUDES = (60, 150)
 SNR_POINTS = (15, 25, 30, 35, 40)
-SNR_SEEDS = range(1, 6)
+SNR_SEEDS = range(1, 201)
 
 
 def estimate_db(packet, modulation):
@@ -43,19 +45,27 @@ def snr_packet(args):
 
 def snr_table(pool):
     jobs = [(a, s, seed) for a in SNR_AMPLITUDES for s in SNR_POINTS for seed in SNR_SEEDS]
-    results = dict(zip(jobs, pool.map(snr_packet, jobs)))
+    results = dict(zip(jobs, pool.map(snr_packet, jobs, chunksize=8)))
     print("SNR estimate in dB: QPSK, L = 16, default pattern, branch gains 1, 0.0005 turns per symbol, 400 symbols,")
-    print(f"seeds {SNR_SEEDS.start} to {SNR_SEEDS.stop - 1}, lowest to highest of the {len(SNR_SEEDS)} packets; 'N zero': N packets had an error sum of 0")
-    print("preamble LSB per axis  " + "".join(f"{f'{s} dB':<22s}" for s in SNR_POINTS).rstrip())
+    print(f"seeds {SNR_SEEDS.start} to {SNR_SEEDS.stop - 1}, lowest to highest of the {len(SNR_SEEDS)} packets; "
+          "'N zero': N packets had an error sum of 0")
+    print("preamble LSB per axis  " + "".join(f"{f'{s} dB':<26s}" for s in SNR_POINTS).rstrip())
     for a in SNR_AMPLITUDES:
         cells = []
         for s in SNR_POINTS:
             values = [results[(a, s, seed)] for seed in SNR_SEEDS if results[(a, s, seed)] != math.inf]
             zero = len(SNR_SEEDS) - len(values)
-            low, high = (min(values), max(values)) if values else (None, None)
-            text = "" if not values else f"{low:.1f}" if round(low, 1) == round(high, 1) else f"{low:.1f} to {high:.1f}"
+            text = f"{min(values):.2f} to {max(values):.2f}" if values else ""
             cells.append(text + (", " if text and zero else "") + (f"{zero} zero" if zero else ""))
-        print(f"{a:<23d}" + "".join(f"{c:<22s}" for c in cells).rstrip())
+        print(f"{a:<23d}" + "".join(f"{c:<26s}" for c in cells).rstrip())
+    print("Largest distance of a finite estimate from the channel's SNR, in dB, over the points from 15 dB up to")
+    for a in SNR_AMPLITUDES:
+        spans = []
+        for top in SNR_POINTS[1:]:
+            errors = [results[(a, s, seed)] - s for s in SNR_POINTS if s <= top for seed in SNR_SEEDS
+                      if results[(a, s, seed)] != math.inf]
+            spans.append(f"{top} dB: {min(errors):+.2f} / {max(errors):+.2f}")
+        print(f"  {a} LSB: " + ", ".join(spans))
 
 
 # TRACKING RANGE
@@ -82,6 +92,8 @@ def tracking_packet(args):
 
 
 def tracking_table(pool):
+    """Prints the table and returns, per case, the largest offset up to which every packet was clean."""
+    edges = {}
     jobs = [(m, length, cfo, k) for m in MODULATIONS for length in LENGTHS for cfo in OFFSETS for k in range(PACKETS)]
     results = dict(zip(jobs, pool.map(tracking_packet, jobs, chunksize=8)))
     print(f"Symbol errors against the carrier offset: default_loop, default pattern, {TRACKING_SNR} dB, branch gains 0.55 to 0.95")
@@ -103,15 +115,55 @@ def tracking_table(pool):
                     clean = clean if broken else cfo
             case = f"{MODULATIONS[m]}, L = {length}"
             print(f"{case:<18s}" + "".join(f"{c:<16s}" for c in cells) + ("none" if clean is None else f"{clean:g}" + ("" if broken else " or more")))
+            edges[(m, length)] = clean
+    return edges
+
+
+# EDGES OF THE TRACKING RANGE
+EDGE_PACKETS = range(300, 1300)
+
+
+def edges_table(pool, edges):
+    cases = [(m, length) for m in MODULATIONS for length in LENGTHS if edges[(m, length)] is not None]
+    jobs = [(m, length, edges[(m, length)], k) for m, length in cases for k in EDGE_PACKETS]
+    results = dict(zip(jobs, pool.map(tracking_packet, jobs, chunksize=8)))
+    print(f"Symbol errors at the largest offset of each case at which all {PACKETS} packets of the tracking part were clean:")
+    print("(for a case clean at every offset, the largest offset measured), on the same channel as there,")
+    print(f"packets {EDGE_PACKETS.start} to {EDGE_PACKETS.stop - 1} ({len(EDGE_PACKETS)} packets, none of them among its {PACKETS}).")
+    print("Last column, one entry per packet with errors: first payload symbol in error (the first payload symbol is 0)")
+    print("and, in brackets, that packet's symbol errors")
+    print("case              offset          packets with errors   symbol errors   per packet")
+    for m, length in cases:
+        cfo = edges[(m, length)]
+        hit = [results[(m, length, cfo, k)] for k in EDGE_PACKETS if results[(m, length, cfo, k)][0]]
+        case = f"{MODULATIONS[m]}, L = {length}"
+        first = ", ".join(f"{r[1]} ({r[0]})" for r in sorted(hit, key=lambda r: (r[1], r[0])))
+        print(f"{case:<18s}{cfo:<16g}{f'{len(hit)} of {len(EDGE_PACKETS)}':<22s}{sum(r[0] for r in hit):<16d}{first}".rstrip())
+    missing = [f"{MODULATIONS[m]}, L = {length}" for m in MODULATIONS for length in LENGTHS if edges[(m, length)] is None]
+    if missing:
+        print("no clean offset, not run: " + "; ".join(missing))
 
 
 if __name__ == "__main__":
-    parts = sys.argv[1:] or ["snr", "tracking"]
-    unknown = [p for p in parts if p not in ("snr", "tracking")]
+    parts = sys.argv[1:] or ["snr", "tracking", "edges"]
+    unknown = [p for p in parts if p not in ("snr", "tracking", "edges")]
     if unknown:
-        sys.exit(f"unknown part {unknown[0]}: use snr or tracking")
+        sys.exit(f"unknown part {unknown[0]}: use snr, tracking or edges")
     with multiprocessing.Pool(int(os.environ.get("THREADS", "4"))) as pool:
+        edges = None
         for k, part in enumerate(parts):
             if k:
                 print()
-            {"snr": snr_table, "tracking": tracking_table}[part](pool)
+            if part == "snr":
+                snr_table(pool)
+            elif part == "tracking":
+                edges = tracking_table(pool)
+            else:
+                if edges is None:
+                    with open(os.devnull, "w") as quiet:
+                        stdout, sys.stdout = sys.stdout, quiet
+                        try:
+                            edges = tracking_table(pool)
+                        finally:
+                            sys.stdout = stdout
+                edges_table(pool, edges)

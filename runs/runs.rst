@@ -186,6 +186,11 @@ Records: trial_synthesis.rst (N_HYP), loop_timing.rst (the loop alone at IHP
 slow), placement.rst (placed timing), cts_grt.rst (the first tree and global
 route), first_route.rst (the engineering routes and what they found), closure.rst
 (the runs after the first sign-off and the clean rebuild), signoff.rst
-(the full sign-off) and model_accuracy.txt (the model's SNR estimate and the
-phase loop's tracking range on the channel model, written by
-``model/accuracy.py``).
+(the full sign-off) and model_accuracy.txt (the model's SNR estimate on 200
+packets a point, the phase loop's tracking range on 40 packets a point, and
+1,000 further packets at the largest clean offset of each case, on the channel
+model, written by ``model/accuracy.py``). Its first version had five packets a
+point for the SNR estimate and no edges part; on 200 packets the estimate's
+spread came out wider (within 1.0 dB where five packets gave 0.7 dB at 60 LSB,
+and within 2.3 dB where they gave 1.4 dB at 150 LSB), and at the tracking edges
+up to 7 packets in 1,000 had symbol errors.
