@@ -245,14 +245,15 @@ Both sums start at zero for each packet and are 32 bits wide, which they
 cannot overflow at 4095 symbols. Their ratio is the SNR estimate: the signal
 power of a symbol is about 32 g times the mean of ``|s|^2`` over the constellation, and
 its error power about 256 times the error term. On the model and its channel
-(QPSK, L = 16, branch gains of 1, 0.0005 turns per symbol, 400 symbols, 200
-packets a point; model accuracy run, ``runs/model_accuracy.txt``) the estimate
-held within 1.0 dB of the channel's SNR from 15 to 25 dB at a preamble of 60
-LSB per axis, and within 2.3 dB from 15 to 40 dB at 150 LSB. Where the error
-term of a symbol rounds toward zero (small signals at high SNR) it reads high:
-at 60 LSB it read 31.1 to 35.8 dB at 30 dB; at 35 dB 103 of the 200 packets
-had an error sum of zero and the others read 44.7 to 49.6 dB, and at 40 dB 193
-had an error sum of zero.
+(QPSK, L = 16, branch gains of 1, 0.0005 turns per symbol, 400 symbols,
+20,000 packets a point; model accuracy run, ``runs/model_accuracy.txt``) the
+estimate held within 1.6 dB of the channel's SNR from 15 to 25 dB at a preamble
+of 60 LSB per axis, and within 3.7 dB from 15 to 40 dB at 150 LSB; at each of
+these points at least 99 packets in 100 were within 1.0 dB and 2.5 dB
+respectively. Where the error term of a symbol rounds toward zero (small
+signals at high SNR) it reads high: at 60 LSB it read 28.8 to 35.9 dB at
+30 dB; at 35 dB 9,463 of the 20,000 packets had an error sum of zero and the
+others read 41.7 to 49.6 dB, and at 40 dB 19,206 had an error sum of zero.
 
 Status
 ~~~~~~

@@ -7,6 +7,7 @@
 Each packet has a seed of its own, so a run repeats exactly. The output is the run record
 runs/model_accuracy.txt (all three parts, in that order). The edges part takes its offsets from the
 tracking part's packets and runs them first (without printing) when the tracking part is not asked for.
+The SNR part runs 200,000 packets; all three parts took 12 minutes at THREADS=8.
 """
 import math
 import multiprocessing
@@ -22,7 +23,8 @@ MODULATIONS = {mrc.QPSK: "QPSK", mrc.QAM16: "16-QAM", mrc.QAM64: "64-QAM"}
 # SNR ESTIMATE
 SNR_AMPLITUDES = (60, 150)
 SNR_POINTS = (15, 25, 30, 35, 40)
-SNR_SEEDS = range(1, 201)
+SNR_SEEDS = range(1, 20001)
+SNR_LIMITS = (1.0, 1.5, 2.0, 2.5, 3.0)  # distances from the channel's SNR, in dB, counted per point
 
 
 def estimate_db(packet, modulation):
@@ -49,7 +51,7 @@ def snr_table(pool):
     print("SNR estimate in dB: QPSK, L = 16, default pattern, branch gains 1, 0.0005 turns per symbol, 400 symbols,")
     print(f"seeds {SNR_SEEDS.start} to {SNR_SEEDS.stop - 1}, lowest to highest of the {len(SNR_SEEDS)} packets; "
           "'N zero': N packets had an error sum of 0")
-    print("preamble LSB per axis  " + "".join(f"{f'{s} dB':<26s}" for s in SNR_POINTS).rstrip())
+    print("preamble LSB per axis  " + "".join(f"{f'{s} dB':<28s}" for s in SNR_POINTS).rstrip())
     for a in SNR_AMPLITUDES:
         cells = []
         for s in SNR_POINTS:
@@ -57,7 +59,7 @@ def snr_table(pool):
             zero = len(SNR_SEEDS) - len(values)
             text = f"{min(values):.2f} to {max(values):.2f}" if values else ""
             cells.append(text + (", " if text and zero else "") + (f"{zero} zero" if zero else ""))
-        print(f"{a:<23d}" + "".join(f"{c:<26s}" for c in cells).rstrip())
+        print(f"{a:<23d}" + "".join(f"{c:<28s}" for c in cells).rstrip())
     print("Largest distance of a finite estimate from the channel's SNR, in dB, over the points from 15 dB up to")
     for a in SNR_AMPLITUDES:
         spans = []
@@ -66,6 +68,13 @@ def snr_table(pool):
                       if results[(a, s, seed)] != math.inf]
             spans.append(f"{top} dB: {min(errors):+.2f} / {max(errors):+.2f}")
         print(f"  {a} LSB: " + ", ".join(spans))
+    print("Packets with a finite estimate more than the given distance from the channel's SNR, per point")
+    print("preamble, distance     " + "".join(f"{f'{s} dB':<10s}" for s in SNR_POINTS).rstrip())
+    for a in SNR_AMPLITUDES:
+        for d in SNR_LIMITS:
+            counts = [sum(abs(results[(a, s, seed)] - s) > d for seed in SNR_SEEDS if results[(a, s, seed)] != math.inf)
+                      for s in SNR_POINTS]
+            print(f"{f'{a} LSB, {d:.1f} dB':<23s}" + "".join(f"{n:<10d}" for n in counts).rstrip())
 
 
 # TRACKING RANGE

@@ -186,11 +186,14 @@ Records: trial_synthesis.rst (N_HYP), loop_timing.rst (the loop alone at IHP
 slow), placement.rst (placed timing), cts_grt.rst (the first tree and global
 route), first_route.rst (the engineering routes and what they found), closure.rst
 (the runs after the first sign-off and the clean rebuild), signoff.rst
-(the full sign-off) and model_accuracy.txt (the model's SNR estimate on 200
-packets a point, the phase loop's tracking range on 40 packets a point, and
-1,000 further packets at the largest clean offset of each case, on the channel
-model, written by ``model/accuracy.py``). Its first version had five packets a
-point for the SNR estimate and no edges part; on 200 packets the estimate's
-spread came out wider (within 1.0 dB where five packets gave 0.7 dB at 60 LSB,
-and within 2.3 dB where they gave 1.4 dB at 150 LSB), and at the tracking edges
-up to 7 packets in 1,000 had symbol errors.
+(the full sign-off) and model_accuracy.txt (the model's SNR estimate on
+20,000 packets a point with the number of packets beyond each of five
+distances from the channel's SNR, the phase loop's tracking range on 40
+packets a point, and 1,000 further packets at the largest clean offset of each
+case, on the channel model, written by ``model/accuracy.py``). Its first
+version had five packets a point for the SNR estimate and no edges part, and
+its second 200 packets a point. The estimate's largest distance from the
+channel's SNR grew with the count: 0.7, 1.0 and 1.6 dB at 60 LSB from 15 to
+25 dB, and 1.4, 2.3 and 3.7 dB at 150 LSB from 15 to 40 dB, for 5, 200 and
+20,000 packets; at the tracking edges up to 7 packets in 1,000 had symbol
+errors.
